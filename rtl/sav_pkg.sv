@@ -82,7 +82,7 @@ package sav_pkg;
     logic [BANKS_PER_SLICE-1:0][KEY_BITS+IFACE_BITS-1:0][11:0] rows;
     for (int b = 0; b < BANKS_PER_SLICE; b++) begin
       for (int i = 0; i < KEY_BITS + IFACE_BITS; i++) begin
-        rows[b][i] = 12'(mix64(64'(256 * (b + 1) + i)));
+        rows[b][i] = 12'(mix64(64'(256) * 64'(b + 1) + 64'(i)));
       end
     end
     return rows;
@@ -93,7 +93,7 @@ package sav_pkg;
     logic [1:0][ENTRY_TAG_BITS-1:0][9:0] rows;
     for (int h = 0; h < 2; h++) begin
       for (int i = 0; i < ENTRY_TAG_BITS; i++) begin
-        rows[h][i] = 10'(mix64(64'(4096 * (h + 1) + i)));
+        rows[h][i] = 10'(mix64(64'(4096) * 64'(h + 1) + 64'(i)));
       end
     end
     return rows;
