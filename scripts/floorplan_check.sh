@@ -1,0 +1,54 @@
+#!/bin/bash
+# Floorplan and settings check of one level
+
+set -uo pipefail
+
+if [ $# -lt 1 ]; then
+  echo "usage: scripts/floorplan_check.sh LEVEL [--odb FILE] [--settings FILE] [--limits FILE]" >&2
+  exit 2
+fi
+level=$1
+shift
+odb=
+settings=flow/levels/$level.tcl
+limits=signoff/$level.limits.toml
+while [ $# -gt 0 ]; do
+  case $1 in
+    --odb) odb=$2; shift 2 ;;
+    --settings) settings=$2; shift 2 ;;
+    --limits) limits=$2; shift 2 ;;
+    *) echo "floorplan_check: unknown argument $1" >&2; exit 2 ;;
+  esac
+done
+
+cd "$(dirname "$0")/.."
+
+# Take the placed database, or the one with the grid before placement
+if [ -z "$odb" ]; then
+  for name in 4_place.odb 3_pdn.odb; do
+    if [ -f "build/$level/$name" ]; then
+      odb=build/$level/$name
+      break
+    fi
+  done
+fi
+if [ -z "$odb" ]; then
+  echo "floorplan_check: $level FAIL: no build/$level/4_place.odb or 3_pdn.odb"
+  exit 2
+fi
+
+mkdir -p build/checks
+log=build/checks/floorplan_$level.log
+LEVEL=$level ODB=$odb SETTINGS=$settings LIMITS=$limits \
+  openroad -no_init -no_splash -threads 2 -exit scripts/floorplan_check.tcl 2>&1 | tee "$log"
+status=${PIPESTATUS[0]}
+
+# Accept only a run that reached its verdict
+if grep -q "^floorplan_check: $level PASS" "$log" && [ "$status" -eq 0 ]; then
+  exit 0
+fi
+if ! grep -q "^floorplan_check: $level FAIL" "$log"; then
+  echo "floorplan_check: $level FAIL: the check stopped before its verdict (status $status)"
+  exit 2
+fi
+exit 1
