@@ -1,0 +1,107 @@
+# Validator implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR := $(CURDIR)/flow
+export LIB_DIR := $(CURDIR)/build/lib
+export TMPDIR := /tmp
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
+STAGE := flow/stage.sh
+
+LEVELS := sav_slice sav_confirm sav_top
+PARTITIONS := sav_slice sav_confirm
+STAGES := synth floorplan macros pins pdn place
+
+include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
+
+# Synthesis: cell flavours, the first of which gives the flops, and the ABC delay target
+# SLVT is left to timing repair, which swaps it in only where a path fails, to
+# keep its share well under 28% of the cells.
+SYNTH_VT ?= LVT RVT
+ABC_DELAY_PS ?= 600
+
+.PHONY: all ci counts libs clean $(LEVELS) sav_top-synth \
+  $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(STAGES)))
+
+all: $(addsuffix -place,$(PARTITIONS)) sav_top-synth
+
+# Place the main partition with every check that CI needs
+ci: sav_slice-place
+
+# Unpack the kit's Liberty into a run-time copy that ABC can read
+libs: build/lib/.unpacked
+
+build/lib/.unpacked:
+	mkdir -p build/lib
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_{SS,TT,FF}_nldm_2{11120,20122,20123}.lib*; do \
+	  if [ ! -f $$file ]; then continue; fi; \
+	  name=$$(basename $$file .gz); \
+	  if [[ $$file == *.gz ]]; then zcat $$file > build/lib/$$name; else ln -sf $$file build/lib/$$name; fi; \
+	done
+	touch $@
+
+# Synthesis of one level
+define synth_rule
+$(1)-synth: libs
+	@$(STAGE) $(1) synth - 1_synth.v $$($(1)_RTL) flow/synth.tcl flow/abc_delay.script flow/levels/$(1).mk -- \
+	  env LEVEL=$(1) LEVEL_DIR=build/$(1) RTL_FILES="$$($(1)_RTL)" MACROS="$$($(1)_MACROS)" \
+	  BLACKBOX_MODULES="$$($(1)_BLACKBOXES)" SYNTH_VT="$(SYNTH_VT)" ABC_DELAY_PS=$(ABC_DELAY_PS) \
+	  $(YOSYS) -q -l build/$(1)/yosys.log -c flow/synth.tcl
+	@ln -sf 1_synth.v build/$(1)/synth.v
+endef
+
+# Physical stages of one partition
+define partition_rules
+$(1)_ENV = env LEVEL=$(1) LEVEL_DIR=build/$(1) MACROS="$$($(1)_MACROS)"
+$(1)_COMMON = flow/common.tcl flow/levels/$(1).tcl constraints/$(1).func.sdc
+
+$(1)-floorplan: $(1)-synth
+	@$(STAGE) $(1) floorplan synth 2_1_floorplan.odb $$($(1)_COMMON) flow/floorplan.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/floorplan.tcl
+
+$(1)-macros: $(1)-floorplan
+	@$(STAGE) $(1) macros floorplan 2_2_macros.odb $$($(1)_COMMON) flow/macros_$(2).tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/macros_$(2).tcl
+
+$(1)-pins: $(1)-macros
+	@$(STAGE) $(1) pins macros 2_floorplan.odb $$($(1)_COMMON) flow/pins.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/pins.tcl
+
+$(1)-pdn: $(1)-pins
+	@$(STAGE) $(1) pdn pins 3_pdn.odb $$($(1)_COMMON) flow/pdn.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/pdn.tcl
+
+$(1)-place: $(1)-pdn
+	@$(STAGE) $(1) place pdn 4_place.odb $$($(1)_COMMON) flow/place.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/place.tcl
+
+$(1): $(1)-place
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level),$(patsubst sav_%,%,$(level)))))
+
+sav_top: sav_top-synth
+
+# Cell counts of every level and of the whole block
+counts: $(addsuffix -synth,$(LEVELS))
+	@{ \
+	  echo "Synthesized standard cells, without macros and black boxes"; \
+	  printf '%-12s %8s %8s\n' level cells flops; \
+	  for level in $(LEVELS); do \
+	    printf '%-12s %8s %8s\n' $$level $$(awk '/^cells/ {print $$2}' build/$$level/synth_cells.txt) \
+	      $$(awk '/^flops/ {print $$2}' build/$$level/synth_cells.txt); \
+	  done; \
+	  slice=$$(awk '/^cells/ {print $$2}' build/sav_slice/synth_cells.txt); \
+	  confirm=$$(awk '/^cells/ {print $$2}' build/sav_confirm/synth_cells.txt); \
+	  top=$$(awk '/^cells/ {print $$2}' build/sav_top/synth_cells.txt); \
+	  printf '%-12s %8s   (4 x slice + confirm + top)\n' total $$((4 * slice + confirm + top)); \
+	} | tee build/cell_counts.txt
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))

@@ -1,0 +1,45 @@
+# Confirm settings
+
+# Floorplan
+# The die height is 83 times 2.16 um, the common multiple of a row pair and
+# the M4 pitch, and holds two SRAMs a column with the request channel between
+# them.
+set die_height 179.28
+set core_margin 0.27
+set utilization 0.53
+
+# The cell area grows more than in a slice (14% from synthesis to placement),
+# since the narrow channels cut the rows into many short segments, each with
+# a tap at both ends, and the tree and hold repair come on top.
+set cell_growth 1.22
+set sram_halo 1.0
+
+# Macros
+# The SRAMs set the height, so the width follows the cell area through the
+# compare channels, which are at most 12 um wide. The halves stand back to
+# back, two halos apart, since a strip narrower than a tapped row holds no
+# cells.
+set sram_master fakeram_256x128
+set max_channel 12.0
+set min_channel 6.0
+set half_gap [expr {2 * $sram_halo}]
+set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]
+set min_core_width [expr {4 * $sram_width + 2 * $min_channel + $half_gap}]
+
+# Pins
+# Requests enter on the west edge in the channel between the SRAM rows, and
+# responses leave on the east edge at the same height.
+set pin_groups {
+  {left gap {clk rst_n scan_* request_*}}
+  {right gap response_*}
+}
+
+# Placement
+set place_density 0.62
+
+# Reports
+# Each path runs from a half's SRAMs to its compare register.
+set reported_paths {
+  {half0_compare u_half0.* u_half0.u_compare.compare_equal*}
+  {half1_compare u_half1.* u_half1.u_compare.compare_equal*}
+}
