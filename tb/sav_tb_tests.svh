@@ -1,0 +1,1444 @@
+// Validator testbench runs
+
+  // ------------------------------------------------------------------
+  // Common scenario steps
+
+  int workload_weight [CLASSES] = '{2, 3, 8, 10, 10, 25, 2, 5, 10, 5, 8, 12};
+  bit [31:0] entries_read;
+
+  function automatic int weighted_class();
+    int pick;
+    pick = random_below(100);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (pick < workload_weight[c]) return c;
+      pick -= workload_weight[c];
+    end
+    return CLASSES - 1;
+  endfunction
+
+  // Add noise below the class's length, which the block must mask
+  function automatic bit [47:0] with_noise(int c, bit [47:0] prefix);
+    return prefix | (random64() & ~sav_model::prefix_mask(int'(model.length[c])));
+  endfunction
+
+  // Queue one insert of a new prefix or one delete of a held one
+  function automatic void queue_update(int table_floor, int c_fixed = -1);
+    live_t item;
+    int c;
+    if (live.size() > table_floor && random_below(2) == 0) begin
+      item = live[random_below(live.size())];
+      live_remove(item.c, item.iface, item.prefix);
+      void'(send(delete_word(item.c, item.iface, with_noise(item.c, item.prefix))));
+    end else begin
+      c = c_fixed >= 0 ? c_fixed : weighted_class();
+      void'(send(insert_word(c, 10'(random_below(1024)), with_noise(c, random_prefix(c)))));
+    end
+  endfunction
+
+  // Keep a number of requests outstanding so that the buffer never runs dry
+  task automatic keep_busy(int outstanding, int table_floor, int cycles, int c_fixed = -1);
+    repeat (cycles) begin
+      while (tx_queue.size() + int'(offer_active) + core_pending() < outstanding) queue_update(table_floor, c_fixed);
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic insert_now(int c, bit [9:0] iface, bit [47:0] prefix, bit [7:0] wanted = STATUS_DONE);
+    expect_status(insert_word(c, iface, with_noise(c, prefix)), wanted, $sformatf("insert class %0d prefix %h", c, prefix));
+  endtask
+
+  task automatic delete_now(int c, bit [9:0] iface, bit [47:0] prefix, bit [7:0] wanted = STATUS_DONE);
+    expect_status(delete_word(c, iface, with_noise(c, prefix)), wanted, $sformatf("delete class %0d prefix %h", c, prefix));
+  endtask
+
+  // Probe one prefix a few times and wait for the verdicts
+  task automatic probe_prefix(int c, bit [9:0] iface, bit [47:0] prefix, int wanted, string what, int copies = 3);
+    key_t k;
+    k = key_for(c, iface, prefix);
+    expect_model(k, wanted, what);
+    probe(k, copies);
+  endtask
+
+  // Enable everything and load a few hundred prefixes
+  task automatic standard_setup(int entries);
+    configure_standard();
+    enable_groups(32'hFFFF_FFFF);
+    settle();
+    repeat (entries) queue_update(1 << 30);
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Model self-check against the package hashes and hand cases
+
+  function automatic bit [47:0] scratch_prefix_on_word(sav_model scratch, int c, bit [9:0] iface, int h, bit [9:0] word);
+    bit [47:0] p;
+    for (int tries = 0; tries < 400000; tries++) begin
+      p = random64() & sav_model::prefix_mask(int'(scratch.length[c]));
+      if (scratch.table_hash(h, scratch.entry_tag(c, iface, p)) == word && !scratch.holds(c, iface, p)) return p;
+    end
+    fail("model check: no prefix found");
+    return '0;
+  endfunction
+
+  task automatic check_model();
+    sav_model scratch;
+    outcome_t o;
+    bit [11:0] ones_hash [9] = '{12'hC8C, 12'h23A, 12'h9D1, 12'hC59, 12'hEB4, 12'hD4C, 12'hD03, 12'h7AC, 12'h02A};
+    bit [11:0] mixed_hash [9] = '{12'h472, 12'h5A0, 12'h8D6, 12'hBFC, 12'h6D3, 12'h77B, 12'hDB2, 12'h5B4, 12'hF36};
+    int mismatches;
+    bit [9:0] iface;
+    bit [47:0] target;
+    bit [47:0] a;
+    bit [47:0] b;
+    bit [47:0] e1;
+    bit [47:0] c1;
+    bit [9:0] w0;
+    bit [9:0] w1;
+    bit [9:0] z;
+    bit [9:0] moved;
+    bit [11:0] index;
+    bit [47:0] same [$];
+    bit [47:0] p;
+
+    // Compare the hashes with values worked out from their definition
+    if (sav_model::mix64(64'h0) != 64'hE220_A839_7B1D_CDAF) fail("model check: mix64(0) is not the splitmix64 value");
+    mismatches = 0;
+    for (int bank = 0; bank < 9; bank++) begin
+      if (model.bank_hash(bank, 58'h3FF_FFFF_FFFF_FFFF) != ones_hash[bank]) mismatches++;
+      if (model.bank_hash(bank, 58'h2A3_1234_5678_9ABC) != mixed_hash[bank]) mismatches++;
+    end
+    if (model.table_hash(0, 62'h3FFF_FFFF_FFFF_FFFF) != 10'h0B7 || model.table_hash(1, 62'h3FFF_FFFF_FFFF_FFFF) != 10'h1D4 ||
+        model.table_hash(0, 62'h2DEA_DBEE_F012_3456) != 10'h0B4 || model.table_hash(1, 62'h2DEA_DBEE_F012_3456) != 10'h30A) mismatches++;
+    if (mismatches != 0) fail($sformatf("model check: %0d hashes differ from their definition", mismatches));
+    if (sav_model::prefix_mask(24) != 48'hFFFF_FF00_0000 || sav_model::prefix_mask(0) != 0 ||
+        sav_model::prefix_mask(48) != '1 || sav_model::prefix_mask(1) != 48'h8000_0000_0000) fail("model check: prefix mask");
+    if (sav_model::fold(128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210, 1'b0) != 48'h7654_32_000000 ||
+        sav_model::fold(128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210, 1'b1) != 48'h0123_4567_89AB) fail("model check: key fold");
+
+    // Insert, duplicate, delete, absent, busy
+    scratch = new();
+    iface = 10'd5;
+    o = scratch.apply(write_word(ADDRESS_CLASS_CONFIG + 10'd3, 32'h0000_0118));
+    if (o.status != STATUS_DONE || scratch.length[3] != 24 || !scratch.ipv6[3]) fail("model check: class write");
+    o = scratch.apply(write_word(ADDRESS_CLASS_CONFIG + 10'd4, 32'h0000_0019));
+    if (o.status != STATUS_BAD_REQUEST) fail("model check: IPv4 length 25 accepted");
+    o = scratch.apply(insert_word(3, iface, 48'h1234_5678_9ABC));
+    if (o.status != STATUS_DONE || scratch.class_entries[3] != 1 || !scratch.holds(3, iface, 48'h1234_5600_0000)) fail("model check: insert");
+    o = scratch.apply(insert_word(3, iface, 48'h1234_56FF_FFFF));
+    if (o.status != STATUS_DUPLICATE) fail("model check: duplicate");
+    o = scratch.apply(write_word(ADDRESS_CLASS_CONFIG + 10'd3, 32'h0000_0120));
+    if (o.status != STATUS_CLASS_BUSY) fail("model check: busy class");
+    o = scratch.apply(delete_word(3, iface, 48'h1234_5600_0001));
+    if (o.status != STATUS_DONE || scratch.table_entries != 0) fail("model check: delete");
+    o = scratch.apply(delete_word(3, iface, 48'h1234_5600_0001));
+    if (o.status != STATUS_ABSENT) fail("model check: absent");
+    o = scratch.apply(insert_word(12, iface, 48'h1));
+    if (o.status != STATUS_BAD_REQUEST) fail("model check: class 12");
+
+    // Relocation of one step: fill both candidate words, then insert
+    target = random64() & sav_model::prefix_mask(24);
+    w0 = scratch.table_hash(0, scratch.entry_tag(3, iface, target));
+    w1 = scratch.table_hash(1, scratch.entry_tag(3, iface, target));
+    do begin
+      a = scratch_prefix_on_word(scratch, 3, iface, 0, w0);
+      moved = scratch.table_hash(1, scratch.entry_tag(3, iface, a));
+    end while (moved == w1);
+    void'(scratch.apply(insert_word(3, iface, a)));
+    b = scratch_prefix_on_word(scratch, 3, iface, 0, w0);
+    void'(scratch.apply(insert_word(3, iface, b)));
+    repeat (2) begin
+      c1 = scratch_prefix_on_word(scratch, 3, iface, 1, w1);
+      z = scratch.table_hash(0, scratch.entry_tag(3, iface, c1));
+      while (sav_model::is_free(scratch.entry[0][z][0]) || sav_model::is_free(scratch.entry[0][z][1])) begin
+        e1 = scratch_prefix_on_word(scratch, 3, iface, 0, z);
+        void'(scratch.apply(insert_word(3, iface, e1)));
+      end
+      void'(scratch.apply(insert_word(3, iface, c1)));
+    end
+    if (!sav_model::is_occupied(scratch.entry[1][w1][0]) || !sav_model::is_occupied(scratch.entry[1][w1][1])) begin
+      fail("model check: second words not filled");
+    end
+    o = scratch.apply(insert_word(3, iface, target));
+    if (o.status != STATUS_DONE || o.moves != 1) fail($sformatf("model check: relocation status %h moves %0d", o.status, o.moves));
+    if (scratch.entry[0][w0][0][61:0] != scratch.entry_tag(3, iface, target)) fail("model check: new entry not in the first victim's place");
+    if (scratch.entry[1][moved][0][61:0] != scratch.entry_tag(3, iface, a)) fail("model check: victim not moved to its other word");
+    if (!scratch.holds(3, iface, a) || !scratch.holds(3, iface, b) || !scratch.holds(3, iface, target)) fail("model check: entries lost");
+
+    // Saturation: sixteen prefixes on one counter
+    index = scratch.counter_index(3, 0, iface, target);
+    while (same.size() < 16) begin
+      p = random64() & sav_model::prefix_mask(24);
+      if (scratch.counter_index(3, 0, iface, p) == index && !scratch.holds(3, iface, p)) same.push_back(p);
+    end
+    for (int n = 0; n < 16; n++) begin
+      o = scratch.apply(insert_word(3, iface, same[n]));
+      if (n < 14 && o.status != STATUS_DONE) fail($sformatf("model check: insert %0d status %h", n, o.status));
+      if (n == 15 && o.status != (STATUS_DONE | STATUS_SATURATED)) fail($sformatf("model check: saturated insert status %h", o.status));
+    end
+    o = scratch.apply(delete_word(3, iface, same[0]));
+    if (o.status != (STATUS_DONE | STATUS_SATURATED) || scratch.counter[3][0][index] != 15) fail("model check: saturated delete");
+
+    // Undo to an earlier state
+    scratch.rollback(2);
+    if (scratch.table_entries != 0 || scratch.length[3] != 24 || scratch.class_entries[3] != 0) fail("model check: rollback");
+    $display("model check done");
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // Sustained workload
+
+  // Measure the mean interval of answered updates under one idle pattern
+  task automatic measure_updates(key_mode_t mode, int warmup, int count, output real cycles, output int measured);
+    longint start_count;
+    realtime start_time;
+    int thinnest;
+    key_mode = mode;
+    key_phase = 0;
+    start_count = updates_answered + warmup;
+    while (updates_answered < start_count) keep_busy(16, 2064, 1);
+    start_time = last_update_answer;
+    thinnest = 1000;
+    while (updates_answered < start_count + count) begin
+      keep_busy(16, 2064, 1);
+      if (core_pending() < thinnest) thinnest = core_pending();
+      if (model.table_entries < 2048) fail($sformatf("table down to %0d entries during the measurement", model.table_entries));
+    end
+    measured = int'(updates_answered - start_count);
+    cycles = (last_update_answer - start_time) / core_period / real'(measured);
+    if (thinnest < 4) fail($sformatf("buffer nearly ran dry during the measurement (%0d outstanding)", thinnest));
+    $display("  %s idle slots: %0d updates, %0.2f cycles each, at least %0d outstanding",
+             mode == KEYS_EVEN ? "even" : "grouped", measured, cycles, thinnest);
+  endtask
+
+  task automatic test_workload();
+    int queued;
+    bit [31:0] entries;
+    real even_cycles;
+    real grouped_cycles;
+    int even_count;
+    int grouped_count;
+    realtime loaded_start;
+    realtime loaded_end;
+    longint verdicts_before;
+    longint cycle_before;
+    real lookups;
+
+    key_hold_idle = 1'b1;
+    key_hit_percent = 70;
+    key_ipv6_percent = 40;
+
+    $display("workload: configuring classes and interfaces");
+    configure_standard();
+    enable_groups(32'hFFFF_FFFF);
+    void'(send(write_word(10'd31, 32'h0000_FFFF)));
+    settle();
+
+    // Provision with every slot idle, which the ring rate limits; refusals begin near half full
+    $display("workload: provisioning 2100 prefixes");
+    queued = 0;
+    while (model.table_entries < 2100) begin
+      if (tx_queue.size() + int'(offer_active) + core_pending() < 12) begin
+        void'(send(insert_word(weighted_class(), 10'(random_below(1024)), random64())));
+        queued++;
+        if (queued % 500 == 0) $display("  %0d inserts queued, %0d held", queued, live.size());
+      end else begin
+        @(posedge ring_clk);
+      end
+    end
+    settle();
+    read_register(ADDRESS_TABLE_ENTRIES, entries);
+    $display("workload: table holds %0d entries at %0.1f us", entries, $realtime / 1000.0);
+    if (entries < 2048) fail($sformatf("provisioning left %0d entries, fewer than half the table", entries));
+
+    // Loaded phase: keys at line rate and a stream of updates
+    $display("workload: loaded phase");
+    loaded_start = $realtime;
+    measure_updates(KEYS_EVEN, 12, 150, even_cycles, even_count);
+    measure_updates(KEYS_GROUPED, 12, 150, grouped_cycles, grouped_count);
+
+    // Verdicts per cycle with a key in every cycle
+    key_mode = KEYS_FULL;
+    keep_busy(16, 2064, 4);
+    core_cycles(LATENCY + 2);
+    verdicts_before = verdicts_seen;
+    cycle_before = core_cycle;
+    core_cycles(1000);
+    lookups = real'(verdicts_seen - verdicts_before) / real'(core_cycle - cycle_before);
+    loaded_end = $realtime;
+
+    key_mode = KEYS_EVEN;
+    settle();
+    key_mode = KEYS_NONE;
+    core_cycles(LATENCY + 2);
+
+    $display("FIGURE lookups_per_cycle %0.3f", lookups);
+    $display("FIGURE verdict_latency_cycles %0d", longest_latency);
+    $display("FIGURE update_interval_cycles %0.1f",
+             (even_cycles * even_count + grouped_cycles * grouped_count) / real'(even_count + grouped_count));
+    $display("FIGURE loaded_start_ns %0.0f", loaded_start);
+    $display("FIGURE loaded_end_ns %0.0f", loaded_end);
+    if (lookups < 1.0) fail($sformatf("%0.3f verdicts per cycle with a key in every cycle", lookups));
+    if (longest_latency != LATENCY) fail($sformatf("longest latency %0d cycles", longest_latency));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Table fill with random prefixes
+
+  task automatic test_fill();
+    int queued;
+    int found;
+    outcome_t o;
+    live_t item;
+    bit [47:0] prefix;
+    bit [9:0] iface;
+    bit [9:0] w0;
+    bit [63:0] victim;
+    bit [7:0] status;
+    int kept;
+
+    configure_class(11, 1'b1, 48);
+    configure_class(2, 1'b1, 20);
+    enable_groups(32'hFFFF_FFFF);
+    settle();
+
+    $display("fill: inserting random /48 prefixes into class 11");
+    key_mode = KEYS_NONE;
+    queued = 0;
+    while (first_full_entries < 0) begin
+      if (tx_queue.size() < 8) begin
+        void'(send(insert_word(11, 10'(random_below(1024)), random64())));
+        queued++;
+        if (queued % 1000 == 0) $display("  %0d inserts queued, %0d held", queued, live.size());
+      end else begin
+        @(posedge ring_clk);
+      end
+    end
+    tx_queue.delete();
+    settle();
+    $display("fill: first refusal with %0d entries held; relocations by path length 1 to 4: %0d %0d %0d %0d",
+             first_full_entries, model.paths[1], model.paths[2], model.paths[3], model.paths[4]);
+    $display("fill: refusals without a victim %0d, on the path %0d, after four steps %0d",
+             model.refusals_no_victim, model.refusals_on_path, model.refusals_long);
+    $display("FIGURE table_fill_pct %0.1f", real'(first_full_entries) * 100.0 / 4096.0);
+
+    // Every held prefix must be found where the relocations left it
+    $display("fill: looking up all %0d held prefixes", live.size());
+    key_mode = KEYS_EVEN;
+    forced_only = 1'b1;
+    foreach (live[i]) probe(key_for(live[i].c, live[i].iface, live[i].prefix));
+    wait_probes();
+    forced_only = 1'b0;
+
+    // Covering /20 prefixes make Bloom false positives of class 11 visible as punts
+    for (int n = 0; n < 40; n++) void'(send(insert_word(2, 10'(random_below(1024)), random64())));
+    settle();
+
+    // Relocations next to a second update in flight, with grouped idle slots
+    $display("fill: relocations with a second update in flight");
+    key_mode = KEYS_GROUPED;
+    key_hit_percent = 80;
+    key_ipv6_percent = 90;
+    repeat (300) begin
+      item = live[random_below(live.size())];
+      if (item.c == 11) begin
+        live_remove(item.c, item.iface, item.prefix);
+        void'(send(delete_word(item.c, item.iface, item.prefix)));
+      end
+    end
+    settle();
+    found = 0;
+    for (int trial = 0; trial < 2000 && found < 30; trial++) begin
+      prefix = random64();
+      iface = 10'(random_below(1024));
+      o = model.preview(insert_word(11, iface, prefix));
+      if (o.status[6:0] != STATUS_DONE || o.moves == 0) continue;
+      found++;
+      w0 = word_of(11, iface, prefix, 0);
+      victim = sav_model::is_occupied(model.entry[0][w0][0]) ? model.entry[0][w0][0] : model.entry[0][w0][1];
+      void'(send(insert_word(11, iface, prefix)));
+      void'(send(delete_word(int'(victim[61:58]), victim[57:48], victim[47:0])));
+      void'(send(insert_word(int'(victim[61:58]), victim[57:48], victim[47:0])));
+      void'(send(delete_word(11, iface, prefix)));
+      void'(send(insert_word(11, iface, prefix)));
+      focus.delete();
+      focus.push_back(key_for(11, iface, prefix));
+      focus.push_back(key_for(int'(victim[61:58]), victim[57:48], victim[47:0]));
+      focus_percent = 40;
+      settle();
+    end
+    focus_percent = 0;
+    $display("fill: %0d relocating inserts tried next to other updates; longest path %0d", found, model.longest_path);
+    if (found < 10) fail("fewer than ten relocating inserts found");
+
+    // Churn near the limit: refusals, duplicates and absent deletes
+    $display("fill: churn near the limit");
+    kept = 0;
+    repeat (600) begin
+      case (random_below(4))
+        0: begin
+          item = live[random_below(live.size())];
+          void'(send(insert_word(item.c, item.iface, with_noise(item.c, item.prefix))));
+        end
+        1: void'(send(delete_word(11, 10'(random_below(1024)), random64())));
+        default: queue_update(3700, 11);
+      endcase
+      if (tx_queue.size() > 12) settle();
+    end
+    settle();
+    key_mode = KEYS_NONE;
+    read_register(ADDRESS_TABLE_ENTRIES, entries_read);
+    $display("fill: %0d entries held at the end", entries_read);
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // Lookups against updates on the same prefix
+
+  task automatic test_ordering();
+    bit [9:0] iface;
+    bit [9:0] quiet_iface;
+    bit [47:0] covering;
+    bit [47:0] prefix;
+    bit [47:0] spare;
+    key_t deep_key;
+    key_t near_key;
+    key_t idle_key;
+    key_t spare_key;
+    key_mode_t modes [3] = '{KEYS_EVEN, KEYS_GROUPED, KEYS_RANDOM};
+
+    configure_class(2, 1'b1, 32);
+    configure_class(7, 1'b1, 48);
+    configure_class(9, 1'b1, 40);
+    enable_groups(32'hFFFF_FFFF);
+    settle();
+
+    iface = 10'(random_below(512));
+    quiet_iface = 10'(512 + random_below(512));
+    covering = random_prefix(2);
+    prefix = covering | (random64() & 48'h0000_0000_FFFF);
+    spare = random_prefix(9);
+    insert_now(2, iface, covering);
+    insert_now(9, iface, spare);
+    deep_key = key_for(7, iface, prefix);
+    near_key = deep_key;
+    near_key.address[95] = ~near_key.address[95];
+    idle_key.address = {random64(), random64()};
+    idle_key.ipv6 = 1'b1;
+    idle_key.iface = quiet_iface;
+    spare_key = key_for(9, iface, spare);
+    focus.delete();
+    focus.push_back(deep_key);
+    focus.push_back(near_key);
+    focus.push_back(idle_key);
+    focus.push_back(spare_key);
+    focus_percent = 75;
+    key_density = 85;
+
+    foreach (modes[m]) begin
+      key_mode = modes[m];
+      $display("ordering: %s keys", m == 0 ? "evenly idle" : (m == 1 ? "group idle" : "random"));
+      for (int trial = 0; trial < 6; trial++) begin
+
+        // Insert and delete a /48 under a held /32: every whole state passes, a torn one punts
+        core_cycles(random_below(40));
+        insert_now(7, iface, prefix);
+        expect_model(deep_key, VERDICT_PASS, "deep_key after insert");
+        core_cycles(random_below(40));
+        delete_now(7, iface, prefix);
+
+        // Delete and insert the /32: the verdict turns from pass to drop and back
+        core_cycles(random_below(40));
+        delete_now(2, iface, covering);
+        expect_model(deep_key, VERDICT_DROP, "deep_key without covering");
+        core_cycles(random_below(40));
+        insert_now(2, iface, covering);
+
+        // Enable bit of an interface that holds nothing
+        core_cycles(random_below(40));
+        expect_status(write_word(10'(quiet_iface >> 5), ~(32'h1 << quiet_iface[4:0])), STATUS_DONE, "disable");
+        expect_model(idle_key, VERDICT_PASS, "disabled interface");
+        core_cycles(random_below(40));
+        expect_status(write_word(10'(quiet_iface >> 5), 32'hFFFF_FFFF), STATUS_DONE, "enable");
+        expect_model(idle_key, VERDICT_DROP, "enabled interface");
+
+        // Requests on one prefix back to back
+        core_cycles(random_below(40));
+        for (int n = 0; n < 3; n++) begin
+          void'(send(insert_word(7, iface, with_noise(7, prefix))));
+          void'(send(delete_word(7, iface, with_noise(7, prefix))));
+        end
+        void'(send(delete_word(2, iface, covering)));
+        void'(send(insert_word(2, iface, covering)));
+        void'(send(read_word(ADDRESS_PASS_COUNT)));
+        void'(send(read_word(ADDRESS_DROP_COUNT)));
+        void'(send(read_word(ADDRESS_PUNT_COUNT)));
+        void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'd7)));
+        settle();
+
+        // Reconfigure an emptied class between its inserts
+        delete_now(9, iface, spare);
+        expect_status(write_word(ADDRESS_CLASS_CONFIG + 10'd9, {23'h0, 1'b1, 2'b0, 6'(40 + 4 * (trial % 2))}), STATUS_DONE, "class 9");
+        spare = random_prefix(9);
+        spare_key = key_for(9, iface, spare);
+        focus[3] = spare_key;
+        void'(send(insert_word(9, iface, spare)));
+        void'(send(write_word(ADDRESS_CLASS_CONFIG + 10'd9, {23'h0, 1'b1, 2'b0, 6'd36})));
+        settle();
+      end
+    end
+    focus_percent = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  // Let the word on the ring be taken and drop the words behind it
+  task automatic quiet_ring();
+    int waited;
+    tx_queue.delete();
+    waited = 0;
+    while (offer_active && waited < 400) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (offer_active) fail("offered word not taken before the reset");
+  endtask
+
+  // Wait for a ticket's take, clear of the ring edge
+  task automatic wait_taken(int ticket);
+    int waited;
+    waited = 0;
+    while (!taken_at.exists(ticket) && waited < 20000) begin
+      @(posedge ring_clk);
+      #0.01;
+      waited++;
+    end
+    if (!taken_at.exists(ticket)) begin
+      fail("request never taken");
+      finish_bench();
+    end
+  endtask
+
+  // Reset one or both domains for the minimum time, with a word offered while in reset
+  task automatic reset_with_word(bit core, bit ring, real width = RESET_NS);
+    realtime asserted;
+    int ticket;
+    bit [63:0] word;
+    asserted = $realtime;
+    if (core) begin
+      rst_n = 1'b0;
+      core_assert_time = asserted;
+    end
+    if (ring) ring_rst_n = 1'b0;
+    ring_cycles(DOOM_EDGES + 1);
+    ticket = send(read_word(ring ? ADDRESS_SENSOR_CONTROL : ADDRESS_IFACE_ENABLE));
+    #(asserted + width - $realtime);
+    if (core) rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+    ready_mode = READY_ALWAYS;
+
+    // Give idle slots again once the first keys after the reset are in, so that an update in flight can finish
+    if (key_mode == KEYS_FULL) begin
+      fork
+        begin
+          core_cycles(8);
+          key_mode = KEYS_EVEN;
+        end
+      join_none
+    end
+    if (ring && !core) resolve_ring_reset();
+    wait_response(ticket, word);
+  endtask
+
+  // Read back registers that a reset must have cleared or kept
+  task automatic read_reset_values();
+    void'(send(read_word(ADDRESS_TABLE_ENTRIES)));
+    void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'(random_below(CLASSES)))));
+    void'(send(read_word(ADDRESS_CLASS_CONFIG + 10'(random_below(CLASSES)))));
+    void'(send(read_word(10'(random_below(32)))));
+    void'(send(read_word(ADDRESS_TEST_CONTROL)));
+    void'(send(read_word(ADDRESS_STATUS)));
+    void'(send(read_word(ADDRESS_PASS_COUNT)));
+    void'(send(read_word(ADDRESS_DROP_COUNT)));
+    void'(send(read_word(ADDRESS_PUNT_COUNT)));
+    void'(send(read_word(ADDRESS_SENSOR_CONTROL)));
+    void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+  endtask
+
+  task automatic traffic_reset(int kind);
+    bit core;
+    bit ring;
+    core = kind != 1;
+    ring = kind != 0;
+
+    // Leave state behind that each reset must clear or keep
+    void'(send(write_word(ADDRESS_SENSOR_CONTROL, {29'h0, 2'(random_below(4)), 1'b1})));
+    key_mode = KEYS_FULL;
+    keep_busy(8, 60, 10 + random_below(40));
+    tx_queue.delete();
+    void'(send(write_word(ADDRESS_TEST_CONTROL, 32'h1)));
+    while (tx_queue.size() > 0) @(posedge ring_clk);
+    quiet_ring();
+    @(posedge clk);
+    #(random_below(5) * core_period + 0.13);
+    $display("resets: %s reset in mid-traffic at %0.1f ns", core ? (ring ? "both" : "core") : "ring", $realtime);
+    fork
+      begin
+        #(RESET_NS / 2.0);
+        set_over_temp(~thermal_sensor_env::over_temp);
+      end
+    join_none
+    reset_with_word(core, ring);
+    read_reset_values();
+    settle();
+    key_mode = KEYS_EVEN;
+    if (core) standard_setup(60);
+    keep_busy(8, 60, 20);
+    void'(send(write_word(ADDRESS_TEST_CONTROL, 32'h0)));
+    settle();
+  endtask
+
+  // Reset in every core cycle of one request's passage through the block
+  task automatic sweep_transfer(int kind, int span);
+    bit core;
+    bit ring;
+    int ticket;
+    bit [63:0] word;
+    bit [63:0] probe_word;
+    live_t item;
+    realtime start;
+    core = kind != 1;
+    ring = kind != 0;
+    $display("resets: %s reset at each of %0d cycles of a request", core ? (ring ? "both" : "core") : "ring", span);
+    key_mode = KEYS_RANDOM;
+    key_density = 60;
+    for (int d = 0; d < span; d++) begin
+      if (live.size() > 0 && d % 2 == 1) begin
+        item = live[random_below(live.size())];
+        probe_word = delete_word(item.c, item.iface, item.prefix);
+      end else begin
+        probe_word = insert_word(5, 10'(random_below(1024)), random_prefix(5));
+      end
+      if (d % 5 == 4) probe_word = write_word(10'(random_below(32)), 32'(random64()));
+      ticket = send(probe_word);
+      wait_taken(ticket);
+      start = taken_at[ticket];
+      #(start + d * core_period + 0.09 - $realtime);
+      if (d % 7 == 3) ready_mode = READY_NEVER;
+      reset_with_word(core, ring);
+      ready_mode = READY_ALWAYS;
+      if (core) begin
+        configure_class(5, 1'b0, 24);
+        enable_groups(32'hFFFF_FFFF);
+        repeat (4) void'(send(insert_word(5, 10'(random_below(1024)), random_prefix(5))));
+      end
+      settle();
+    end
+  endtask
+
+  task automatic test_resets();
+    int ticket;
+    bit [63:0] word;
+    int span;
+
+    key_mode = KEYS_EVEN;
+    standard_setup(150);
+
+    // Each reset alone in mid-traffic, then both together
+    for (int round = 0; round < 6; round++) traffic_reset(round % 3);
+
+    // Overlapping resets of different lengths
+    $display("resets: overlapping core and ring resets");
+    key_mode = KEYS_FULL;
+    keep_busy(8, 60, 20);
+    quiet_ring();
+    rst_n = 1'b0;
+    core_assert_time = $realtime;
+    #13.17;
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    #21.3;
+    ring_rst_n = 1'b1;
+    core_cycles(8);
+    key_mode = KEYS_EVEN;
+    wait_ring_ready();
+    standard_setup(40);
+
+    // Round trip of one request, to set the sweep's span
+    key_mode = KEYS_RANDOM;
+    key_density = 60;
+    ticket = send(insert_word(5, 10'(random_below(1024)), random_prefix(5)));
+    wait_response(ticket, word);
+    span = int'((answered_at[ticket] - taken_at[ticket]) / core_period) + 10;
+    $display("resets: one insert takes %0d core cycles from take to answer", span - 10);
+
+    sweep_transfer(1, span);
+    sweep_transfer(0, span);
+    sweep_transfer(2, span);
+    $display("resets: ring_in_ready returned at most %0d ring cycles after the resets ended", longest_recovery);
+  endtask
+
+  // Fill a half-0 word with prefixes of class c
+  task automatic fill_first_half(int c, bit [9:0] iface, bit [9:0] word, bit [47:0] avoid);
+    bit [47:0] filler;
+    while (sav_model::is_free(model.entry[0][word][0]) || sav_model::is_free(model.entry[0][word][1])) begin
+      filler = prefix_on_word(c, iface, 0, word, avoid);
+      insert_now(c, iface, filler);
+    end
+  endtask
+
+  // Put a new prefix into the given half-1 word by filling its half-0 word first
+  task automatic place_in_second_half(int c, bit [9:0] iface, bit [9:0] word, bit [47:0] avoid);
+    bit [47:0] prefix;
+    prefix = prefix_on_word(c, iface, 1, word, avoid);
+    fill_first_half(c, iface, word_of(c, iface, prefix, 0), prefix);
+    insert_now(c, iface, prefix);
+    if (!model.holds(c, iface, prefix) || !sav_model::is_occupied(model.entry[1][word][0])) fail("bench: half-1 placement");
+  endtask
+
+  // Delete every entry of one class
+  task automatic empty_class(int c);
+    bit [63:0] e;
+    for (int h = 0; h < 2; h++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        for (int n = 0; n < 2; n++) begin
+          e = model.entry[h][w][n];
+          if (sav_model::is_occupied(e) && int'(e[61:58]) == c) void'(send(delete_word(c, e[57:48], e[47:0])));
+        end
+      end
+    end
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Hazards of the update engine
+
+  task automatic hazard_adjacent_idle(key_mode_t mode);
+    bit [9:0] iface;
+    bit [47:0] held;
+    bit [47:0] absent;
+    key_t held_key;
+    key_mode = mode;
+    iface = 10'(random_below(1024));
+    held = random_prefix(3);
+    insert_now(3, iface, held);
+    held_key = key_for(3, iface, held);
+    focus.delete();
+    focus.push_back(held_key);
+    focus_percent = 30;
+
+    // Absent deletes on the held prefix's counters and a duplicate insert, back to back
+    for (int j = 0; j < BANKS; j++) begin
+      absent = prefix_on_counter(3, iface, j, model.counter_index(3, j, iface, held), held);
+      void'(send(delete_word(3, iface, absent)));
+    end
+    absent = prefix_on_counter_word(3, iface, 1, model.counter_index(3, 1, iface, held), held);
+    void'(send(delete_word(3, iface, absent)));
+    void'(send(insert_word(3, iface, with_noise(3, held))));
+    void'(send(insert_word(3, iface, held)));
+    void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'd3)));
+    settle();
+    probe_prefix(3, iface, held, VERDICT_PASS, "held prefix after absent deletes", 6);
+    wait_probes();
+
+    // With its /24 gone the covering /12 must pass; a counter raised by the duplicate would punt
+    insert_now(1, iface, held);
+    delete_now(3, iface, held);
+    probe_prefix(3, iface, held, VERDICT_PASS, "covering prefix after delete", 6);
+    wait_probes();
+    delete_now(1, iface, held);
+    probe_prefix(3, iface, held, VERDICT_DROP, "no prefix", 3);
+    wait_probes();
+    focus_percent = 0;
+  endtask
+
+  task automatic hazard_read_back(key_mode_t mode);
+    bit [9:0] iface;
+    bit [47:0] first;
+    bit [47:0] second;
+    bit [47:0] third;
+    key_mode = mode;
+    iface = 10'(random_below(1024));
+    first = random_prefix(3);
+    second = prefix_on_counter(3, iface, 0, model.counter_index(3, 0, iface, first), first);
+    third = prefix_on_word(3, iface, 0, word_of(3, iface, first, 0), first);
+    void'(send(insert_word(3, iface, first)));
+    void'(send(insert_word(3, iface, second)));
+    void'(send(insert_word(3, iface, third)));
+    void'(send(delete_word(3, iface, first)));
+    void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'd3)));
+    void'(send(read_word(ADDRESS_TABLE_ENTRIES)));
+    settle();
+    probe_prefix(3, iface, first, VERDICT_DROP, "deleted first", 3);
+    probe_prefix(3, iface, second, VERDICT_PASS, "second on the shared counter", 3);
+    probe_prefix(3, iface, third, VERDICT_PASS, "third in the shared word", 3);
+    wait_probes();
+    delete_now(3, iface, second);
+    probe_prefix(3, iface, second, VERDICT_DROP, "deleted second", 3);
+    probe_prefix(3, iface, third, VERDICT_PASS, "third alone", 3);
+    wait_probes();
+    insert_now(3, iface, first);
+    probe_prefix(3, iface, first, VERDICT_PASS, "first again", 3);
+    wait_probes();
+    delete_now(3, iface, first);
+    delete_now(3, iface, third);
+    delete_now(3, iface, third, STATUS_ABSENT);
+  endtask
+
+  task automatic hazard_core_reset();
+    bit [9:0] iface;
+    bit [47:0] held;
+    key_t held_key;
+    key_t other_key;
+    bit [31:0] value;
+    iface = 10'(random_below(1024));
+    held = random_prefix(3);
+    insert_now(3, iface, held);
+    expect_status(write_word(ADDRESS_TEST_CONTROL, 32'h1), STATUS_DONE, "arm parity error before reset");
+    held_key = key_for(3, iface, held);
+    other_key = held_key;
+    other_key.address[31:8] = ~other_key.address[31:8];
+    expect_model(other_key, VERDICT_DROP, "unknown source before reset");
+    focus.delete();
+    focus.push_back(held_key);
+    focus.push_back(other_key);
+    focus_percent = 60;
+    key_mode = KEYS_FULL;
+    core_cycles(40);
+    @(posedge clk);
+    #0.17;
+    pulse_reset(1'b1, 1'b0);
+    core_cycles(3);
+    expect_model(other_key, VERDICT_PASS, "unknown source after reset");
+    core_cycles(CLEAR_CYCLES + 40);
+    key_mode = KEYS_EVEN;
+    wait_ring_ready();
+    read_register(10'(iface >> 5), value);
+    read_register(ADDRESS_CLASS_CONFIG + 10'd3, value);
+    read_register(ADDRESS_CLASS_ENTRIES + 10'd3, value);
+    read_register(ADDRESS_TABLE_ENTRIES, value);
+    read_register(ADDRESS_TEST_CONTROL, value);
+    read_register(ADDRESS_STATUS, value);
+
+    // Enabled again with nothing loaded, every key of the interface is dropped
+    expect_status(write_word(10'(iface >> 5), 32'hFFFF_FFFF), STATUS_DONE, "enable after reset");
+    probe(other_key, 3);
+    probe(held_key, 3);
+    wait_probes();
+    expect_model(held_key, VERDICT_DROP, "held key after reset");
+    configure_class(3, 1'b0, 24);
+    settle();
+    probe(held_key, 3);
+    wait_probes();
+    insert_now(3, iface, held);
+    probe(held_key, 3);
+    wait_probes();
+    expect_model(held_key, VERDICT_PASS, "held key after reload");
+    delete_now(3, iface, held);
+    focus_percent = 0;
+  endtask
+
+  task automatic hazard_busy_class();
+    bit [9:0] iface;
+    bit [47:0] held;
+    bit [31:0] value;
+    iface = 10'(random_below(1024));
+    held = random_prefix(5);
+    insert_now(5, iface, held);
+    expect_status(write_word(ADDRESS_CLASS_CONFIG + 10'd5, 32'h0000_0010), STATUS_CLASS_BUSY, "reconfigure a held class");
+    read_register(ADDRESS_CLASS_CONFIG + 10'd5, value);
+    probe_prefix(5, iface, held, VERDICT_PASS, "held after a refused write", 3);
+    wait_probes();
+    delete_now(5, iface, held);
+    expect_status(write_word(ADDRESS_CLASS_CONFIG + 10'd5, 32'h0000_0010), STATUS_DONE, "reconfigure the emptied class");
+    read_register(ADDRESS_CLASS_CONFIG + 10'd5, value);
+    expect_status(write_word(ADDRESS_CLASS_CONFIG + 10'd5, 32'h0000_0019), STATUS_BAD_REQUEST, "IPv4 length 25");
+    expect_status(write_word(ADDRESS_CLASS_CONFIG + 10'd5, 32'h0000_0131), STATUS_BAD_REQUEST, "IPv6 length 49");
+    expect_status(write_word(ADDRESS_CLASS_CONFIG + 10'd5, 32'h0000_0130), STATUS_DONE, "IPv6 length 48");
+    expect_status(write_word(ADDRESS_CLASS_CONFIG + 10'd5, 32'h0000_0018), STATUS_DONE, "IPv4 length 24");
+
+    // A class write queued right behind an insert into that class, and behind the delete that empties it
+    held = random_prefix(5);
+    void'(send(insert_word(5, iface, held)));
+    void'(send(write_word(ADDRESS_CLASS_CONFIG + 10'd5, 32'h0000_0014)));
+    void'(send(delete_word(5, iface, held)));
+    void'(send(write_word(ADDRESS_CLASS_CONFIG + 10'd5, 32'h0000_0014)));
+    void'(send(insert_word(5, iface, held)));
+    void'(send(read_word(ADDRESS_CLASS_CONFIG + 10'd5)));
+    settle();
+    probe_prefix(5, iface, held, VERDICT_PASS, "insert under the new length", 3);
+    wait_probes();
+    delete_now(5, iface, held);
+    expect_status(write_word(ADDRESS_CLASS_CONFIG + 10'd5, 32'h0000_0018), STATUS_DONE, "class 5 back to /24");
+  endtask
+
+  task automatic hazard_parity();
+    bit [9:0] iface;
+    bit [47:0] damaged;
+    bit [47:0] neighbour;
+    bit [47:0] crowd;
+    bit [47:0] filler;
+    bit [9:0] w0;
+    bit [9:0] w1;
+    bit [31:0] value;
+    iface = 10'(random_below(1024));
+    damaged = random_prefix(4);
+    neighbour = random_prefix(4);
+    insert_now(4, iface, neighbour);
+
+    // The write applies to the first insert that takes effect, not to a duplicate
+    expect_status(write_word(ADDRESS_TEST_CONTROL, 32'h1), STATUS_DONE, "arm parity error");
+    read_register(ADDRESS_TEST_CONTROL, value);
+    insert_now(4, iface, neighbour, STATUS_DUPLICATE);
+    read_register(ADDRESS_TEST_CONTROL, value);
+    insert_now(4, iface, damaged);
+    read_register(ADDRESS_TEST_CONTROL, value);
+    probe_prefix(4, iface, damaged, VERDICT_PUNT, "damaged entry", 4);
+    wait_probes();
+    read_register(ADDRESS_STATUS, value);
+    if (!value[1]) fail("STATUS bit 1 clear after a damaged entry was punted");
+
+    // A second insert of the prefix lands beside the damaged entry, never on it
+    insert_now(4, iface, damaged);
+    probe_prefix(4, iface, damaged, VERDICT_PASS, "good copy beside the damaged one", 3);
+    wait_probes();
+    delete_now(4, iface, damaged);
+    probe_prefix(4, iface, damaged, VERDICT_PUNT, "damaged entry left alone", 3);
+    wait_probes();
+    delete_now(4, iface, damaged, STATUS_ABSENT);
+    read_register(ADDRESS_CLASS_ENTRIES + 10'd4, value);
+
+    // Crowd the damaged word so that a later insert must relocate around it
+    w0 = word_of(4, iface, damaged, 0);
+    filler = prefix_on_word(4, iface, 0, w0, damaged);
+    insert_now(4, iface, filler);
+    crowd = prefix_on_word(4, iface, 0, w0, damaged);
+    w1 = word_of(4, iface, crowd, 1);
+    repeat (2) place_in_second_half(4, iface, w1, crowd);
+    if (model.preview(insert_word(4, iface, crowd)).moves == 0) fail("parity scenario: no relocation");
+    insert_now(4, iface, crowd);
+    probe_prefix(4, iface, crowd, VERDICT_PASS, "relocated around damage", 3);
+    probe_prefix(4, iface, filler, VERDICT_PASS, "moved from beside the damage", 3);
+    probe_prefix(4, iface, damaged, VERDICT_PUNT, "damaged entry still punts", 3);
+    wait_probes();
+    read_register(ADDRESS_STATUS, value);
+    if (!value[1]) fail("STATUS bit 1 clear after an update met a damaged entry");
+  endtask
+
+  task automatic hazard_sensor();
+    bit [9:0] iface;
+    bit [47:0] prefix;
+    iface = 10'(random_below(1024));
+    $display("hazards: sensor requests between updates (R9)");
+    key_mode = KEYS_FULL;
+    void'(send(write_word(ADDRESS_SENSOR_CONTROL, 32'h3)));
+    prefix = random_prefix(3);
+    void'(send(insert_word(3, iface, prefix)));
+    void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+    void'(send(read_word(ADDRESS_SENSOR_CONTROL)));
+    ring_cycles(30);
+    if (core_expect.size() == 0) fail("insert finished with no idle slot");
+    if (ring_expect.size() != 0) fail("sensor requests waited behind an insert");
+    key_mode = KEYS_EVEN;
+    for (int n = 0; n < 12; n++) begin
+      void'(send(write_word(ADDRESS_SENSOR_CONTROL, {29'h0, 2'(n), 1'b1})));
+      void'(send(delete_word(3, iface, prefix)));
+      set_sensor_code(n % 4, 12'(random64()));
+      void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+      void'(send(insert_word(3, iface, prefix)));
+      void'(send(read_word(ADDRESS_SENSOR_CONTROL)));
+      if (n % 3 == 0) set_over_temp(~thermal_sensor_env::over_temp);
+      ring_cycles(40);
+      void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+      void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'd3)));
+      settle();
+    end
+    delete_now(3, iface, prefix);
+    void'(send(write_word(ADDRESS_SENSOR_CONTROL, 32'h0)));
+    settle();
+    if (sensor_codes_checked < 8) fail($sformatf("only %0d sensor codes checked", sensor_codes_checked));
+  endtask
+
+  task automatic hazard_conflicts(key_mode_t mode);
+    bit [9:0] iface;
+    bit [47:0] base;
+    bit [47:0] same_counter;
+    bit [47:0] same_word;
+    bit [47:0] same_entry_word;
+    key_mode = mode;
+    iface = 10'(random_below(1024));
+    base = random_prefix(8);
+    same_counter = prefix_on_counter(8, iface, 2, model.counter_index(8, 2, iface, base), base);
+    same_word = prefix_on_counter_word(8, iface, 0, model.counter_index(8, 0, iface, base), base);
+    same_entry_word = prefix_on_word(8, iface, 0, word_of(8, iface, base, 0), base);
+    focus.delete();
+    focus.push_back(key_for(8, iface, base));
+    focus.push_back(key_for(8, iface, same_counter));
+    focus.push_back(key_for(8, iface, same_word));
+    focus.push_back(key_for(8, iface, same_entry_word));
+    focus_percent = 50;
+    for (int round = 0; round < 3; round++) begin
+      void'(send(insert_word(8, iface, base)));
+      void'(send(insert_word(8, iface, same_counter)));
+      void'(send(insert_word(8, iface, same_word)));
+      void'(send(insert_word(8, iface, same_entry_word)));
+      void'(send(delete_word(8, iface, base)));
+      void'(send(insert_word(8, iface, base)));
+      void'(send(delete_word(8, iface, same_counter)));
+      void'(send(delete_word(8, iface, same_entry_word)));
+      void'(send(insert_word(8, iface, same_entry_word)));
+      void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'd8)));
+      void'(send(delete_word(8, iface, base)));
+      void'(send(delete_word(8, iface, same_word)));
+      void'(send(delete_word(8, iface, same_entry_word)));
+      void'(send(delete_word(8, iface, same_counter)));
+      void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'd8)));
+      settle();
+      probe_prefix(8, iface, base, VERDICT_DROP, "conflict set emptied", 2);
+      probe_prefix(8, iface, same_counter, VERDICT_DROP, "conflict set emptied", 2);
+      wait_probes();
+    end
+    focus_percent = 0;
+  endtask
+
+  // Relocate one entry and touch it while the move may be in flight
+  task automatic hazard_relocation(key_mode_t mode);
+    bit [9:0] iface;
+    bit [47:0] target;
+    bit [47:0] first;
+    bit [47:0] second;
+    bit [9:0] w0;
+    bit [9:0] w1;
+    outcome_t o;
+    key_mode = mode;
+    iface = 10'(random_below(1024));
+    target = random_prefix(10);
+    w0 = word_of(10, iface, target, 0);
+    w1 = word_of(10, iface, target, 1);
+    do first = prefix_on_word(10, iface, 0, w0, target); while (word_of(10, iface, first, 1) == w1);
+    insert_now(10, iface, first);
+    second = prefix_on_word(10, iface, 0, w0, target);
+    insert_now(10, iface, second);
+    repeat (2) place_in_second_half(10, iface, w1, target);
+    o = model.preview(insert_word(10, iface, target));
+    if (o.moves != 1) fail($sformatf("relocation scenario: %0d moves", o.moves));
+    focus.delete();
+    focus.push_back(key_for(10, iface, target));
+    focus.push_back(key_for(10, iface, first));
+    focus.push_back(key_for(10, iface, second));
+    focus_percent = 60;
+    void'(send(insert_word(10, iface, target)));
+    void'(send(delete_word(10, iface, first)));
+    void'(send(insert_word(10, iface, first)));
+    void'(send(delete_word(10, iface, target)));
+    void'(send(insert_word(10, iface, target)));
+    void'(send(delete_word(10, iface, second)));
+    void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'd10)));
+    settle();
+    probe_prefix(10, iface, target, VERDICT_PASS, "relocated target", 3);
+    probe_prefix(10, iface, first, VERDICT_PASS, "moved first", 3);
+    wait_probes();
+    focus_percent = 0;
+    empty_class(10);
+  endtask
+
+  task automatic test_hazards();
+    key_mode_t patterns [3] = '{KEYS_PAIRS, KEYS_EVEN, KEYS_GROUPED};
+    configure_class(1, 1'b0, 12);
+    configure_class(3, 1'b0, 24);
+    configure_class(4, 1'b0, 20);
+    configure_class(5, 1'b0, 24);
+    configure_class(8, 1'b1, 32);
+    configure_class(10, 1'b1, 48);
+    enable_groups(32'hFFFF_FFFF);
+    settle();
+
+    foreach (patterns[p]) begin
+      $display("hazards: adjacent idle slots, absent deletes and duplicate inserts (R1), pattern %0d", p);
+      hazard_adjacent_idle(patterns[p]);
+      $display("hazards: insert, insert, delete, read back (R2), pattern %0d", p);
+      hazard_read_back(patterns[p]);
+      $display("hazards: conflicting updates in flight (R6), pattern %0d", p);
+      hazard_conflicts(patterns[p]);
+      $display("hazards: relocation with a second update in flight, pattern %0d", p);
+      hazard_relocation(patterns[p]);
+    end
+    key_mode = KEYS_EVEN;
+    $display("hazards: class writes to held classes (R7)");
+    hazard_busy_class();
+    $display("hazards: parity error injection (R8)");
+    hazard_parity();
+    hazard_sensor();
+    $display("hazards: core reset after configuration (R3)");
+    hazard_core_reset();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Verdict rules one by one
+
+  task automatic test_verdicts();
+    bit [9:0] iface;
+    bit [9:0] off_iface;
+    bit [9:0] wide_iface;
+    bit [9:0] count_iface;
+    bit [47:0] off_prefix;
+    bit [47:0] x;
+    bit [47:0] y;
+    bit [47:0] k;
+    bit [47:0] part;
+    bit [47:0] same [$];
+    bit [11:0] index;
+    key_t probe_key;
+    bit [7:0] status;
+
+    configure_class(0, 1'b0, 16);
+    configure_class(1, 1'b0, 24);
+    configure_class(2, 1'b1, 24);
+    configure_class(4, 1'b1, 32);
+    configure_class(5, 1'b1, 40);
+    configure_class(6, 1'b0, 0);
+    configure_class(7, 1'b0, 8);
+    configure_class(11, 1'b1, 48);
+    enable_groups(32'hFFFF_FFFF);
+    void'(send(write_word(10'd7, 32'h0)));
+    settle();
+    key_mode = KEYS_EVEN;
+    key_hit_percent = 50;
+
+    iface = 10'(random_below(200));
+    off_iface = 10'(224 + random_below(32));
+    wide_iface = 10'(300 + random_below(200));
+    count_iface = 10'(600 + random_below(200));
+
+    $display("verdicts: interface enable");
+    off_prefix = random_prefix(1);
+    x = off_prefix;
+    insert_now(1, off_iface, x);
+    probe_prefix(1, off_iface, x, VERDICT_PASS, "held prefix, interface off", 2);
+    probe_key = key_for(1, off_iface, ~x);
+    expect_model(probe_key, VERDICT_PASS, "unknown prefix, interface off");
+    probe(probe_key, 2);
+    wait_probes();
+    expect_status(write_word(10'd7, 32'h1 << off_iface[4:0]), STATUS_DONE, "enable one interface");
+    probe_prefix(1, off_iface, x, VERDICT_PASS, "held prefix, interface on", 2);
+    expect_model(probe_key, VERDICT_DROP, "unknown prefix, interface on");
+    probe(probe_key, 2);
+    wait_probes();
+
+    $display("verdicts: class priority and covering prefixes");
+    x = random_prefix(1);
+    insert_now(0, iface, x);
+    insert_now(1, iface, x);
+    probe_prefix(1, iface, x, VERDICT_PASS, "in /16 and /24", 3);
+    probe_prefix(0, iface, x ^ 48'h0000_8000_0000, VERDICT_PASS, "in /16 only", 3);
+    probe_prefix(0, iface, x ^ 48'h8000_0000_0000, VERDICT_DROP, "in neither", 3);
+    wait_probes();
+    delete_now(1, iface, x);
+    probe_prefix(1, iface, x, VERDICT_PASS, "in /16 after /24 delete", 3);
+    wait_probes();
+
+    $display("verdicts: families and key fold");
+    probe_key = key_for(1, iface, x);
+    probe_key.ipv6 = 1'b1;
+    probe_key.address[127:104] = x[47:24];
+    expect_model(probe_key, VERDICT_DROP, "IPv6 key on IPv4 prefix bits");
+    probe(probe_key, 3);
+    insert_now(1, iface, x);
+    y = random_prefix(2);
+    insert_now(4, iface, y);
+    insert_now(2, iface, y);
+    probe_key = key_for(4, iface, y);
+    probe_key.ipv6 = 1'b0;
+    probe_key.address[31:8] = y[47:24];
+    expect_model(probe_key, VERDICT_DROP, "IPv4 key on IPv6 prefix bits");
+    probe(probe_key, 3);
+    for (int n = 0; n < 8; n++) begin
+      probe_key = key_for(1, iface, x);
+      probe_key.address[127:32] = {random64(), 32'(random64())};
+      probe_key.address[7:0] = 8'(random64());
+      probe(probe_key);
+      probe_key = key_for(4, iface, y);
+      probe_key.address[79:0] = 80'({random64(), random64()});
+      probe(probe_key);
+    end
+    wait_probes();
+
+    $display("verdicts: interface in the hash and the tag");
+    for (int n = 0; n < 6; n++) begin
+      probe_key = key_for(1, iface, x);
+      probe_key.iface = iface ^ (10'h1 << n);
+      probe(probe_key);
+    end
+    wait_probes();
+
+    $display("verdicts: length 0 and length 8 classes");
+    insert_now(6, wide_iface, random64());
+    insert_now(6, wide_iface, random64(), STATUS_DUPLICATE);
+    for (int n = 0; n < 6; n++) begin
+      probe_key.address = {random64(), random64()};
+      probe_key.ipv6 = n % 2;
+      probe_key.iface = wide_iface;
+      expect_model(probe_key, n % 2 ? VERDICT_DROP : VERDICT_PASS, "length 0 class");
+      probe(probe_key);
+    end
+    insert_now(7, wide_iface, x);
+    probe_prefix(7, wide_iface, x, VERDICT_PASS, "length 8 over length 0", 3);
+    wait_probes();
+
+    $display("verdicts: Bloom false positive over a shorter prefix");
+    k = random_prefix(11);
+    insert_now(4, iface, k);
+    for (int j = 0; j < BANKS; j++) begin
+      part = prefix_on_counter(11, iface, j, model.counter_index(11, j, iface, k), k);
+      insert_now(11, iface, part);
+    end
+    probe_prefix(11, iface, k, VERDICT_PUNT, "false positive over a /32", 4);
+    wait_probes();
+    delete_now(4, iface, k);
+    probe_prefix(11, iface, k, VERDICT_DROP, "false positive alone", 4);
+    wait_probes();
+    insert_now(11, iface, k);
+    probe_prefix(11, iface, k, VERDICT_PASS, "true /48", 4);
+    insert_now(5, iface, k);
+    probe_prefix(11, iface, k, VERDICT_PASS, "/48 above a true /40", 4);
+    wait_probes();
+    delete_now(11, iface, k);
+    probe_prefix(11, iface, k, VERDICT_PUNT, "false positive over a /40", 4);
+    wait_probes();
+
+    $display("verdicts: counter saturation at 15");
+    k = random_prefix(1);
+    index = model.counter_index(1, 0, count_iface, k);
+    same.push_back(k);
+    while (same.size() < 17) same.push_back(prefix_on_counter(1, count_iface, 0, index, k));
+    foreach (same[n]) begin
+      request(insert_word(1, count_iface, same[n]), status);
+      if (n >= 15 && status != (STATUS_DONE | STATUS_SATURATED)) fail($sformatf("insert onto a full counter gives %h", status));
+      if (n < 14 && status != STATUS_DONE) fail($sformatf("insert %0d onto a shared counter gives %h", n, status));
+    end
+    foreach (same[n]) probe_prefix(1, count_iface, same[n], VERDICT_PASS, "prefix on a saturated counter", 1);
+    wait_probes();
+    foreach (same[n]) begin
+      request(delete_word(1, count_iface, same[n]), status);
+      if (status != (STATUS_DONE | STATUS_SATURATED)) fail($sformatf("delete from a saturated counter gives %h", status));
+    end
+
+    // The stuck counter keeps a false positive alive once the other banks are raised
+    insert_now(0, count_iface, k);
+    for (int j = 1; j < BANKS; j++) insert_now(1, count_iface, prefix_on_counter(1, count_iface, j, model.counter_index(1, j, count_iface, k), k));
+    probe_prefix(1, count_iface, k, VERDICT_PUNT, "stuck counter false positive", 4);
+    wait_probes();
+
+    $display("verdicts: damaged entry on a disabled interface");
+    expect_status(write_word(ADDRESS_TEST_CONTROL, 32'h1), STATUS_DONE, "arm parity error");
+    y = random_prefix(5);
+    insert_now(5, off_iface ^ 10'h1, y);
+    probe_prefix(5, off_iface ^ 10'h1, y, VERDICT_PASS, "damaged entry, interface off", 3);
+    probe_prefix(1, off_iface, off_prefix, VERDICT_PASS, "held prefix beside", 3);
+    wait_probes();
+
+    $display("verdicts: random keys");
+    key_hit_percent = 60;
+    key_iface_limit = 512;
+    repeat (300) queue_update(1 << 30);
+    settle();
+    key_mode = KEYS_RANDOM;
+    key_density = 90;
+    core_cycles(3000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring requests, registers, buffer and sensor
+
+  task automatic test_requests();
+    bit [9:0] unknown [$] = '{10'h020, 10'h0FF, 10'h10C, 10'h10F, 10'h11C, 10'h11F, 10'h125, 10'h12F, 10'h131, 10'h1FF,
+                              10'h202, 10'h2FF, 10'h3FF};
+    bit [9:0] read_only [$];
+    bit [63:0] word;
+    bit [31:0] value;
+    longint taken_before;
+    int ticket;
+
+    key_mode = KEYS_EVEN;
+    $display("requests: every register");
+    for (int g = 0; g < 32; g++) void'(send(write_word(10'(g), 32'(random64()))));
+    for (int g = 0; g < 32; g++) void'(send(read_word(10'(g))));
+    for (int c = 0; c < CLASSES; c++) begin
+      word = write_word(ADDRESS_CLASS_CONFIG + 10'(c), (32'(random64()) & 32'hFFFF_FEC0) | 32'(random_below(25)));
+      word[61:58] = 4'(random64());
+      void'(send(word));
+      void'(send(read_word(ADDRESS_CLASS_CONFIG + 10'(c))));
+      void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'(c))));
+    end
+    for (int c = 0; c < CLASSES; c++) read_only.push_back(ADDRESS_CLASS_ENTRIES + 10'(c));
+    for (int a = 0; a < 5; a++) read_only.push_back(ADDRESS_TABLE_ENTRIES + 10'(a));
+    read_only.push_back(ADDRESS_SENSOR_STATUS);
+    foreach (read_only[i]) begin
+      void'(send(write_word(read_only[i], 32'(random64()))));
+      void'(send(read_word(read_only[i])));
+    end
+    foreach (unknown[i]) begin
+      word = write_word(unknown[i], 32'(random64()));
+      word[61:58] = 4'(random64());
+      void'(send(word));
+      word = read_word(unknown[i]);
+      word[47:0] = random64();
+      void'(send(word));
+    end
+    for (int c = 12; c < 16; c++) begin
+      void'(send(insert_word(c, 10'(random64()), random64())));
+      void'(send(delete_word(c, 10'(random64()), random64())));
+    end
+    void'(send(write_word(ADDRESS_TEST_CONTROL, 32'hFFFF_FFFE)));
+    void'(send(read_word(ADDRESS_TEST_CONTROL)));
+    void'(send(write_word(ADDRESS_TEST_CONTROL, 32'h1)));
+    void'(send(read_word(ADDRESS_TEST_CONTROL)));
+    void'(send(write_word(ADDRESS_TEST_CONTROL, 32'h0)));
+    void'(send(read_word(ADDRESS_TEST_CONTROL)));
+    void'(send(write_word(ADDRESS_SENSOR_CONTROL, 32'hFFFF_FFF8)));
+    void'(send(read_word(ADDRESS_SENSOR_CONTROL)));
+    void'(send(read_word(ADDRESS_STATUS)));
+    settle();
+
+    $display("requests: verdict counters");
+    configure_standard();
+    enable_groups(32'hFFFF_FFFF);
+    settle();
+    repeat (200) queue_update(1 << 30);
+    settle();
+    key_mode = KEYS_RANDOM;
+    key_density = 95;
+    for (int n = 0; n < 40; n++) begin
+      void'(send(read_word(ADDRESS_PASS_COUNT + 10'(n % 3))));
+      ring_cycles(random_below(20));
+    end
+    settle();
+
+    $display("requests: full buffer with the ring out stalled");
+    key_mode = KEYS_EVEN;
+    ready_mode = READY_NEVER;
+    taken_before = words_taken;
+    for (int n = 0; n < 100; n++) void'(send(read_word(n % 2 ? ADDRESS_TABLE_ENTRIES : 10'(n % 32))));
+    ring_cycles(400);
+    if (ring_in_ready !== 1'b0) fail("ring_in_ready still 1 after 100 requests with the ring out stalled");
+    $display("  %0d words taken before the buffer filled", words_taken - taken_before);
+    if (words_taken - taken_before < 64) fail("the buffer took fewer than 64 words");
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    settle();
+
+    $display("requests: held responses and gaps on the ring");
+    ready_percent = 25;
+    offer_gap_percent = 30;
+    for (int n = 0; n < 150; n++) begin
+      case (random_below(5))
+        0: void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+        1: void'(send(read_word(ADDRESS_TABLE_ENTRIES)));
+        default: queue_update(100);
+      endcase
+    end
+    settle();
+    ready_mode = READY_ALWAYS;
+    offer_gap_percent = 0;
+
+    $display("requests: sensor");
+    for (int s = 0; s < 4; s++) begin
+      set_sensor_code(s, 12'(random64()));
+      void'(send(write_word(ADDRESS_SENSOR_CONTROL, {29'h0, 2'(s), 1'b1})));
+      ring_cycles(40);
+      void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+      set_over_temp(~thermal_sensor_env::over_temp);
+      ring_cycles(6);
+      void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+      void'(send(read_word(ADDRESS_SENSOR_CONTROL)));
+      settle();
+      set_sensor_code(s, 12'(random64()));
+      ring_cycles(40);
+      void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+      settle();
+    end
+    void'(send(write_word(ADDRESS_SENSOR_CONTROL, 32'h0)));
+    ring_cycles(40);
+    void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+    settle();
+    if (sensor_codes_checked < 8) fail($sformatf("only %0d sensor codes checked", sensor_codes_checked));
+
+    $display("requests: sensor answers while updates wait for idle slots");
+    key_mode = KEYS_FULL;
+    repeat (4) queue_update(100);
+    ticket = send(read_word(ADDRESS_SENSOR_CONTROL));
+    void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+    ring_cycles(30);
+    if (!response_of.exists(ticket)) fail("sensor read waited behind updates");
+    if (core_expect.size() == 0) fail("updates finished without idle slots");
+    key_mode = KEYS_EVEN;
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random mix
+
+  task automatic random_request();
+    live_t item;
+    bit [63:0] word;
+    int c;
+    case (random_below(20))
+      0, 1, 2, 3, 4, 5, 6: queue_update(0);
+      7, 8, 9: begin
+        if (live.size() > 0) begin
+          item = live[random_below(live.size())];
+          live_remove(item.c, item.iface, item.prefix);
+          void'(send(delete_word(item.c, item.iface, with_noise(item.c, item.prefix))));
+        end
+      end
+      10: begin
+        if (live.size() > 0) begin
+          item = live[random_below(live.size())];
+          void'(send(insert_word(item.c, item.iface, with_noise(item.c, item.prefix))));
+        end
+      end
+      11: void'(send(delete_word(random_below(12), 10'(random64()), random64())));
+      12, 13: begin
+        word = read_word(10'(random64()));
+        if (random_below(2) == 0) word[57:48] = 10'h100 + 10'(random_below(53));
+        void'(send(word));
+      end
+      14: begin
+        c = random_below(CLASSES);
+        void'(send(write_word(ADDRESS_CLASS_CONFIG + 10'(c), {23'h0, 1'(random64()), 2'b0, 6'(random_below(56))})));
+      end
+      15: void'(send(write_word(10'(random_below(32)), random_below(4) == 0 ? 32'(random64()) : 32'hFFFF_FFFF)));
+      16: if (random_below(8) == 0) void'(send(write_word(ADDRESS_TEST_CONTROL, 32'h1)));
+      17: void'(send(write_word(ADDRESS_SENSOR_CONTROL, 32'(random64()))));
+      18: void'(send(read_word(ADDRESS_SENSOR_STATUS)));
+      default: void'(send(insert_word(12 + random_below(4), 10'(random64()), random64())));
+    endcase
+  endtask
+
+  task automatic test_random();
+    key_mode_t modes [6] = '{KEYS_EVEN, KEYS_GROUPED, KEYS_PAIRS, KEYS_RANDOM, KEYS_FULL, KEYS_NONE};
+    key_iface_limit = 256;
+    standard_setup(200);
+    for (int episode = 0; episode < 40; episode++) begin
+      key_mode = modes[random_below(6)];
+      key_density = 30 + random_below(66);
+      key_hit_percent = 40 + random_below(50);
+      ready_mode = random_below(2) ? READY_ALWAYS : READY_RANDOM;
+      ready_percent = 30 + random_below(60);
+      offer_gap_percent = random_below(40);
+      if (episode % 8 == 0) $display("random: episode %0d, %0d prefixes held, %0d verdicts checked", episode, live.size(), verdicts_checked);
+      repeat (20 + random_below(40)) random_request();
+      if (random_below(4) == 0) set_over_temp(~thermal_sensor_env::over_temp);
+      if (random_below(4) == 0) set_sensor_code(random_below(4), 12'(random64()));
+      ring_cycles(random_below(60));
+      if (key_mode == KEYS_FULL) key_mode = KEYS_EVEN;
+      settle();
+      ready_mode = READY_ALWAYS;
+      offer_gap_percent = 0;
+      if (episode % 13 == 6) traffic_reset(1);
+      if (episode % 13 == 12) traffic_reset(random_below(2) == 0 ? 0 : 2);
+    end
+  endtask
