@@ -57,11 +57,11 @@ Other address bits are ignored. A prefix of length *L* keeps the top *L* bits of
 Classes
 ~~~~~~~
 
-There are 12 length classes, numbered 0 to 11. Each class has a family and a prefix length (``CLASS_CONFIG``). A class can hold prefixes of its own family and length only. A key of one family never hits a class of the other family. Within a family, give longer prefixes higher class numbers, because the highest class that hits is the one confirmed.
+There are 16 length classes, numbered 0 to 15. Each class has a family and a prefix length (``CLASS_CONFIG``). A class can hold prefixes of its own family and length only. A key of one family never hits a class of the other family. Within a family, give longer prefixes higher class numbers, because the highest class that hits is the one confirmed.
 
-Each class is a counting Bloom filter of three banks. A bank has 4,096 counters of 4 bits. For a key *k* and interface *i*, class *c* masks the key to its length, ``m = k & mask(L)``, and forms the 58-bit hash input ``x = {i, m}`` (interface in bits 57:48). Bank *j* (0 to 2) of the class uses the counter whose index is ``bank_hash(3 * (c mod 3) + j, x)``. The class hits when the key's family is the class's family and all three counters are non-zero.
+Each class is a counting Bloom filter of three banks. A bank has 4,096 counters of 4 bits. For a key *k* and interface *i*, class *c* masks the key to its length, ``m = k & mask(L)``, and forms the 58-bit hash input ``x = {i, m}`` (interface in bits 57:48). Bank *j* (0 to 2) of the class uses the counter whose index is ``bank_hash(3 * (c mod 4) + j, x)``. The class hits when the key's family is the class's family and all three counters are non-zero.
 
-``bank_hash(b, x)`` is the XOR, over every set bit *n* of *x*, of the low 12 bits of ``mix64(256 * (b + 1) + n)``. ``mix64`` is the splitmix64 finalizer on 64-bit words (add 0x9E3779B97F4A7C15, then ``z ^= z >> 30``, multiply by 0xBF58476D1CE4E5B9, ``z ^= z >> 27``, multiply by 0x94D049BB133111EB, ``z ^= z >> 31``). Index bits 11:4 give the bank's word and bits 3:0 the counter in the word. Note that classes *c* and *c* + 3, *c* + 6, *c* + 9 use the same bank hashes, in different banks.
+``bank_hash(b, x)`` is the XOR, over every set bit *n* of *x*, of the low 12 bits of ``mix64(256 * (b + 1) + n)``. ``mix64`` is the splitmix64 finalizer on 64-bit words (add 0x9E3779B97F4A7C15, then ``z ^= z >> 30``, multiply by 0xBF58476D1CE4E5B9, ``z ^= z >> 27``, multiply by 0x94D049BB133111EB, ``z ^= z >> 31``). Index bits 11:4 give the bank's word and bits 3:0 the counter in the word. Note that classes *c*, *c* + 4, *c* + 8 and *c* + 12 use the same bank hashes, in different banks.
 
 A counter counts the prefixes that map to it. An insert adds 1 to each of its three counters and a delete subtracts 1. A counter that reaches 15 stays at 15, and a delete never lowers a counter that is 15 or 0.
 
@@ -143,7 +143,7 @@ Status   Name            Meaning
 0x02     absent          delete of a prefix that the class does not hold; nothing changed
 0x03     full            insert refused, no place found after relocation; nothing changed
 0x04     class busy      class configuration write to a class that holds entries; refused
-0x05     bad request     class above 11, unknown or read-only register, or length out of range
+0x05     bad request     unknown or read-only register, or length out of range
 =======  ==============  ===========================================================
 
 Bit 7 of the status is added to a done insert or delete when one of its three counters was 15 before the change. Such a counter can no longer be lowered, so the class gives more false positives until the next core reset.
@@ -172,7 +172,7 @@ Addresses are ring word bits 57:48. Registers are 32 bits wide and reset to 0 at
 Address   Name                  Access  Reset  Content
 ========  ====================  ======  =====  ==================================================
 0x000+g   ``IFACE_ENABLE[g]``   RW      core   g = 0 to 31: bit *n* enables interface 32g + *n*
-0x100+c   ``CLASS_CONFIG[c]``   RW      core   c = 0 to 11: bits 5:0 length, bit 8 family (1 IPv6)
+0x100+c   ``CLASS_CONFIG[c]``   RW      core   c = 0 to 15: bits 5:0 length, bit 8 family (1 IPv6)
 0x110+c   ``CLASS_ENTRIES[c]``  RO      core   entries that class *c* holds
 0x120     ``TABLE_ENTRIES``     RO      core   entries in the table
 0x121     ``STATUS``            RO      core   bit 0 ready, bit 1 damaged entry seen
@@ -214,7 +214,7 @@ two core-side requests                     responses in request order
 ``TEST_CONTROL`` and inserts               applies to the first insert taken after the write that takes effect
 =========================================  ====================================================================
 
-A ring word is taken into a 64-word buffer, so ``ring_in_ready`` stays 1 while there is room. Requests wait there until the core can serve them. With keys at line rate and one idle cycle in 21, an insert or delete is completed in about 42 cycles on average (FIGURE ``update_interval_cycles``), whether the idle cycles come one at a time or in groups of up to four.
+A ring word is taken into a buffer of 65 words, and ``ring_in_ready`` stays 1 while there is room. It is also 0 while two sensor responses wait to leave on ``ring_out``, because the next word could be a third sensor request. Requests wait in the buffer until the core can serve them. With keys at line rate and one idle cycle in 21, an insert or delete is completed in 42 to 45 cycles on average (FIGURE ``update_interval_cycles``), whether the idle cycles come one at a time or in groups of up to four. Each update needs two idle slots, so 42 cycles is the floor at that idle rate.
 
 Resets
 ------
@@ -236,9 +236,9 @@ sensor registers, ``alarm``            kept                                     
 ``ring_in_ready``, ``ring_out_valid``  0 until both domains are out of reset           0 until both domains are out of reset
 =====================================  =============================================  =============================================
 
-The core leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises. A key on the inputs in the cycle before that edge is ignored, and a key in the cycle that ends with it gets a verdict. After a core reset the block clears its memories in 256 cycles. Keys are served during the clear and get pass, and ring requests wait in the buffer until ``STATUS`` bit 0 would read 1.
+The core enters reset within four rising edges of ``clk`` after ``rst_n`` falls, and ``verdict_valid`` is 0 from then on. It leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises. A key on the inputs in the cycle before that edge is ignored, and a key in the cycle that ends with it gets a verdict. After a core reset the block clears its memories in 256 cycles. Keys are served during the clear and get pass, and ring requests wait in the buffer until ``STATUS`` bit 0 would read 1.
 
-No port takes a transfer while the logic behind it is in reset. ``ring_in_ready`` and ``ring_out_valid`` are 0 while either domain's reset is seen on the ring side, and for a few ring cycles after both end. A request that the ring side took shortly before a reset of either domain may be lost without a response. A request that the core had started before a ring reset may have taken effect without one, so read the table state back after a ring reset.
+No port takes a transfer while the logic behind it is in reset. ``ring_in_ready`` and ``ring_out_valid`` fall to 0 by the fifth rising edge of ``ring_clk`` after either reset pin falls, and stay 0 until both domains are out of reset. ``ring_in_ready`` rises again by the eighth rising edge of ``ring_clk`` after the later of the two pins rises, if the buffer has room. A request that the ring side took shortly before a reset of either domain may be lost without a response. A request that the core had started before a ring reset may have taken effect without one, so read the table state back after a ring reset.
 
 ``alarm`` is the sensor's ``over_temp`` pin, through the top without a register. It is valid in reset too.
 

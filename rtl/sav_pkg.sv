@@ -3,7 +3,7 @@
 package sav_pkg;
 
   // Sizing
-  localparam int CLASSES_PER_SLICE = 3;
+  localparam int CLASSES_PER_SLICE = 4;
   localparam int SLICES = 4;
   localparam int CLASSES = SLICES * CLASSES_PER_SLICE;
   localparam int BANKS_PER_CLASS = 3;
