@@ -87,9 +87,16 @@ module sav_slice_bank (
   // A clear commits neither context, so the word and its counter are both zero.
   assign commit_word = ({64{commit_s5[0]}} & hold_word[0]) | ({64{commit_s5[1]}} & hold_word[1]);
 
+  // Put the new counter in its nibble
+  // Each nibble has its own compare, because Yosys reads a variable part-select on the
+  // left as a negative shift, which Verilator puts at bit 0 for every index.
   always_comb begin
     write_data = commit_word;
-    write_data[4 * index_s5 +: 4] = counter_s5;
+    for (int k = 0; k < 16; k++) begin
+      if (index_s5 == 4'(k)) begin
+        write_data[4 * k +: 4] = counter_s5;
+      end
+    end
   end
 
   sav_ram_256x64 u_ram (
