@@ -2,8 +2,10 @@
 
 package sav_model_pkg;
 
-  localparam int CLASSES = 12;
+  localparam int CLASSES = 16;
+  localparam int HASH_GROUPS = 4;
   localparam int BANKS = 3;
+  localparam int BANK_HASHES = BANKS * HASH_GROUPS;
   localparam int COUNTERS = 4096;
   localparam int WORDS = 1024;
 
@@ -85,6 +87,7 @@ package sav_model_pkg;
     bit changed;
     bit [7:0] status;
     int moves;
+    bit [61:0] moved [4];
     longint id;
   } outcome_t;
 
@@ -116,7 +119,7 @@ package sav_model_pkg;
     int counters_in_window;
     int entries_in_window;
 
-    bit [11:0] bank_table [9][8][256];
+    bit [11:0] bank_table [BANK_HASHES][8][256];
     bit [9:0] word_table [2][8][256];
 
     // Relocation statistics
@@ -157,7 +160,7 @@ package sav_model_pkg;
     // Build byte-wise lookup tables of both hashes
     function void build_tables();
       bit [63:0] row;
-      for (int b = 0; b < 9; b++) begin
+      for (int b = 0; b < BANK_HASHES; b++) begin
         for (int p = 0; p < 8; p++) begin
           for (int v = 0; v < 256; v++) begin
             bank_table[b][p][v] = '0;
@@ -215,7 +218,7 @@ package sav_model_pkg;
     endfunction
 
     function bit [11:0] counter_index(int c, int j, bit [9:0] iface, bit [47:0] key);
-      return bank_hash(3 * (c % 3) + j, {iface, key & prefix_mask(length[c])});
+      return bank_hash(BANKS * (c % HASH_GROUPS) + j, {iface, key & prefix_mask(length[c])});
     endfunction
 
     function bit [61:0] entry_tag(int c, bit [9:0] iface, bit [47:0] key);
@@ -380,6 +383,7 @@ package sav_model_pkg;
       result.update = 1'b0;
       result.changed = 1'b0;
       result.moves = 0;
+      foreach (result.moved[i]) result.moved[i] = '0;
       result.id = 0;
       result.check = CHECK_EXACT;
       result.mask = '1;
@@ -397,13 +401,11 @@ package sav_model_pkg;
       case (op)
         OP_INSERT: begin
           result.update = 1'b1;
-          if (c >= CLASSES) result.status = STATUS_BAD_REQUEST;
-          else insert(c, request[57:48], request[47:0], result);
+          insert(c, request[57:48], request[47:0], result);
         end
         OP_DELETE: begin
           result.update = 1'b1;
-          if (c >= CLASSES) result.status = STATUS_BAD_REQUEST;
-          else remove(c, request[57:48], request[47:0], result);
+          remove(c, request[57:48], request[47:0], result);
         end
         OP_WRITE: write_register(address, request[31:0], result);
         default: data = read_register(address, result);
@@ -497,7 +499,7 @@ package sav_model_pkg;
       bit saturated;
       saturated = 1'b0;
       for (int j = 0; j < BANKS; j++) begin
-        index = bank_hash(3 * (c % 3) + j, {iface, m});
+        index = bank_hash(BANKS * (c % HASH_GROUPS) + j, {iface, m});
         value = counter[c][j][index];
         if (value == 4'd15) saturated = 1'b1;
         if (increment && value != 4'd15) set_counter(c, j, int'(index), value + 4'd1);
@@ -588,6 +590,7 @@ package sav_model_pkg;
         end
 
         if (steps > 0) begin
+          for (int s = 1; s <= steps; s++) result.moved[s-1] = entry[path_half[s-1]][path_word[s-1]][victim[s]][61:0];
           free_slot = is_free(entry[path_half[steps]][path_word[steps]][0]) ? 0 : 1;
           set_entry(path_half[steps], path_word[steps], free_slot,
                     entry[path_half[steps-1]][path_word[steps-1]][victim[steps]]);
@@ -788,7 +791,7 @@ package sav_model_pkg;
         m = key & prefix_mask(len);
         hit = 1'b1;
         for (int j = 0; j < BANKS && hit; j++) begin
-          if (window_counter_at(k, c, j, int'(bank_hash(3 * (c % 3) + j, {iface, m}))) == 4'd0) hit = 1'b0;
+          if (window_counter_at(k, c, j, int'(bank_hash(BANKS * (c % HASH_GROUPS) + j, {iface, m}))) == 4'd0) hit = 1'b0;
         end
         if (hit) begin
           hits++;

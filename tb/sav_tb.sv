@@ -13,16 +13,22 @@ module sav_tb;
 
   // Ring edges after a reset pin falls by which the ring side must show it
   localparam int SEEN_EDGES = 5;
-  localparam int DOOM_EDGES = 6;
+  localparam int DOOM_EDGES = SEEN_EDGES + 1;
 
-  // Ring edges after both resets end by which the ring side must take words again
+  // Ring edge after the later reset pin rises at which the ring side must take words again
   localparam int RECOVER_EDGES = 8;
 
-  // Core cycles after rst_n falls in which a verdict may still leave
+  // Core edges after rst_n falls by which the core is in reset, and after it rises by which it is out
   localparam int VERDICT_GRACE = 4;
+  localparam int CORE_RELEASE_EDGES = 3;
 
-  // Buffer fill below which ring_in_ready must be 1
-  localparam int ROOM_LIMIT = 56;
+  // Request buffer, and the sensor responses that may wait before ring_in_ready falls
+  localparam int BUFFER_WORDS = 65;
+  localparam int SENSOR_WAITING = 2;
+
+  // Mean update interval with one idle cycle in 21, for each idle pattern
+  localparam real UPDATE_CYCLES_MIN = 42.0;
+  localparam real UPDATE_CYCLES_MAX = 64.0;
 
   // Ports
   logic clk;
@@ -172,6 +178,7 @@ module sav_tb;
   key_slot_t slots [SLOTS];
   longint core_cycle = 0;
   int core_release_edges = 0;
+  realtime core_leave_time = 0.0;
   realtime core_assert_time = -1.0;
   bit judge = 1'b0;
 
@@ -327,13 +334,14 @@ module sav_tb;
     core_cycle++;
     if (rst_n !== 1'b1) core_release_edges = 0;
     else if (core_release_edges < 1000) core_release_edges++;
+    if (core_release_edges == CORE_RELEASE_EDGES) core_leave_time = $realtime;
 
     // Sample the key of this cycle
     sample = '{default: 0};
     sample.cycle = core_cycle;
     sample.sampled = $realtime;
     sample.valid = pkt_valid === 1'b1;
-    sample.answered = sample.valid && core_release_edges >= 3 && judge;
+    sample.answered = sample.valid && core_release_edges >= CORE_RELEASE_EDGES && judge;
     sample.tag = pkt_tag;
     sample.ipv6 = pkt_ipv6;
     sample.iface = pkt_iface;
@@ -483,6 +491,7 @@ module sav_tb;
   int core_low_edges = 0;
   int ring_low_edges = 0;
   int release_edges = 0;
+  int ring_high_edges = 0;
   int longest_recovery = 0;
   bit recovering = 1'b0;
   bit previous_out_stall = 1'b0;
@@ -504,6 +513,10 @@ module sav_tb;
 
   function automatic int core_pending();
     return core_expect.size();
+  endfunction
+
+  function automatic int sensor_pending();
+    return ring_expect.size() + either_expect.size();
   endfunction
 
   function automatic bit [63:0] insert_word(int c, bit [9:0] iface, bit [47:0] prefix);
@@ -546,7 +559,7 @@ module sav_tb;
     if (unresolved && item.kind != TX_RESOLVER && op != OP_READ) begin
       fail("bench: state-changing request sent before the state after a ring reset was read back");
     end
-    if (op <= OP_DELETE && c < CLASSES) m = item.word[47:0] & sav_model::prefix_mask(int'(model.length[c]));
+    if (op <= OP_DELETE) m = item.word[47:0] & sav_model::prefix_mask(int'(model.length[c]));
 
     e.outcome = model.apply(item.word);
     e.request = item.word;
@@ -645,6 +658,10 @@ module sav_tb;
     end else if (core_expect.size() > 0 && core_expect[0].request[63:48] == word[63:48]) begin
       e = core_expect.pop_front();
       found = 1'b1;
+      if ($realtime < core_leave_time + CLEAR_CYCLES * core_period) begin
+        fail($sformatf("response %h %0.1f ns after the core left reset, before the clear of %0d cycles ended", word,
+                       $realtime - core_leave_time, CLEAR_CYCLES));
+      end
       last_delivered_id = e.outcome.id;
       stamp.id = e.outcome.id;
       stamp.at = $realtime;
@@ -713,6 +730,7 @@ module sav_tb;
     bit take;
     bit give;
     bit seen;
+    bit held;
     ring_cycle++;
 
     // Track the resets as the ring side must see them
@@ -724,6 +742,11 @@ module sav_tb;
       reset_reached_ring(core_low_edges == DOOM_EDGES, ring_low_edges == DOOM_EDGES);
     end
     seen = core_low_edges >= SEEN_EDGES || ring_low_edges >= SEEN_EDGES;
+    if (ring_rst_n !== 1'b1) ring_high_edges = 0;
+    else if (ring_high_edges < 100000) ring_high_edges++;
+
+    // Hold both ports until the core has left reset and the ring reset has passed its synchronizer
+    held = seen || (rst_n === 1'b1 && core_release_edges < CORE_RELEASE_EDGES) || ring_high_edges == 1;
     if (rst_n === 1'b1 && ring_rst_n === 1'b1) begin
       if (release_edges < 100000) release_edges++;
     end else begin
@@ -737,9 +760,9 @@ module sav_tb;
                              ring_in_data, ring_out_valid, ring_out_ready, ring_out_data, core_expect.size(), ring_expect.size());
 
     if (judge) begin
-      if (seen || release_edges == 1) begin
-        if (ring_in_ready !== 1'b0) fail($sformatf("ring_in_ready %b while a reset is seen on the ring side", ring_in_ready));
-        if (ring_out_valid !== 1'b0) fail($sformatf("ring_out_valid %b while a reset is seen on the ring side", ring_out_valid));
+      if (held) begin
+        if (ring_in_ready !== 1'b0) fail($sformatf("ring_in_ready %b while a reset holds the ring side", ring_in_ready));
+        if (ring_out_valid !== 1'b0) fail($sformatf("ring_out_valid %b while a reset holds the ring side", ring_out_valid));
       end else begin
         if ($isunknown(ring_in_ready)) fail("ring_in_ready unknown");
         if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
@@ -749,10 +772,11 @@ module sav_tb;
         recovering = 1'b0;
         if (release_edges > longest_recovery) longest_recovery = release_edges;
       end
-      // The ring side may hold words back while two sensor responses wait for the ring
-      if (release_edges > RECOVER_EDGES && core_pending() <= ROOM_LIMIT && ring_expect.size() + either_expect.size() < 2 &&
-          ring_in_ready !== 1'b1) begin
-        fail($sformatf("ring_in_ready %b with %0d requests outstanding", ring_in_ready, core_pending()));
+      // Every outstanding request counts against the buffer, which is the safe side
+      if (release_edges >= RECOVER_EDGES && core_pending() + sensor_pending() < BUFFER_WORDS &&
+          sensor_pending() < SENSOR_WAITING && ring_in_ready !== 1'b1) begin
+        fail($sformatf("ring_in_ready %b at ring edge %0d after the resets, %0d core and %0d sensor requests outstanding",
+                       ring_in_ready, release_edges, core_pending(), sensor_pending()));
       end
       if (previous_out_stall && !seen && release_edges > 0) begin
         if (ring_out_valid !== 1'b1) fail("ring_out_valid fell before the response was taken");
@@ -772,7 +796,8 @@ module sav_tb;
       else take_request(offer);
       offer_active = 1'b0;
     end
-    if (give) deliver_response(ring_out_data);
+    // Judge no response before reset has acted, since the synchronized ring reset is unknown at power-up
+    if (give && judge) deliver_response(ring_out_data);
 
     // Offer the next word
     if (!offer_active && tx_queue.size() > 0 && random_below(100) >= offer_gap_percent) begin
@@ -866,11 +891,12 @@ module sav_tb;
     for (int g = 0; g < 32; g++) void'(send(write_word(10'(g), value)));
   endtask
 
-  // Classes of a typical edge: IPv4 0 to 5, IPv6 6 to 11
-  int standard_length [CLASSES] = '{8, 12, 16, 20, 22, 24, 24, 28, 32, 36, 40, 48};
+  // Classes of a typical edge: IPv4 0 to 7, IPv6 8 to 15
+  localparam int FIRST_IPV6_CLASS = 8;
+  int standard_length [CLASSES] = '{8, 12, 16, 18, 20, 22, 23, 24, 24, 28, 29, 32, 36, 40, 44, 48};
 
   task automatic configure_standard();
-    for (int c = 0; c < CLASSES; c++) configure_class(c, c >= 6, standard_length[c]);
+    for (int c = 0; c < CLASSES; c++) configure_class(c, c >= FIRST_IPV6_CLASS, standard_length[c]);
   endtask
 
   function automatic bit [47:0] random_prefix(int c);
@@ -931,6 +957,20 @@ module sav_tb;
     return '0;
   endfunction
 
+  // Find a prefix on any interface whose bank j counter is the one given, or another in its word
+  function automatic void entry_on_counter(int c, int j, bit [11:0] index, bit same_word, output bit [9:0] iface,
+                                           output bit [47:0] prefix);
+    bit [11:0] other;
+    for (int tries = 0; tries < 400000; tries++) begin
+      iface = 10'(random64());
+      prefix = random_prefix(c);
+      other = model.counter_index(c, j, iface, prefix);
+      if (model.holds(c, iface, prefix)) continue;
+      if (same_word ? (other[11:4] == index[11:4] && other != index) : other == index) return;
+    end
+    fail("bench: no entry found on the counter");
+  endfunction
+
   // Find a prefix whose half-h table word is the one given
   function automatic bit [47:0] prefix_on_word(int c, bit [9:0] iface, int h, bit [9:0] word, bit [47:0] avoid);
     bit [47:0] p;
@@ -944,6 +984,10 @@ module sav_tb;
 
   function automatic bit [9:0] word_of(int c, bit [9:0] iface, bit [47:0] prefix, int h);
     return model.table_hash(h, model.entry_tag(c, iface, prefix));
+  endfunction
+
+  function automatic key_t key_of_tag(bit [61:0] tag);
+    return key_for(int'(tag[61:58]), tag[57:48], tag[47:0]);
   endfunction
 
   // Reset pulses, placed clear of every clock edge
@@ -985,7 +1029,7 @@ module sav_tb;
     addresses.push_back(ADDRESS_TABLE_ENTRIES);
     foreach (doomed_words[i]) begin
       op = doomed_words[i][63:62];
-      if (op <= OP_DELETE && doomed_words[i][61:58] < CLASSES) addresses.push_back(ADDRESS_CLASS_ENTRIES + 10'(doomed_words[i][61:58]));
+      if (op <= OP_DELETE) addresses.push_back(ADDRESS_CLASS_ENTRIES + 10'(doomed_words[i][61:58]));
       if (op == OP_WRITE) addresses.push_back(doomed_words[i][57:48]);
     end
     foreach (addresses[i]) tickets.push_back(send(read_word(addresses[i]), TX_RESOLVER));

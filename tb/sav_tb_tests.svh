@@ -3,7 +3,7 @@
   // ------------------------------------------------------------------
   // Common scenario steps
 
-  int workload_weight [CLASSES] = '{2, 3, 8, 10, 10, 25, 2, 5, 10, 5, 8, 12};
+  int workload_weight [CLASSES] = '{1, 2, 5, 4, 6, 9, 8, 20, 1, 2, 3, 9, 4, 6, 6, 14};
   bit [31:0] entries_read;
 
   function automatic int weighted_class();
@@ -84,8 +84,10 @@
   task automatic check_model();
     sav_model scratch;
     outcome_t o;
-    bit [11:0] ones_hash [9] = '{12'hC8C, 12'h23A, 12'h9D1, 12'hC59, 12'hEB4, 12'hD4C, 12'hD03, 12'h7AC, 12'h02A};
-    bit [11:0] mixed_hash [9] = '{12'h472, 12'h5A0, 12'h8D6, 12'hBFC, 12'h6D3, 12'h77B, 12'hDB2, 12'h5B4, 12'hF36};
+    bit [11:0] ones_hash [BANK_HASHES] = '{12'hC8C, 12'h23A, 12'h9D1, 12'hC59, 12'hEB4, 12'hD4C, 12'hD03, 12'h7AC, 12'h02A,
+                                           12'h1E7, 12'h426, 12'h594};
+    bit [11:0] mixed_hash [BANK_HASHES] = '{12'h472, 12'h5A0, 12'h8D6, 12'hBFC, 12'h6D3, 12'h77B, 12'hDB2, 12'h5B4, 12'hF36,
+                                            12'h069, 12'h8F3, 12'hA77};
     int mismatches;
     bit [9:0] iface;
     bit [47:0] target;
@@ -104,7 +106,7 @@
     // Compare the hashes with values worked out from their definition
     if (sav_model::mix64(64'h0) != 64'hE220_A839_7B1D_CDAF) fail("model check: mix64(0) is not the splitmix64 value");
     mismatches = 0;
-    for (int bank = 0; bank < 9; bank++) begin
+    for (int bank = 0; bank < BANK_HASHES; bank++) begin
       if (model.bank_hash(bank, 58'h3FF_FFFF_FFFF_FFFF) != ones_hash[bank]) mismatches++;
       if (model.bank_hash(bank, 58'h2A3_1234_5678_9ABC) != mixed_hash[bank]) mismatches++;
     end
@@ -133,8 +135,12 @@
     if (o.status != STATUS_DONE || scratch.table_entries != 0) fail("model check: delete");
     o = scratch.apply(delete_word(3, iface, 48'h1234_5600_0001));
     if (o.status != STATUS_ABSENT) fail("model check: absent");
-    o = scratch.apply(insert_word(12, iface, 48'h1));
-    if (o.status != STATUS_BAD_REQUEST) fail("model check: class 12");
+    o = scratch.apply(write_word(ADDRESS_CLASS_CONFIG + 10'd15, 32'h0000_0130));
+    o = scratch.apply(insert_word(15, iface, 48'h1234_5678_9ABC));
+    if (o.status != STATUS_DONE || scratch.class_entries[15] != 1) fail("model check: class 15 insert");
+    if (scratch.counter_index(15, 2, iface, 48'h1234_5678_9ABC) != 12'h3ED) fail("model check: class 15 bank 2 counter");
+    o = scratch.apply(delete_word(15, iface, 48'h1234_5678_9ABC));
+    if (o.status != STATUS_DONE || scratch.class_entries[15] != 0) fail("model check: class 15 delete");
 
     // Relocation of one step: fill both candidate words, then insert
     target = random64() & sav_model::prefix_mask(24);
@@ -194,11 +200,16 @@
     longint start_count;
     realtime start_time;
     int thinnest;
+    int moves_before;
+    real slack;
+    string idle_name;
+    idle_name = mode == KEYS_EVEN ? "even" : (mode == KEYS_PAIRS ? "paired" : "grouped");
     key_mode = mode;
     key_phase = 0;
     start_count = updates_answered + warmup;
     while (updates_answered < start_count) keep_busy(16, 2064, 1);
     start_time = last_update_answer;
+    moves_before = model.paths[1] + 2 * model.paths[2] + 3 * model.paths[3] + 4 * model.paths[4];
     thinnest = 1000;
     while (updates_answered < start_count + count) begin
       keep_busy(16, 2064, 1);
@@ -208,8 +219,15 @@
     measured = int'(updates_answered - start_count);
     cycles = (last_update_answer - start_time) / core_period / real'(measured);
     if (thinnest < 4) fail($sformatf("buffer nearly ran dry during the measurement (%0d outstanding)", thinnest));
-    $display("  %s idle slots: %0d updates, %0.2f cycles each, at least %0d outstanding",
-             mode == KEYS_EVEN ? "even" : "grouped", measured, cycles, thinnest);
+    $display("  %s idle slots: %0d updates, %0.2f cycles each, at least %0d outstanding, %0d relocation moves",
+             idle_name, measured, cycles, thinnest,
+             model.paths[1] + 2 * model.paths[2] + 3 * model.paths[3] + 4 * model.paths[4] - moves_before);
+
+    // Answers leave on ring edges, so allow one ring period over the whole measurement
+    slack = ring_period / core_period / real'(measured);
+    if (cycles < UPDATE_CYCLES_MIN - slack) begin
+      fail($sformatf("%s idle slots: %0.2f cycles per update, below %0.0f", idle_name, cycles, UPDATE_CYCLES_MIN));
+    end
   endtask
 
   task automatic test_workload();
@@ -217,8 +235,11 @@
     bit [31:0] entries;
     real even_cycles;
     real grouped_cycles;
+    real paired_cycles;
+    real interval;
     int even_count;
     int grouped_count;
+    int paired_count;
     realtime loaded_start;
     realtime loaded_end;
     longint verdicts_before;
@@ -257,6 +278,7 @@
     loaded_start = $realtime;
     measure_updates(KEYS_EVEN, 12, 150, even_cycles, even_count);
     measure_updates(KEYS_GROUPED, 12, 150, grouped_cycles, grouped_count);
+    measure_updates(KEYS_PAIRS, 12, 150, paired_cycles, paired_count);
 
     // Verdicts per cycle with a key in every cycle
     key_mode = KEYS_FULL;
@@ -275,16 +297,106 @@
 
     $display("FIGURE lookups_per_cycle %0.3f", lookups);
     $display("FIGURE verdict_latency_cycles %0d", longest_latency);
-    $display("FIGURE update_interval_cycles %0.1f",
-             (even_cycles * even_count + grouped_cycles * grouped_count) / real'(even_count + grouped_count));
+    interval = (even_cycles * even_count + grouped_cycles * grouped_count) / real'(even_count + grouped_count);
+    $display("FIGURE update_interval_cycles %0.1f", interval);
     $display("FIGURE loaded_start_ns %0.0f", loaded_start);
     $display("FIGURE loaded_end_ns %0.0f", loaded_end);
     if (lookups < 1.0) fail($sformatf("%0.3f verdicts per cycle with a key in every cycle", lookups));
+    if (even_cycles > UPDATE_CYCLES_MAX) fail($sformatf("update interval %0.2f cycles with even idle slots, above %0.0f", even_cycles, UPDATE_CYCLES_MAX));
+    if (grouped_cycles > UPDATE_CYCLES_MAX) fail($sformatf("update interval %0.2f cycles with grouped idle slots, above %0.0f", grouped_cycles, UPDATE_CYCLES_MAX));
+    if (paired_cycles > UPDATE_CYCLES_MAX) fail($sformatf("update interval %0.2f cycles with paired idle slots, above %0.0f", paired_cycles, UPDATE_CYCLES_MAX));
     if (longest_latency != LATENCY) fail($sformatf("longest latency %0d cycles", longest_latency));
   endtask
 
   // ------------------------------------------------------------------
   // Table fill with random prefixes
+
+  localparam int FILL_CLASS = 15;
+
+  // Tags of every entry in the words of a relocation path, before the move
+  function automatic void path_tags(bit [61:0] fresh, outcome_t o, ref bit [61:0] tags [$]);
+    bit [9:0] word;
+    bit [63:0] e;
+    for (int s = 0; s <= o.moves; s++) begin
+      word = model.table_hash(s % 2, s == 0 ? fresh : o.moved[s-1]);
+      for (int n = 0; n < 2; n++) begin
+        e = model.entry[s % 2][word][n];
+        if (sav_model::is_occupied(e)) tags.push_back(e[61:0]);
+      end
+    end
+  endfunction
+
+  int victims_watched = 0;
+
+  // Relocate along a path of the given length with every key on the entries that move
+  task automatic relocation_watch(int moves, key_mode_t mode, output bit done);
+    outcome_t o;
+    bit [47:0] prefix;
+    bit [9:0] iface;
+    bit [61:0] fresh;
+    bit [61:0] victim;
+    bit [61:0] tags [$];
+    bit [9:0] support_iface;
+    bit [47:0] support_prefix;
+    int c;
+    key_t k;
+
+    done = 1'b0;
+    for (int trial = 0; trial < 6000 && !done; trial++) begin
+      prefix = random_prefix(FILL_CLASS);
+      iface = 10'(random_below(1024));
+      o = model.preview(insert_word(FILL_CLASS, iface, prefix));
+      done = o.status[6:0] == STATUS_DONE && o.moves == moves;
+    end
+    if (!done) return;
+
+    // Keep each victim's Bloom hit once it is deleted, so that only the table can answer for it
+    for (int v = 0; v < moves; v++) begin
+      victim = o.moved[v];
+      c = int'(victim[61:58]);
+      for (int j = 0; j < BANKS; j++) begin
+        entry_on_counter(c, j, model.counter_index(c, j, victim[57:48], victim[47:0]), 1'b0, support_iface, support_prefix);
+        void'(send(insert_word(c, support_iface, support_prefix)));
+      end
+    end
+    settle();
+    o = model.preview(insert_word(FILL_CLASS, iface, prefix));
+    if (o.status[6:0] != STATUS_DONE || o.moves == 0) begin
+      done = 1'b0;
+      return;
+    end
+
+    fresh = model.entry_tag(FILL_CLASS, iface, prefix);
+    path_tags(fresh, o, tags);
+    tags.push_back(fresh);
+    $display("  path of %0d moves over %0d entries", o.moves, tags.size());
+    focus.delete();
+    foreach (tags[i]) focus.push_back(key_of_tag(tags[i]));
+    focus_percent = 100;
+    key_mode = mode;
+    void'(send(insert_word(FILL_CLASS, iface, prefix)));
+    settle();
+    foreach (tags[i]) begin
+      k = key_of_tag(tags[i]);
+      expect_model(k, VERDICT_PASS, "entry on a relocation path");
+      probe(k, 2);
+    end
+    wait_probes();
+
+    // Delete the moved entries one by one and look each up
+    for (int v = 0; v < o.moves; v++) begin
+      victim = o.moved[v];
+      focus.delete();
+      focus.push_back(key_of_tag(victim));
+      void'(send(delete_word(int'(victim[61:58]), victim[57:48], victim[47:0])));
+      settle();
+      k = key_of_tag(victim);
+      if (model_verdict(k) != VERDICT_PASS) victims_watched++;
+      probe(k, 4);
+      wait_probes();
+    end
+    focus_percent = 0;
+  endtask
 
   task automatic test_fill();
     int queued;
@@ -297,18 +409,21 @@
     bit [63:0] victim;
     bit [7:0] status;
     int kept;
+    int paths [5] = '{0, 0, 0, 0, 0};
+    bit watched;
+    live_t held [$];
 
-    configure_class(11, 1'b1, 48);
+    configure_class(FILL_CLASS, 1'b1, 48);
     configure_class(2, 1'b1, 20);
     enable_groups(32'hFFFF_FFFF);
     settle();
 
-    $display("fill: inserting random /48 prefixes into class 11");
+    $display("fill: inserting random /48 prefixes into class %0d", FILL_CLASS);
     key_mode = KEYS_NONE;
     queued = 0;
     while (first_full_entries < 0) begin
       if (tx_queue.size() < 8) begin
-        void'(send(insert_word(11, 10'(random_below(1024)), random64())));
+        void'(send(insert_word(FILL_CLASS, 10'(random_below(1024)), random64())));
         queued++;
         if (queued % 1000 == 0) $display("  %0d inserts queued, %0d held", queued, live.size());
       end else begin
@@ -331,9 +446,20 @@
     wait_probes();
     forced_only = 1'b0;
 
-    // Covering /20 prefixes make Bloom false positives of class 11 visible as punts
+    // Covering /20 prefixes make Bloom false positives of the filled class visible as punts
     for (int n = 0; n < 40; n++) void'(send(insert_word(2, 10'(random_below(1024)), random64())));
     settle();
+
+    // Keys on every entry of a relocation path while it moves, and on each victim once deleted
+    $display("fill: relocation paths under lookup");
+    key_hit_percent = 80;
+    key_ipv6_percent = 90;
+    for (int moves = 1; moves <= 4; moves++) begin
+      for (int round = 0; round < 2; round++) begin
+        relocation_watch(moves, round == 0 ? KEYS_EVEN : KEYS_GROUPED, watched);
+        if (watched) paths[moves]++;
+      end
+    end
 
     // Relocations next to a second update in flight, with grouped idle slots
     $display("fill: relocations with a second update in flight");
@@ -342,28 +468,42 @@
     key_ipv6_percent = 90;
     repeat (300) begin
       item = live[random_below(live.size())];
-      if (item.c == 11) begin
+      if (item.c == FILL_CLASS) begin
         live_remove(item.c, item.iface, item.prefix);
         void'(send(delete_word(item.c, item.iface, item.prefix)));
       end
     end
     settle();
+
+    // Paths of two moves need a free entry in a half-0 word, which only deletes leave
+    for (int moves = 1; moves <= 4; moves++) begin
+      if (paths[moves] > 0) continue;
+      for (int round = 0; round < 2; round++) begin
+        relocation_watch(moves, round == 0 ? KEYS_GROUPED : KEYS_EVEN, watched);
+        if (watched) paths[moves]++;
+      end
+    end
+    $display("fill: relocation paths watched by length 1 to 4: %0d %0d %0d %0d, %0d deleted victims looked up",
+             paths[1], paths[2], paths[3], paths[4], victims_watched);
+    if (paths[1] == 0 || paths[2] + paths[3] + paths[4] == 0) fail("no relocation path of one move or of more found to watch");
+    key_mode = KEYS_GROUPED;
+
     found = 0;
     for (int trial = 0; trial < 2000 && found < 30; trial++) begin
       prefix = random64();
       iface = 10'(random_below(1024));
-      o = model.preview(insert_word(11, iface, prefix));
+      o = model.preview(insert_word(FILL_CLASS, iface, prefix));
       if (o.status[6:0] != STATUS_DONE || o.moves == 0) continue;
       found++;
-      w0 = word_of(11, iface, prefix, 0);
+      w0 = word_of(FILL_CLASS, iface, prefix, 0);
       victim = sav_model::is_occupied(model.entry[0][w0][0]) ? model.entry[0][w0][0] : model.entry[0][w0][1];
-      void'(send(insert_word(11, iface, prefix)));
+      void'(send(insert_word(FILL_CLASS, iface, prefix)));
       void'(send(delete_word(int'(victim[61:58]), victim[57:48], victim[47:0])));
       void'(send(insert_word(int'(victim[61:58]), victim[57:48], victim[47:0])));
-      void'(send(delete_word(11, iface, prefix)));
-      void'(send(insert_word(11, iface, prefix)));
+      void'(send(delete_word(FILL_CLASS, iface, prefix)));
+      void'(send(insert_word(FILL_CLASS, iface, prefix)));
       focus.delete();
-      focus.push_back(key_for(11, iface, prefix));
+      focus.push_back(key_for(FILL_CLASS, iface, prefix));
       focus.push_back(key_for(int'(victim[61:58]), victim[57:48], victim[47:0]));
       focus_percent = 40;
       settle();
@@ -381,8 +521,8 @@
           item = live[random_below(live.size())];
           void'(send(insert_word(item.c, item.iface, with_noise(item.c, item.prefix))));
         end
-        1: void'(send(delete_word(11, 10'(random_below(1024)), random64())));
-        default: queue_update(3700, 11);
+        1: void'(send(delete_word(FILL_CLASS, 10'(random_below(1024)), random64())));
+        default: queue_update(3700, FILL_CLASS);
       endcase
       if (tx_queue.size() > 12) settle();
     end
@@ -390,6 +530,31 @@
     key_mode = KEYS_NONE;
     read_register(ADDRESS_TABLE_ENTRIES, entries_read);
     $display("fill: %0d entries held at the end", entries_read);
+
+    // Load the same prefixes after a core reset, where an entry that the clear missed would answer duplicate
+    held = live;
+    $display("fill: core reset and reload of %0d prefixes", held.size());
+    key_mode = KEYS_EVEN;
+    @(posedge clk);
+    #0.17;
+    pulse_reset(1'b1, 1'b0);
+    core_cycles(CLEAR_CYCLES + 20);
+    wait_ring_ready();
+    configure_class(FILL_CLASS, 1'b1, 48);
+    configure_class(2, 1'b1, 20);
+    enable_groups(32'hFFFF_FFFF);
+    settle();
+    key_mode = KEYS_NONE;
+    foreach (held[i]) begin
+      while (tx_queue.size() >= 8) @(posedge ring_clk);
+      void'(send(insert_word(held[i].c, held[i].iface, held[i].prefix)));
+    end
+    settle();
+    read_register(ADDRESS_TABLE_ENTRIES, entries_read);
+    $display("fill: %0d entries held after the reload", entries_read);
+    if (model.table_entries < held.size() * 9 / 10) begin
+      fail($sformatf("reload refused too often: %0d of %0d held", model.table_entries, held.size()));
+    end
   endtask
 
 
@@ -638,6 +803,71 @@
     end
   endtask
 
+  // Class settings, counters and entries from before a core reset must all be gone after it
+  task automatic core_reset_leftovers();
+    bit [9:0] iface;
+    bit [47:0] kept [CLASSES];
+    bit [9:0] class_iface [CLASSES];
+    int shortest;
+    key_t k;
+
+    key_mode = KEYS_EVEN;
+    iface = 10'(random_below(1024));
+    for (int c = 0; c < CLASSES; c++) begin
+      kept[c] = random_prefix(c);
+      void'(send(insert_word(c, iface, kept[c])));
+    end
+    settle();
+    @(posedge clk);
+    #0.17;
+    pulse_reset(1'b1, 1'b0);
+    core_cycles(CLEAR_CYCLES + 20);
+    wait_ring_ready();
+
+    // Every class is IPv4 of length 0 again, so one entry passes every IPv4 key of its interface
+    enable_groups(32'hFFFF_FFFF);
+    for (int c = 0; c < CLASSES; c++) begin
+      class_iface[c] = 10'(64 * c + random_below(64));
+      void'(send(insert_word(c, class_iface[c], random64())));
+    end
+    settle();
+    for (int c = 0; c < CLASSES; c++) begin
+      k.address = {random64(), random64()};
+      k.iface = class_iface[c];
+      k.ipv6 = 1'b0;
+      expect_model(k, VERDICT_PASS, $sformatf("IPv4 key on class %0d after the reset", c));
+      probe(k, 2);
+      k.ipv6 = 1'b1;
+      expect_model(k, VERDICT_DROP, $sformatf("IPv6 key on class %0d after the reset", c));
+      probe(k);
+    end
+    wait_probes();
+    for (int c = 0; c < CLASSES; c++) void'(send(delete_word(c, class_iface[c], '0)));
+    settle();
+
+    // With the classes as before, each kept prefix sits only in the shortest class of its family
+    configure_standard();
+    settle();
+    for (int c = 0; c < CLASSES; c++) begin
+      shortest = c < FIRST_IPV6_CLASS ? 0 : FIRST_IPV6_CLASS;
+      if (c != shortest) void'(send(insert_word(shortest, iface, kept[c])));
+    end
+    settle();
+    for (int c = 0; c < CLASSES; c++) begin
+      if (c == 0 || c == FIRST_IPV6_CLASS) continue;
+      k = key_for(c, iface, kept[c]);
+      expect_model(k, VERDICT_PASS, $sformatf("class %0d prefix in the shortest class after the reset", c));
+      probe(k, 2);
+    end
+    wait_probes();
+
+    // The kept prefixes are new entries again
+    for (int c = 0; c < CLASSES; c++) void'(send(insert_word(c, iface, kept[c])));
+    settle();
+    for (int c = 0; c < CLASSES; c++) probe_prefix(c, iface, kept[c], VERDICT_PASS, "kept prefix loaded again", 1);
+    wait_probes();
+  endtask
+
   task automatic test_resets();
     int ticket;
     bit [63:0] word;
@@ -648,6 +878,9 @@
 
     // Each reset alone in mid-traffic, then both together
     for (int round = 0; round < 6; round++) traffic_reset(round % 3);
+
+    $display("resets: state left from before a core reset");
+    core_reset_leftovers();
 
     // Overlapping resets of different lengths
     $display("resets: overlapping core and ring resets");
@@ -1045,16 +1278,83 @@
     empty_class(10);
   endtask
 
+  // Updates back to back on one counter word of each bank of class c. The key's other banks are held up
+  // and a decoy class hits it too, so that an increment lost shows as a miss and a decrement lost as a punt.
+  task automatic hazard_counter_words(int c);
+    key_mode_t patterns [4] = '{KEYS_PAIRS, KEYS_EVEN, KEYS_GROUPED, KEYS_NONE};
+    int decoy;
+    bit [9:0] iface;
+    bit [47:0] prefix;
+    bit [9:0] decoy_iface [BANKS];
+    bit [47:0] decoy_prefix [BANKS];
+    bit [9:0] support_iface [BANKS];
+    bit [47:0] support_prefix [BANKS];
+    bit [9:0] neighbour_iface;
+    bit [47:0] neighbour;
+    key_t k;
+    bit [47:0] folded;
+
+    decoy = c ^ 1;
+    iface = 10'(random_below(1024));
+    prefix = random_prefix(c);
+    k = key_for(c, iface, prefix);
+    folded = sav_model::fold(k.address, k.ipv6);
+    for (int j = 0; j < BANKS; j++) begin
+      entry_on_counter(decoy, j, model.counter_index(decoy, j, iface, folded), 1'b0, decoy_iface[j], decoy_prefix[j]);
+      void'(send(insert_word(decoy, decoy_iface[j], decoy_prefix[j])));
+    end
+    settle();
+
+    for (int j = 0; j < BANKS; j++) begin
+      key_mode = KEYS_EVEN;
+      for (int other = 0; other < BANKS; other++) begin
+        if (other == j) continue;
+        entry_on_counter(c, other, model.counter_index(c, other, iface, prefix), 1'b0, support_iface[other], support_prefix[other]);
+        void'(send(insert_word(c, support_iface[other], support_prefix[other])));
+      end
+      settle();
+      entry_on_counter(c, j, model.counter_index(c, j, iface, prefix), 1'b1, neighbour_iface, neighbour);
+
+      // Two increments on one word
+      key_mode = patterns[(c + j) % 4];
+      void'(send(insert_word(c, iface, prefix)));
+      void'(send(insert_word(c, neighbour_iface, neighbour)));
+      settle();
+      key_mode = KEYS_EVEN;
+      expect_model(k, c > decoy ? VERDICT_PASS : VERDICT_PUNT, $sformatf("class %0d bank %0d after two inserts", c, j));
+      probe(k, 3);
+      probe(key_for(c, neighbour_iface, neighbour), 2);
+      wait_probes();
+
+      // Two decrements on one word
+      key_mode = patterns[(c + j) % 4];
+      void'(send(delete_word(c, iface, prefix)));
+      void'(send(delete_word(c, neighbour_iface, neighbour)));
+      settle();
+      key_mode = KEYS_EVEN;
+      expect_model(k, VERDICT_DROP, $sformatf("class %0d bank %0d after two deletes", c, j));
+      probe(k, 3);
+      wait_probes();
+
+      for (int other = 0; other < BANKS; other++) begin
+        if (other != j) void'(send(delete_word(c, support_iface[other], support_prefix[other])));
+      end
+    end
+    for (int j = 0; j < BANKS; j++) void'(send(delete_word(decoy, decoy_iface[j], decoy_prefix[j])));
+    settle();
+  endtask
+
+  // Classes of the hazard runs: IPv4 0 to 7, IPv6 8 to 15
+  int hazard_length [CLASSES] = '{16, 12, 22, 24, 20, 24, 24, 24, 32, 36, 48, 40, 44, 48, 48, 48};
+
   task automatic test_hazards();
     key_mode_t patterns [3] = '{KEYS_PAIRS, KEYS_EVEN, KEYS_GROUPED};
-    configure_class(1, 1'b0, 12);
-    configure_class(3, 1'b0, 24);
-    configure_class(4, 1'b0, 20);
-    configure_class(5, 1'b0, 24);
-    configure_class(8, 1'b1, 32);
-    configure_class(10, 1'b1, 48);
+    for (int c = 0; c < CLASSES; c++) configure_class(c, c >= FIRST_IPV6_CLASS, hazard_length[c]);
     enable_groups(32'hFFFF_FFFF);
     settle();
+
+    $display("hazards: updates on one counter word in every class and bank");
+    for (int c = 0; c < CLASSES; c++) hazard_counter_words(c);
 
     foreach (patterns[p]) begin
       $display("hazards: adjacent idle slots, absent deletes and duplicate inserts (R1), pattern %0d", p);
@@ -1079,6 +1379,42 @@
   // ------------------------------------------------------------------
   // Verdict rules one by one
 
+  // Right after a reset: entries on the first and last table words, and the key of the all-ones tag
+  task automatic reset_leftovers();
+    bit [9:0] words [2] = '{10'h000, 10'h3FF};
+    bit [9:0] iface;
+    bit [9:0] support_iface;
+    bit [47:0] support_prefix;
+    bit [63:0] e;
+    key_t k;
+
+    configure_class(15, 1'b1, 48);
+    settle();
+    for (int j = 0; j < BANKS; j++) begin
+      entry_on_counter(15, j, model.counter_index(15, j, 10'h3FF, '1), 1'b0, support_iface, support_prefix);
+      void'(send(insert_word(15, support_iface, support_prefix)));
+    end
+    settle();
+    k = key_for(15, 10'h3FF, '1);
+    expect_model(k, VERDICT_DROP, "all-ones tag without its entry");
+    probe(k, 4);
+
+    foreach (words[w]) begin
+      iface = 10'(random_below(200));
+      repeat (2) insert_now(15, iface, prefix_on_word(15, iface, 0, words[w], '0));
+      repeat (2) place_in_second_half(15, iface, words[w], '0);
+      for (int h = 0; h < 2; h++) begin
+        for (int n = 0; n < 2; n++) begin
+          e = model.entry[h][words[w]][n];
+          k = key_of_tag(e[61:0]);
+          expect_model(k, VERDICT_PASS, "entry on the first or last table word");
+          probe(k, 2);
+        end
+      end
+    end
+    wait_probes();
+  endtask
+
   task automatic test_verdicts();
     bit [9:0] iface;
     bit [9:0] off_iface;
@@ -1090,6 +1426,7 @@
     bit [47:0] k;
     bit [47:0] part;
     bit [47:0] same [$];
+    bit fresh;
     bit [11:0] index;
     key_t probe_key;
     bit [7:0] status;
@@ -1107,6 +1444,9 @@
     settle();
     key_mode = KEYS_EVEN;
     key_hit_percent = 50;
+
+    $display("verdicts: first and last table words after the reset");
+    reset_leftovers();
 
     iface = 10'(random_below(200));
     off_iface = 10'(224 + random_below(32));
@@ -1213,7 +1553,12 @@
     k = random_prefix(1);
     index = model.counter_index(1, 0, count_iface, k);
     same.push_back(k);
-    while (same.size() < 17) same.push_back(prefix_on_counter(1, count_iface, 0, index, k));
+    while (same.size() < 17) begin
+      part = prefix_on_counter(1, count_iface, 0, index, k);
+      fresh = 1'b1;
+      foreach (same[n]) if (same[n] == part) fresh = 1'b0;
+      if (fresh) same.push_back(part);
+    end
     foreach (same[n]) begin
       request(insert_word(1, count_iface, same[n]), status);
       if (n >= 15 && status != (STATUS_DONE | STATUS_SATURATED)) fail($sformatf("insert onto a full counter gives %h", status));
@@ -1231,6 +1576,25 @@
     for (int j = 1; j < BANKS; j++) insert_now(1, count_iface, prefix_on_counter(1, count_iface, j, model.counter_index(1, j, count_iface, k), k));
     probe_prefix(1, count_iface, k, VERDICT_PUNT, "stuck counter false positive", 4);
     wait_probes();
+
+    $display("verdicts: classes 12 to 15 beside the classes that share their bank hashes");
+    for (int c = 8; c < 11; c++) configure_class(c, 1'b1, 48);
+    for (int c = 12; c < 15; c++) configure_class(c, 1'b1, 48);
+    settle();
+    for (int g = 0; g < 4; g++) begin
+      x = random_prefix(8 + g);
+      insert_now(8 + g, iface, x);
+      probe_prefix(8 + g, iface, x, VERDICT_PASS, "class below its hash partner", 3);
+      insert_now(12 + g, iface, x);
+      probe_prefix(12 + g, iface, x, VERDICT_PASS, "class and its hash partner", 3);
+      wait_probes();
+      delete_now(8 + g, iface, x);
+      probe_prefix(12 + g, iface, x, VERDICT_PASS, "hash partner alone", 3);
+      wait_probes();
+      delete_now(12 + g, iface, x);
+      probe_prefix(12 + g, iface, x, VERDICT_DROP, "neither class", 3);
+      wait_probes();
+    end
 
     $display("verdicts: damaged entry on a disabled interface");
     expect_status(write_word(ADDRESS_TEST_CONTROL, 32'h1), STATUS_DONE, "arm parity error");
@@ -1254,11 +1618,12 @@
   // Ring requests, registers, buffer and sensor
 
   task automatic test_requests();
-    bit [9:0] unknown [$] = '{10'h020, 10'h0FF, 10'h10C, 10'h10F, 10'h11C, 10'h11F, 10'h125, 10'h12F, 10'h131, 10'h1FF,
-                              10'h202, 10'h2FF, 10'h3FF};
+    bit [9:0] unknown [$] = '{10'h020, 10'h0FF, 10'h125, 10'h12F, 10'h131, 10'h13F, 10'h1FF, 10'h202, 10'h2FF, 10'h3FF};
     bit [9:0] read_only [$];
     bit [63:0] word;
     bit [31:0] value;
+    bit [9:0] iface;
+    bit [47:0] prefix;
     longint taken_before;
     int ticket;
 
@@ -1288,9 +1653,15 @@
       word[47:0] = random64();
       void'(send(word));
     end
-    for (int c = 12; c < 16; c++) begin
-      void'(send(insert_word(c, 10'(random64()), random64())));
-      void'(send(delete_word(c, 10'(random64()), random64())));
+    for (int c = 12; c < CLASSES; c++) begin
+      iface = 10'(random64());
+      prefix = random64();
+      void'(send(insert_word(c, iface, prefix)));
+      void'(send(insert_word(c, iface, prefix)));
+      void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'(c))));
+      void'(send(delete_word(c, iface, prefix)));
+      void'(send(delete_word(c, iface, prefix)));
+      void'(send(read_word(ADDRESS_CLASS_ENTRIES + 10'(c))));
     end
     void'(send(write_word(ADDRESS_TEST_CONTROL, 32'hFFFF_FFFE)));
     void'(send(read_word(ADDRESS_TEST_CONTROL)));
@@ -1325,9 +1696,21 @@
     ring_cycles(400);
     if (ring_in_ready !== 1'b0) fail("ring_in_ready still 1 after 100 requests with the ring out stalled");
     $display("  %0d words taken before the buffer filled", words_taken - taken_before);
-    if (words_taken - taken_before < 64) fail("the buffer took fewer than 64 words");
+    if (words_taken - taken_before < BUFFER_WORDS) fail($sformatf("the buffer took fewer than %0d words", BUFFER_WORDS));
     ready_mode = READY_RANDOM;
     ready_percent = 40;
+    settle();
+
+    // Two sensor responses that cannot leave must stop the ring input
+    $display("requests: two sensor responses waiting");
+    ready_mode = READY_NEVER;
+    taken_before = words_taken;
+    for (int n = 0; n < 3; n++) void'(send(read_word(n == 1 ? ADDRESS_SENSOR_STATUS : ADDRESS_SENSOR_CONTROL)));
+    void'(send(read_word(ADDRESS_TABLE_ENTRIES)));
+    ring_cycles(100);
+    $display("  %0d words taken with the ring out stalled", words_taken - taken_before);
+    if (ring_in_ready !== 1'b0) fail("ring_in_ready still 1 with two sensor responses waiting");
+    ready_mode = READY_ALWAYS;
     settle();
 
     $display("requests: held responses and gaps on the ring");
@@ -1400,7 +1783,7 @@
           void'(send(insert_word(item.c, item.iface, with_noise(item.c, item.prefix))));
         end
       end
-      11: void'(send(delete_word(random_below(12), 10'(random64()), random64())));
+      11: void'(send(delete_word(random_below(CLASSES), 10'(random64()), random64())));
       12, 13: begin
         word = read_word(10'(random64()));
         if (random_below(2) == 0) word[57:48] = 10'h100 + 10'(random_below(53));
