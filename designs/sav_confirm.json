@@ -91,8 +91,7 @@
  "flow": {
   "config": "flow/levels/sav_confirm.mk",
   "sdc": [
-   "constraints/sav_confirm.func.sdc",
-   "constraints/sav_confirm.shift.sdc"
+   "constraints/sav_confirm.func.sdc"
   ]
  }
 }

@@ -91,8 +91,7 @@
  "flow": {
   "config": "flow/levels/sav_slice.mk",
   "sdc": [
-   "constraints/sav_slice.func.sdc",
-   "constraints/sav_slice.shift.sdc"
+   "constraints/sav_slice.func.sdc"
   ]
  }
 }

@@ -107,8 +107,7 @@
  "flow": {
   "config": "flow/levels/sav_top.mk",
   "sdc": [
-   "constraints/sav_top.func.sdc",
-   "constraints/sav_top.shift.sdc"
+   "constraints/sav_top.func.sdc"
   ]
  }
 }

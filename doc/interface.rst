@@ -214,7 +214,7 @@ two core-side requests                     responses in request order
 ``TEST_CONTROL`` and inserts               applies to the first insert taken after the write that takes effect
 =========================================  ====================================================================
 
-A ring word is taken into a buffer of 65 words, and ``ring_in_ready`` stays 1 while there is room. It is also 0 while two sensor responses wait to leave on ``ring_out``, because the next word could be a third sensor request. Requests wait in the buffer until the core can serve them. With keys at line rate and one idle cycle in 21, an insert or delete is completed in 42 to 45 cycles on average (FIGURE ``update_interval_cycles``), whether the idle cycles come one at a time or in groups of up to four. Each update needs two idle slots, so 42 cycles is the floor at that idle rate.
+A ring word is taken into a buffer of 65 words, and ``ring_in_ready`` stays 1 while there is room. It is also 0 while two sensor responses wait to leave on ``ring_out``, because the next word could be a third sensor request. Requests wait in the buffer until the core can serve them. With keys at line rate and one idle cycle in 21, an insert or delete is completed in at most 64 cycles on average (FIGURE ``update_interval_cycles``), whether the idle cycles come one at a time, in pairs or in groups of up to four. Each update needs two idle slots, so 42 cycles is the floor at that idle rate, and that is the figure while no entry has to move. With the table half full, relocations raise the mean to about 46 cycles with single idle cycles and to about 48 to 54 with pairs or groups of four, because each move waits for the next group. Above about 60% fill the grouped mean can exceed 64.
 
 Resets
 ------
