@@ -16,6 +16,7 @@ STAGE := flow/stage.sh
 LEVELS := sav_slice sav_confirm sav_top
 PARTITIONS := sav_slice sav_confirm
 STAGES := synth floorplan macros pins pdn place
+MODEL_CORNERS := ss tt ff
 
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 
@@ -25,10 +26,11 @@ include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 SYNTH_VT ?= LVT RVT
 ABC_DELAY_PS ?= 600
 
-.PHONY: all ci counts libs clean $(LEVELS) sav_top-synth \
-  $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(STAGES)))
+.PHONY: all ci counts libs clean $(LEVELS) sav_top-flat \
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) \
+  $(foreach level,$(PARTITIONS),$(level)-abstract $(level)-models $(addprefix $(level)-model-,$(MODEL_CORNERS)))
 
-all: $(addsuffix -place,$(PARTITIONS)) sav_top-synth
+all: sav_top-flat $(addsuffix -models,$(PARTITIONS))
 
 # Place the main partition with every check that CI needs
 ci: sav_slice-place
@@ -83,10 +85,66 @@ $(1)-place: $(1)-pdn
 $(1): $(1)-place
 endef
 
+# Abstracts of a placed partition
+# The LEF, netlist and parasitics come from one session, and each corner's
+# timing model from a session of its own with only that corner loaded.
+define abstract_rules
+$(1)-abstract: $(1)-place
+	@$(STAGE) $(1) abstract place $(1).lef $$($(1)_COMMON) flow/abstract.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/abstract.tcl
+
+$(1)-models: $(addprefix $(1)-model-,$(MODEL_CORNERS))
+endef
+
+define model_rule
+$(1)-model-$(2): $(1)-place
+	@$(STAGE) $(1) model_$(2) place $(1)_$(2).lib flow/timing_model.tcl constraints/$(1).func.sdc -- \
+	  $$($(1)_ENV) CORNER=$(2) $(OPENROAD) flow/timing_model.tcl
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level),$(patsubst sav_%,%,$(level)))))
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(foreach corner,$(MODEL_CORNERS),$(eval $(call model_rule,$(level),$(corner)))))
 
-sav_top: sav_top-synth
+# Physical stages of the top
+# The top reads the partitions' abstracts and slow-corner models, so a change
+# in either reruns its floorplan and every later stage.
+sav_top_ENV = env LEVEL=sav_top LEVEL_DIR=build/sav_top MACROS="$(sav_top_LAYOUT_MACROS)"
+sav_top_VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/$(level)_ss.lib) \
+  views/thermal_sensor.lef views/thermal_sensor_ss.lib
+sav_top_COMMON = flow/common.tcl flow/top_common.tcl flow/levels/sav_top.tcl constraints/sav_top.func.sdc
+
+sav_top-floorplan: sav_top-synth $(addsuffix -abstract,$(PARTITIONS)) $(addsuffix -model-ss,$(PARTITIONS))
+	@$(STAGE) sav_top floorplan synth 2_1_floorplan.odb $(sav_top_COMMON) $(sav_top_VIEWS) flow/floorplan_top.tcl -- \
+	  $(sav_top_ENV) $(OPENROAD) flow/floorplan_top.tcl
+
+sav_top-macros: sav_top-floorplan
+	@$(STAGE) sav_top macros floorplan 2_2_macros.odb $(sav_top_COMMON) flow/macros_top.tcl -- \
+	  $(sav_top_ENV) $(OPENROAD) flow/macros_top.tcl
+
+sav_top-pins: sav_top-macros
+	@$(STAGE) sav_top pins macros 2_floorplan.odb $(sav_top_COMMON) flow/pins_top.tcl -- \
+	  $(sav_top_ENV) $(OPENROAD) flow/pins_top.tcl
+
+sav_top-pdn: sav_top-pins
+	@$(STAGE) sav_top pdn pins 3_pdn.odb $(sav_top_COMMON) flow/pdn_top.tcl -- \
+	  $(sav_top_ENV) $(OPENROAD) flow/pdn_top.tcl
+
+sav_top-place: sav_top-pdn
+	@$(STAGE) sav_top place pdn 4_place.odb $(sav_top_COMMON) flow/place_top.tcl -- \
+	  $(sav_top_ENV) $(OPENROAD) flow/place_top.tcl
+
+# Flat timing of the placed levels
+# Both netlists and every copy's parasitics, timed at the slow corner with
+# the top's constraints.
+sav_top_FLAT_INPUTS = $(foreach level,$(PARTITIONS),build/$(level)/4_place.v build/$(level)/4_place.spef)
+
+sav_top-flat: sav_top-place $(addsuffix -abstract,$(PARTITIONS))
+	@$(STAGE) sav_top flat place flat_timing.txt $(sav_top_FLAT_INPUTS) flow/flat_timing.tcl constraints/sav_top.func.sdc -- \
+	  env LEVEL=sav_top sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl
+
+sav_top: sav_top-place
 
 # Cell counts of every level and of the whole block
 counts: $(addsuffix -synth,$(LEVELS))

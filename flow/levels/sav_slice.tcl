@@ -11,13 +11,24 @@ set cell_growth 1.10
 set sram_halo 1.0
 
 # Macros
+# Six columns form three mirrored pairs, each round a channel of at most
+# 12 um, and a logic strip along the pin edge holds the rest.
 set sram_master fakeram_256x64
 set pin_channel 12.0
-
-# Keep a logic strip beside the five SRAM columns
 set min_logic_strip 12.0
 set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]
-set min_core_width [expr {5 * $sram_width + 2 * $pin_channel + 5 * $sram_halo + $min_logic_strip}]
+set min_core_width [expr {6 * $sram_width + 3 * $pin_channel + 5 * $sram_halo + $min_logic_strip}]
+
+# Class 3 takes the spare south place of every pair, so its three-way hit
+# collects from all three channels.
+set crossing_class 3
+
+# Keep the crossing corner free
+# The 14 x 10 um sensor stands in the 12 um horizontal channel at the
+# crossing, 1 um into each slice column and 1 um clear of each slice row. Its
+# 3 um keep-out therefore reaches 4 um into the slice from the pin edge and
+# 2 um from the south edge, and no cell, tap or end cap may stand there.
+set crossing_block {4.0 2.0}
 
 # Pins
 # The pins face the vertical channel, near the crossing, so that the four
@@ -30,12 +41,12 @@ set pin_groups {
 set place_density 0.62
 
 # Reports
-# Each path runs from a class's SRAMs to its hit register. Class 2 has the
-# SRAMs of column 4 and one of column 3, so its hit path from that bank
-# crosses two SRAM columns.
+# Each path runs from a class's SRAMs to its hit register. The far bank of
+# class 3 stands in the westmost pair, so its path crosses four SRAM columns.
 set reported_paths {
   {class0_hit g_class?0?* hit?0?*}
   {class1_hit g_class?1?* hit?1?*}
   {class2_hit g_class?2?* hit?2?*}
-  {class2_far_bank_hit g_class?2?*g_bank?2?* hit?2?*}
+  {class3_hit g_class?3?* hit?3?*}
+  {class3_far_bank_hit g_class?3?*g_bank?0?* hit?3?*}
 }

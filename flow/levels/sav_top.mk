@@ -42,3 +42,6 @@ sav_top_RTL := \
 
 sav_top_MACROS := fakeregfile_64x64 fakeram_256x64 fakeram_256x128
 sav_top_BLACKBOXES := sav_slice sav_confirm thermal_sensor
+
+# Macros that the top's layout holds itself
+sav_top_LAYOUT_MACROS := fakeregfile_64x64

@@ -1,0 +1,67 @@
+# Top settings
+
+# Floorplan
+# The die is sized from the partitions' outlines with the strips and channels
+# below. The width is rounded up to the site and M5 grid, and the height to a
+# row pair and the M4 pitch, which leaves about 1.5 um at the north and south
+# edges.
+set west_strip 20.0
+set vertical_channel 12.0
+set horizontal_channel 12.0
+set confirm_channel 12.0
+set south_channel 12.0
+set east_strip 8.0
+set edge_margin 1.5
+set core_margin 0.27
+
+# Macros
+# The four copies of the slice are turned so that their pin corners meet at
+# the crossing. The sensor stands in the horizontal channel at the crossing,
+# on the 0.048 um grid of its pins.
+set slice_places {
+  u_slice0 north west R0
+  u_slice1 north east MY
+  u_slice2 south west MX
+  u_slice3 south east R180
+}
+set partition_halo 1.0
+set sram_halo 1.0
+set sensor_master thermal_sensor
+set sensor_grid 0.048
+set sensor_keepout 3.0
+
+# The register file stands at the north end of the west strip, turned so that
+# its pins face the strip's logic.
+set regfile_master fakeregfile_64x64
+set regfile_orient MY
+
+# Pins
+# Pins are placed on M4 and M5. The clock pin stands alone on M7 at the
+# middle of the south edge, where the trunk runs north over u_slice3.
+set clock_port clk
+set clock_pin_layer M7
+set clock_pin_size {0.032 0.192}
+
+# Power grid
+# The partitions' M6 straps and the top's own M6 straps in the channels are
+# joined by M7 straps over the whole die.
+set m7_strap_width 0.544
+set m7_strap_spacing 0.2
+set m7_strap_pitch 10.8
+
+# Placement
+set place_density 0.55
+
+# Reports
+# Each entry names the start and end of a top path, by cells, pins or ports.
+set reported_paths {
+  {broadcast_to_slices {-from cells g_broadcast*} {-to pins u_slice*/slot_*}}
+  {slices_to_collection {-through pins u_slice*/hit*} {-to cells u_pick.hits*}}
+  {class_pick {-from cells u_pick.hits*} {-to cells u_pick.request*}}
+  {pick_to_confirm {-from cells u_pick.*} {-to pins u_confirm/request_*}}
+  {confirm_to_verdict {-through pins u_confirm/response_*} {-to cells u_output.*}}
+  {confirm_to_answer {-through pins u_confirm/response_*} {-to cells u_answer.center*}}
+  {answer_to_engine {-from cells u_answer.center*} {-to cells u_answer.answer*}}
+  {key_ports {-from ports pkt_*}}
+  {verdict_ports {-to ports verdict_*}}
+}

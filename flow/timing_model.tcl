@@ -1,0 +1,66 @@
+# Partition timing model at one corner
+set_thread_count 4
+
+set platform $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set lib_dir $::env(LIB_DIR)
+set corner $::env(CORNER)
+
+read_db $level_dir/4_place.odb
+
+# Read this corner's Liberty alone
+# With several corners loaded, every model would get the slow corner's
+# clock-to-output. The SRAMs have only a typical view, which serves every
+# corner.
+suppress_message STA 1212
+foreach vt {LVT RVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_*.lib] 0]
+  }
+}
+foreach macro $::env(MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Read the constraints without the port drivers
+# write_timing_model would count the driving cell of the clock port into
+# every arc, so the driver is left to the top's own cells.
+set sdc [open constraints/$level.func.sdc]
+set model_sdc $level_dir/model_$corner.sdc
+set out [open $model_sdc w]
+foreach line [split [read $sdc] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $out $line
+  }
+}
+close $sdc
+close $out
+read_sdc $model_sdc
+
+# Write the model from placement parasitics and ideal clocks
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set name ${level}_$corner
+set model $level_dir/$name.lib
+write_timing_model -library_name $name -cell_name $level $model
+
+# Zero the clock tree arcs of the clock pin
+# With no clock tree yet, write_timing_model still gives the pin the delay of
+# the clock gates and the unbuffered clock net as its latency, and the top
+# subtracts that latency from every clock-to-output arc under ideal clocks.
+set file [open $model]
+set lines [split [read $file] "\n"]
+close $file
+set tree_values 0
+set out [open $model w]
+foreach line $lines {
+  if {[string match "*timing_type : max_clock_tree_path;*" $line]} {
+    set tree_values 2
+  } elseif {$tree_values && [regsub {values\("[^"]*"\)} $line {values("0.00000")} line]} {
+    incr tree_values -1
+  }
+  puts $out $line
+}
+close $out
+puts "SUMMARY $level model $corner written, clock tree arcs zeroed"
