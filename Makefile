@@ -26,14 +26,15 @@ include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 SYNTH_VT ?= LVT RVT
 ABC_DELAY_PS ?= 600
 
-.PHONY: all ci counts libs clean $(LEVELS) sav_top-flat \
+.PHONY: all ci counts libs clean checks fourstate fourstate-bad floorplan-check floorplan-bad pictures $(LEVELS) sav_top-flat \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) \
   $(foreach level,$(PARTITIONS),$(level)-abstract $(level)-models $(addprefix $(level)-model-,$(MODEL_CORNERS)))
 
 all: sav_top-flat $(addsuffix -models,$(PARTITIONS))
 
-# Place the main partition with every check that CI needs
-ci: sav_slice-place
+# Checks of every landing: function, the slice through placement, floorplan and early sign-off
+ci:
+	scripts/ci.sh
 
 # Unpack the kit's Liberty into a run-time copy that ABC can read
 libs: build/lib/.unpacked
@@ -160,6 +161,25 @@ counts: $(addsuffix -synth,$(LEVELS))
 	  top=$$(awk '/^cells/ {print $$2}' build/sav_top/synth_cells.txt); \
 	  printf '%-12s %8s   (4 x slice + confirm + top)\n' total $$((4 * slice + confirm + top)); \
 	} | tee build/cell_counts.txt
+
+# Own checks: four-state reset simulation and the floorplan check, each with its bad case
+fourstate:
+	scripts/fourstate.sh --mode elab
+
+fourstate-bad:
+	tests/cases/fourstate_bad/run.sh elab
+
+floorplan-check: $(addsuffix -place,$(LEVELS))
+	for level in $(LEVELS); do scripts/floorplan_check.sh $$level || exit 1; done
+
+floorplan-bad: sav_slice-place
+	tests/cases/floorplan_bad/run.sh
+
+checks: fourstate fourstate-bad floorplan-check floorplan-bad
+
+# Layout pictures of every level
+pictures: $(addsuffix -place,$(LEVELS))
+	for level in $(LEVELS); do scripts/layout_picture.sh $$level build/$$level/4_place.odb build/pictures/$$level.png 900 || exit 1; done
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

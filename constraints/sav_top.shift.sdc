@@ -114,7 +114,7 @@ set over_temp [get_pins u_sensor/over_temp]
 set alarm_stage [get_pins -of_objects [get_cells u_ring.u_sensor_registers.u_over_temp_sync.first_stage*] -filter "lib_pin_name == D"]
 set_output_delay {*}$ring -max 3000 [get_ports alarm]
 set_output_delay {*}$ring -min 0 [get_ports alarm]
-set_max_delay 1000 -ignore_clock_latency -through $over_temp -to [get_ports alarm]
-set_false_path -hold -through $over_temp -to [get_ports alarm]
-set_max_delay 1000 -ignore_clock_latency -through $over_temp -to $alarm_stage
-set_false_path -hold -through $over_temp -to $alarm_stage
+set_max_delay 1000 -ignore_clock_latency -from $over_temp -to [get_ports alarm]
+set_false_path -hold -from $over_temp -to [get_ports alarm]
+set_max_delay 1000 -ignore_clock_latency -from $over_temp -to $alarm_stage
+set_false_path -hold -from $over_temp -to $alarm_stage

@@ -26,9 +26,9 @@ proc verdict {condition} {
 # Widths are estimates that the first synthesis redoes, so they get a wide
 # band. Heights follow from the SRAM columns and the row grid.
 set targets {
-  sav_slice   {width 141 height 90 utilization 54 top_layer M6 chains 2}
-  sav_confirm {width 101 height 178 utilization 53 top_layer M6 chains 2}
-  sav_top     {width 435 height 196 aspect 2.2 top_layer M7 chains 16}
+  sav_slice   {width 157 height 95 utilization 54 top_layer M6 chains 2}
+  sav_confirm {width 94 height 179 utilization 53 top_layer M6 chains 2}
+  sav_top     {width 460 height 205 aspect 2.2 top_layer M7 chains 16}
 }
 if {![dict exists $targets $level]} {
   puts "floorplan_check: FAIL: unknown level $level"

@@ -48,11 +48,18 @@ view.load_layout(os.environ["DEF"], options, True)
 view.load_layer_props(os.environ["LYP"])
 view.max_hier()
 
-# Show cell outlines, macro obstructions and pins only
+# Show cell outlines and the M4 obstructions of macros and partitions
 layout = view.cellview(0).layout()
 for properties in view.each_layer():
     info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
-    properties.visible = info is not None and (info.datatype in (5,) or "OUTLINE" in str(info.name))
+    properties.visible = info is not None and (info.datatype == 5 or "OUTLINE" in str(info.name) or (info.layer, info.datatype) == (18, 3))
+for source, color in (("18/3", 0x4070c0), ("31/0", 0x806040)):
+    node = lay.LayerPropertiesNode()
+    node.source = source
+    node.fill_color = color
+    node.frame_color = color
+    node.dither_pattern = 5
+    view.insert_layer(view.end_layers(), node)
 outline = layout.top_cell().bbox()
 width = int(os.environ["WIDTH"])
 height = max(100, int(width * outline.height() / max(outline.width(), 1)))

@@ -49,3 +49,15 @@ reason = "scan flops are stitched into chains after placement, so the RTL ties t
 [power]
 from_ns = "loaded_start_ns"
 to_ns = "loaded_end_ns"
+
+# Partitions, hardened and placed as blocks
+[[macro]]
+name = "sav_slice"
+lef = "build/sav_slice/sav_slice.lef"
+lib = { slow = "build/sav_slice/sav_slice_ss.lib", typical = "build/sav_slice/sav_slice_tt.lib", fast = "build/sav_slice/sav_slice_ff.lib" }
+
+[[macro]]
+name = "sav_confirm"
+lef = "build/sav_confirm/sav_confirm.lef"
+lib = { slow = "build/sav_confirm/sav_confirm_ss.lib", typical = "build/sav_confirm/sav_confirm_tt.lib", fast = "build/sav_confirm/sav_confirm_ff.lib" }
+

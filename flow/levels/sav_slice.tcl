@@ -1,10 +1,11 @@
 # Slice settings
 
 # Floorplan
-# The die height is 42 times 2.16 um, the common multiple of a row pair and
-# the M4 pitch, and leaves room for two slice rows and the channel between
-# them.
-set die_height 90.72
+# The die height is 44 times 2.16 um, the common multiple of a row pair and
+# the M4 pitch. Two SRAM rows need 42 rows' worth, and the extra height lets
+# the slice narrow until the four slices, the confirm and the channels give a
+# die near 2.2:1.
+set die_height 95.04
 set core_margin 0.27
 set utilization 0.54
 set cell_growth 1.10
