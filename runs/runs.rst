@@ -1,12 +1,20 @@
 Run table
 =========
 
-Each row is one run of a level to the stage named. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the typical-only fakeram views, and 24 ps of setup uncertainty. Placement figures use ideal clocks and are estimates that rest on the typical-only SRAM Liberty. Area is the standard-cell area without SRAMs.
+Each row is one run of a level to the stage named. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the typical-only fakeram views, and 24 ps of setup uncertainty. Placement figures use ideal clocks and rest on the typical-only SRAM Liberty, so they are estimates. Area is the standard-cell area without SRAMs. Hold, overflow and DRC are filled in once the level is routed.
 
-====================  ===========  ===========  ========  ========  =========  ========  =====  ===========  ========================
-Run                   Level        Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Record
-====================  ===========  ===========  ========  ========  =========  ========  =====  ===========  ========================
-synth-c3              all          synthesis                                                                  first_synthesis.rst
-place-c3-slice        sav_slice    placement    +27       0                    0                2,006
-place-c3-confirm      sav_confirm  placement    +15       0                    0                1,957
-====================  ===========  ===========  ========  ========  =========  ========  =====  ===========  ========================
+.. csv-table::
+   :header: "Run", "Level", "Stage", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)", "Record"
+
+   "synth-c3", "all", "synthesis", "", "", "", "", "", "", "first_synthesis.rst"
+   "place-c3-slice", "sav_slice", "placement", "+27", "0", "", "", "", "2,006", ""
+   "place-c3-confirm", "sav_confirm", "placement", "+15", "0", "", "", "", "1,957", ""
+   "synth-c4", "all", "synthesis", "", "", "", "", "", "", "first_synthesis.rst"
+   "place-c4-wide", "sav_top", "placement", "+8", "0", "", "", "", "3,418", "outline.rst"
+   "place-c4-slice", "sav_slice", "placement", "+38", "0", "", "", "", "2,505", "outline.rst"
+   "place-c4-confirm", "sav_confirm", "placement", "+15", "0", "", "", "", "1,933", ""
+   "place-c4-top", "sav_top", "placement", "+15", "0", "", "", "", "3,394", "outline.rst"
+   "flat-c4", "all", "placement", "+15", "0", "", "", "", "", "outline.rst"
+   "function-1", "sav_top", "RTL bench", "", "", "", "", "", "", "mutants.rst"
+
+Runs ``place-c3-*`` were made at three classes per slice, the others at four. ``place-c4-wide`` is the first top placement, with the slice 90.72 um high.

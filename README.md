@@ -1,0 +1,76 @@
+# Ingress source-address validator
+
+The validator drops packets whose source address lies outside the customer cone provisioned on their ingress interface. One sits in each of the router's 32 pipelines. Every cycle at 1.25 GHz it takes a source address, family, interface and tag from the parser, folds the address to a 48-bit key, probes 16 length classes of counting Bloom filters in four probe slices, confirms the longest class that hits in a 4,096-entry two-choice exact table, and gives the forwarding block a pass, drop or punt verdict exactly 15 cycles later. The control plane inserts and deletes prefixes over a 250 MHz ring, and the updates use the idle cycles of the packet stream.
+
+It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, update engine, ring buffer, thermal sensor, class pick, output stage), four hardened `sav_slice` partitions and one hardened `sav_confirm` partition.
+
+![sav_top after global placement](runs/pictures/sav_top.png)
+
+The picture shows the top after global placement (run `place-c4-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
+
+**The block is not signed off.** Every level is placed on its floorplan and meets 0.8 ns at placement. Clock trees, routing, GDS, scan stitching and the full `signoff run` are not done yet.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Lookup rate | 1 a cycle | 1.000 verdicts a cycle | bench `+test=workload` |
+| Verdict latency | at most 20 cycles | 15 cycles, fixed | bench `+test=workload` |
+| Update interval | at most 64 cycles | 44.1 mean (42 without moves, up to 54 with grouped idle slots at half fill) | bench `+test=workload` |
+| Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
+| Core clock at SS | 0.8 ns | placed WNS +38 ps slice, +15 ps confirm, +15 ps top, +15 ps flat (estimates, ideal clocks) | `place-c4-*`, `flat-c4` |
+| Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505) | `synth-c4` |
+| SRAMs | 45 at three classes | 57 at four classes (48 + 8 + 1) | `synth-c4` |
+| Outline | near 2.2:1 | 460.1 x 205.2 um, 2.24:1 | `place-c4-top` |
+| Utilization | slice 54%, confirm 53% (routed) | 50.8% and 48.9% at placement | `place-c4-*` |
+| SLVT share | at most 28% | 0.0% slice, 0.8% confirm, 2.8% top | `place-c4-*` |
+| Insertion delay, skew, IR, DRC, LVS | see the specification | not measured yet | |
+
+Figures that rest on the typical-only fakeram Liberty are estimates. The run table and the records of the runs that decided something are in `runs/`.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off. Only `SIGNOFF PASS` at every level is signed off. It also uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, GNU make, Python 3 with docutils, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Test command
+
+```
+make ci
+```
+
+`.ci/run` installs what it needs and calls it. It runs, through `scripts/ci.sh`:
+
+- `signoff run signoff/sav_top.toml --only lock,design,bench,mutants` (the testbench on the RTL, nine runs, and mutants);
+- the flow of `sav_slice` through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin;
+- `scripts/floorplan_check.sh` on the placed slice and its bad cases in `tests/cases/floorplan_bad`;
+- `signoff run --early` on every level (the placed slice, the synthesized confirm and top).
+
+Open items stand in `signoff/pending`.
+
+## Building
+
+Make `build` a link to a folder outside the checkout (for example under `/var/cache`), or let make create it. Each stage is redone only when the content of its inputs changes.
+
+| Target | Result |
+|---|---|
+| `make counts` | synthesis of every level and the cell counts |
+| `make sav_slice-place`, `make sav_confirm-place` | a partition through global placement |
+| `make sav_top-place` | partitions, their abstracts and timing models, and the top through global placement |
+| `make all` | the above and flat timing across the levels |
+| `make checks` | own checks: four-state reset simulation and floorplan check, each with its bad case |
+| `make pictures` | layout pictures of every level |
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review table, integration notes |
+| `rtl/` | SystemVerilog of every level |
+| `models/` | simulation models of the SRAM macros and the sensor |
+| `views/` | LEF and Liberty of the sensor, written by `scripts/sensor_views.py` |
+| `model/`, `tb/` | reference model and self-checking testbench |
+| `constraints/` | SDC of every level in modes `func` and `shift` |
+| `flow/` | Yosys and OpenROAD stage scripts and per-level settings |
+| `signoff/`, `designs/` | sign-off configuration and the design descriptions |
+| `scripts/` | own checks and helpers |
+| `runs/` | run table, run records and layout pictures |
