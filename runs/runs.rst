@@ -16,5 +16,6 @@ Each row is one run of a level to the stage named. Timing is at the slow corner 
    "place-c4-top", "sav_top", "placement", "+15", "0", "", "", "", "3,394", "outline.rst"
    "flat-c4", "all", "placement", "+15", "0", "", "", "", "", "outline.rst"
    "function-1", "sav_top", "RTL bench", "", "", "", "", "", "", "mutants.rst"
+   "function-2", "sav_top", "RTL bench", "", "", "", "", "", "", "mutants.rst"
 
 Runs ``place-c3-*`` were made at three classes per slice, the others at four. ``place-c4-wide`` is the first top placement, with the slice 90.72 um high.

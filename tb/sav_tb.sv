@@ -982,6 +982,62 @@ module sav_tb;
     return '0;
   endfunction
 
+  // Find a new prefix whose words in both halves are the ones given. The table hash is linear in the tag
+  // bits, so the prefix bits that correct a random start are solved for by elimination.
+  function automatic bit [47:0] prefix_on_words(int c, bit [9:0] iface, bit [9:0] word0, bit [9:0] word1);
+    bit [19:0] basis [20];
+    bit [47:0] basis_bits [20];
+    bit [19:0] row;
+    bit [47:0] bits;
+    bit [19:0] residue;
+    bit [47:0] mask;
+    bit [47:0] prefix;
+    bit [61:0] tag;
+
+    // Reduce the word change of every prefix bit that the class keeps
+    mask = sav_model::prefix_mask(int'(model.length[c]));
+    foreach (basis[b]) begin
+      basis[b] = '0;
+      basis_bits[b] = '0;
+    end
+    for (int n = 0; n < 48; n++) begin
+      if (!mask[n]) continue;
+      row = {model.table_hash(1, 62'(1) << n), model.table_hash(0, 62'(1) << n)};
+      bits = 48'(1) << n;
+      for (int b = 19; b >= 0 && row != 0; b--) begin
+        if (!row[b]) continue;
+        if (basis[b] == 0) begin
+          basis[b] = row;
+          basis_bits[b] = bits;
+          row = '0;
+        end else begin
+          row ^= basis[b];
+          bits ^= basis_bits[b];
+        end
+      end
+    end
+
+    // Correct random starts until one gives a prefix that the class does not hold
+    for (int tries = 0; tries < 100; tries++) begin
+      prefix = random_prefix(c);
+      tag = model.entry_tag(c, iface, prefix);
+      residue = {model.table_hash(1, tag) ^ word1, model.table_hash(0, tag) ^ word0};
+      for (int b = 19; b >= 0; b--) begin
+        if (residue[b] && basis[b] != 0) begin
+          residue ^= basis[b];
+          prefix ^= basis_bits[b];
+        end
+      end
+      if (residue == 0 && !model.holds(c, iface, prefix)) return prefix;
+    end
+    fail("bench: no prefix found on the two table words");
+    return '0;
+  endfunction
+
+  function automatic bit word_empty(int h, bit [9:0] word);
+    return sav_model::is_free(model.entry[h][word][0]) && sav_model::is_free(model.entry[h][word][1]);
+  endfunction
+
   function automatic bit [9:0] word_of(int c, bit [9:0] iface, bit [47:0] prefix, int h);
     return model.table_hash(h, model.entry_tag(c, iface, prefix));
   endfunction

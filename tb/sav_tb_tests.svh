@@ -1278,6 +1278,216 @@
     empty_class(10);
   endtask
 
+  // Two updates back to back whose tags share the table word of one half only, in two classes so that
+  // no counter word is shared either. Half-1 placement needs both half-0 words filled first.
+  task automatic hazard_shared_table_word(key_mode_t mode, int half);
+    int classes [2] = '{13, 14};
+    bit [9:0] iface;
+    bit [9:0] shared;
+    bit [9:0] own [2];
+    bit [47:0] prefix [2];
+    bit [47:0] filler [$];
+    bit ok;
+
+    iface = 10'(random_below(1024));
+    do begin
+      shared = 10'(random64());
+      own[0] = 10'(random64());
+      own[1] = 10'(random64());
+      ok = own[0] != own[1] && word_empty(half, shared) && word_empty(1 - half, own[0]) && word_empty(1 - half, own[1]);
+    end while (!ok);
+    for (int n = 0; n < 2; n++) begin
+      if (half == 0) prefix[n] = prefix_on_words(classes[n], iface, shared, own[n]);
+      else prefix[n] = prefix_on_words(classes[n], iface, own[n], shared);
+    end
+
+    // Fill the half-0 words of the pair
+    if (half == 1) begin
+      for (int n = 0; n < 2; n++) begin
+        repeat (2) begin
+          filler.push_back(prefix_on_word(classes[0], iface, 0, own[n], prefix[0]));
+          void'(send(insert_word(classes[0], iface, filler[filler.size()-1])));
+        end
+      end
+    end
+    settle();
+
+    focus.delete();
+    for (int n = 0; n < 2; n++) focus.push_back(key_for(classes[n], iface, prefix[n]));
+    focus_percent = 40;
+    for (int round = 0; round < 2; round++) begin
+      key_mode = mode;
+      for (int n = 0; n < 2; n++) void'(send(insert_word(classes[n], iface, with_noise(classes[n], prefix[n]))));
+      settle();
+      key_mode = KEYS_EVEN;
+      for (int n = 0; n < 2; n++) probe_prefix(classes[n], iface, prefix[n], VERDICT_PASS, "pair on one table word", 2);
+      wait_probes();
+      key_mode = mode;
+      for (int n = 0; n < 2; n++) void'(send(delete_word(classes[round ^ n], iface, prefix[round ^ n])));
+      void'(send(insert_word(classes[round], iface, prefix[round])));
+      settle();
+      key_mode = KEYS_EVEN;
+      probe_prefix(classes[round], iface, prefix[round], VERDICT_PASS, "pair member inserted again", 2);
+      probe_prefix(classes[1 - round], iface, prefix[1 - round], VERDICT_DROP, "pair member deleted", 2);
+      wait_probes();
+      delete_now(classes[round], iface, prefix[round]);
+    end
+    focus_percent = 0;
+    foreach (filler[i]) void'(send(delete_word(classes[0], iface, filler[i])));
+    settle();
+  endtask
+
+  // Relocation along exactly four moves. The path words P0 to P4 alternate between the halves and each
+  // holds its victim in the entry that the walk picks. With P4 full the insert is refused after step 4,
+  // and with one entry of P4 freed it takes four moves.
+  task automatic hazard_four_moves(key_mode_t mode);
+    int c;
+    bit [9:0] iface;
+    bit [47:0] target;
+    bit [9:0] path [5];
+    bit [9:0] second;
+    bit [47:0] victim [5];
+    bit [47:0] leaving;
+    bit [47:0] held [$];
+    outcome_t o;
+    bit ok;
+
+    c = 13;
+    iface = 10'(random_below(1024));
+    do begin
+      target = random_prefix(c);
+      path[0] = word_of(c, iface, target, 0);
+      second = word_of(c, iface, target, 1);
+      for (int s = 1; s <= 4; s++) path[s] = 10'(random64());
+      ok = word_empty(0, path[0]) && word_empty(1, second);
+      for (int s = 1; s <= 4; s++) ok &= word_empty(s % 2, path[s]);
+      ok &= path[1] != second && path[3] != second && path[1] != path[3];
+      ok &= path[2] != path[0] && path[4] != path[0] && path[4] != path[2];
+    end while (!ok || model.holds(c, iface, target));
+
+    // Fill P0 and P2 with their victims in entry 0
+    victim[1] = prefix_on_words(c, iface, path[0], path[1]);
+    held.push_back(victim[1]);
+    held.push_back(prefix_on_word(c, iface, 0, path[0], victim[1]));
+    victim[3] = prefix_on_words(c, iface, path[2], path[3]);
+    held.push_back(victim[3]);
+    held.push_back(prefix_on_word(c, iface, 0, path[2], victim[3]));
+    foreach (held[i]) void'(send(insert_word(c, iface, held[i])));
+    settle();
+
+    // Fill P1 and P3 with their victims in entry 1, with P4 full while its victim goes in
+    held.push_back(prefix_on_words(c, iface, path[0], path[1]));
+    victim[2] = prefix_on_words(c, iface, path[2], path[1]);
+    held.push_back(victim[2]);
+    leaving = prefix_on_word(c, iface, 0, path[4], '0);
+    held.push_back(prefix_on_word(c, iface, 0, path[4], leaving));
+    held.push_back(prefix_on_words(c, iface, path[2], path[3]));
+    victim[4] = prefix_on_words(c, iface, path[4], path[3]);
+    held.push_back(victim[4]);
+    for (int n = 4; n < held.size(); n++) begin
+      void'(send(insert_word(c, iface, held[n])));
+      if (n == 5) void'(send(insert_word(c, iface, leaving)));
+    end
+
+    // Fill the target's half-1 word
+    repeat (2) begin
+      held.push_back(prefix_on_words(c, iface, path[0], second));
+      void'(send(insert_word(c, iface, held[held.size()-1])));
+    end
+    settle();
+
+    // Refuse the insert while P4 is full, then free one entry of P4
+    key_mode = mode;
+    o = model.preview(insert_word(c, iface, target));
+    if (o.status != STATUS_FULL) fail($sformatf("bench: full four-step scenario gives status %h", o.status));
+    insert_now(c, iface, target, STATUS_FULL);
+    delete_now(c, iface, leaving);
+    o = model.preview(insert_word(c, iface, target));
+    if (o.status != STATUS_DONE || o.moves != 4) begin
+      fail($sformatf("bench: four-move scenario gives status %h after %0d moves", o.status, o.moves));
+    end
+
+    focus.delete();
+    focus.push_back(key_for(c, iface, target));
+    for (int s = 1; s <= 4; s++) focus.push_back(key_for(c, iface, victim[s]));
+    focus_percent = 60;
+    void'(send(insert_word(c, iface, target)));
+    settle();
+    focus_percent = 0;
+    probe_prefix(c, iface, target, VERDICT_PASS, "target of a four-move path", 3);
+    foreach (held[i]) probe_prefix(c, iface, held[i], VERDICT_PASS, "entry beside a four-move path", 2);
+    wait_probes();
+
+    // Delete the moved entries first, then the rest
+    for (int s = 1; s <= 4; s++) void'(send(delete_word(c, iface, victim[s])));
+    void'(send(delete_word(c, iface, target)));
+    settle();
+    for (int s = 1; s <= 4; s++) probe(key_for(c, iface, victim[s]), 2);
+    wait_probes();
+    foreach (held[i]) if (model.holds(c, iface, held[i])) void'(send(delete_word(c, iface, held[i])));
+    settle();
+  endtask
+
+  // The only free entry of both candidate words is entry 0 of the half-1 word, so the insert goes there.
+  // The first victim's other word is that same word and the victim behind it leads back to P0, so a
+  // relocation would be refused.
+  task automatic hazard_first_entry_free(key_mode_t mode);
+    int c;
+    bit [9:0] iface;
+    bit [47:0] target;
+    bit [47:0] first;
+    bit [47:0] beside;
+    bit [47:0] leaving;
+    bit [47:0] staying;
+    bit [47:0] later;
+    bit [47:0] refused;
+    bit [9:0] w0;
+    bit [9:0] w1;
+    outcome_t o;
+
+    c = 14;
+    key_mode = mode;
+    iface = 10'(random_below(1024));
+    do begin
+      target = random_prefix(c);
+      w0 = word_of(c, iface, target, 0);
+      w1 = word_of(c, iface, target, 1);
+    end while (!word_empty(0, w0) || !word_empty(1, w1) || model.holds(c, iface, target));
+    first = prefix_on_words(c, iface, w0, w1);
+    insert_now(c, iface, first);
+    beside = prefix_on_word(c, iface, 0, w0, first);
+    insert_now(c, iface, beside);
+    leaving = prefix_on_words(c, iface, w0, w1);
+    insert_now(c, iface, leaving);
+    staying = prefix_on_words(c, iface, w0, w1);
+    insert_now(c, iface, staying);
+    delete_now(c, iface, leaving);
+    if (!sav_model::is_free(model.entry[1][w1][0]) || !sav_model::is_occupied(model.entry[1][w1][1])) begin
+      fail("bench: half-1 word not left with entry 0 free");
+    end
+    o = model.preview(insert_word(c, iface, target));
+    if (o.status != STATUS_DONE || o.moves != 0) fail($sformatf("bench: insert gives status %h after %0d moves", o.status, o.moves));
+
+    insert_now(c, iface, target);
+    probe_prefix(c, iface, target, VERDICT_PASS, "insert into entry 0 of the half-1 word", 3);
+    probe_prefix(c, iface, staying, VERDICT_PASS, "entry 1 of the half-1 word", 2);
+    wait_probes();
+
+    // Free entry 0 of the half-0 word the same way, then fill it and refuse one more
+    delete_now(c, iface, first);
+    later = prefix_on_words(c, iface, w0, w1);
+    insert_now(c, iface, later);
+    refused = prefix_on_words(c, iface, w0, w1);
+    insert_now(c, iface, refused, STATUS_FULL);
+    probe_prefix(c, iface, later, VERDICT_PASS, "insert into entry 0 of the half-0 word", 2);
+    probe_prefix(c, iface, beside, VERDICT_PASS, "entry 1 of the half-0 word", 2);
+    wait_probes();
+    delete_now(c, iface, target);
+    delete_now(c, iface, beside);
+    delete_now(c, iface, staying);
+    delete_now(c, iface, later);
+  endtask
+
   // Updates back to back on one counter word of each bank of class c. The key's other banks are held up
   // and a decoy class hits it too, so that an increment lost shows as a miss and a decrement lost as a punt.
   task automatic hazard_counter_words(int c);
@@ -1365,7 +1575,16 @@
       hazard_conflicts(patterns[p]);
       $display("hazards: relocation with a second update in flight, pattern %0d", p);
       hazard_relocation(patterns[p]);
+      $display("hazards: updates back to back on one table word of either half, pattern %0d", p);
+      hazard_shared_table_word(patterns[p], 0);
+      hazard_shared_table_word(patterns[p], 1);
     end
+    hazard_shared_table_word(KEYS_NONE, 1);
+    $display("hazards: relocation along four moves");
+    hazard_four_moves(KEYS_EVEN);
+    hazard_four_moves(KEYS_GROUPED);
+    $display("hazards: insert into the only free entry of its words");
+    hazard_first_entry_free(KEYS_EVEN);
     key_mode = KEYS_EVEN;
     $display("hazards: class writes to held classes (R7)");
     hazard_busy_class();
@@ -1413,6 +1632,31 @@
       end
     end
     wait_probes();
+  endtask
+
+  // Sixteen prefixes on one counter of class c: the last insert and every delete report bit 7
+  task automatic saturate_counter(int c, bit [9:0] iface);
+    bit [47:0] same [$];
+    bit [47:0] part;
+    bit [11:0] index;
+    bit fresh;
+    int j;
+    j = c % BANKS;
+    same.push_back(random_prefix(c));
+    index = model.counter_index(c, j, iface, same[0]);
+    while (same.size() < 16) begin
+      part = prefix_on_counter(c, iface, j, index, same[0]);
+      fresh = !model.holds(c, iface, part);
+      foreach (same[n]) if (same[n] == part) fresh = 1'b0;
+      if (fresh) same.push_back(part);
+    end
+    for (int n = 0; n < 15; n++) void'(send(insert_word(c, iface, same[n])));
+    settle();
+    insert_now(c, iface, same[15], STATUS_DONE | STATUS_SATURATED);
+    probe_prefix(c, iface, same[15], VERDICT_PASS, "prefix on a saturated counter", 2);
+    wait_probes();
+    foreach (same[n]) void'(send(delete_word(c, iface, same[n])));
+    settle();
   endtask
 
   task automatic test_verdicts();
@@ -1596,6 +1840,10 @@
       wait_probes();
     end
 
+    // Saturate one counter of a class in each further slice
+    $display("verdicts: saturated status from every slice");
+    for (int slice = 1; slice < 4; slice++) saturate_counter(4 * slice + 1, count_iface);
+
     $display("verdicts: damaged entry on a disabled interface");
     expect_status(write_word(ADDRESS_TEST_CONTROL, 32'h1), STATUS_DONE, "arm parity error");
     y = random_prefix(5);
@@ -1617,6 +1865,23 @@
   // ------------------------------------------------------------------
   // Ring requests, registers, buffer and sensor
 
+  // Stall the ring out and count the words taken until ring_in_ready stays 0. The same requests fill the same
+  // room, since the buffer holds 65 words whatever number passed through it before.
+  task automatic fill_buffer(output longint taken);
+    longint taken_before;
+    ready_mode = READY_NEVER;
+    taken_before = words_taken;
+    for (int n = 0; n < 100; n++) void'(send(read_word(n % 2 ? ADDRESS_TABLE_ENTRIES : 10'(n % 32))));
+    ring_cycles(400);
+    if (ring_in_ready !== 1'b0) fail("ring_in_ready still 1 after 100 requests with the ring out stalled");
+    taken = words_taken - taken_before;
+    $display("  %0d words taken before the buffer filled", taken);
+    if (taken < BUFFER_WORDS) fail($sformatf("the buffer took fewer than %0d words", BUFFER_WORDS));
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    settle();
+  endtask
+
   task automatic test_requests();
     bit [9:0] unknown [$] = '{10'h020, 10'h0FF, 10'h125, 10'h12F, 10'h131, 10'h13F, 10'h1FF, 10'h202, 10'h2FF, 10'h3FF};
     bit [9:0] read_only [$];
@@ -1625,6 +1890,7 @@
     bit [9:0] iface;
     bit [47:0] prefix;
     longint taken_before;
+    longint stalled_words [2];
     int ticket;
 
     key_mode = KEYS_EVEN;
@@ -1690,16 +1956,15 @@
 
     $display("requests: full buffer with the ring out stalled");
     key_mode = KEYS_EVEN;
-    ready_mode = READY_NEVER;
-    taken_before = words_taken;
-    for (int n = 0; n < 100; n++) void'(send(read_word(n % 2 ? ADDRESS_TABLE_ENTRIES : 10'(n % 32))));
-    ring_cycles(400);
-    if (ring_in_ready !== 1'b0) fail("ring_in_ready still 1 after 100 requests with the ring out stalled");
-    $display("  %0d words taken before the buffer filled", words_taken - taken_before);
-    if (words_taken - taken_before < BUFFER_WORDS) fail($sformatf("the buffer took fewer than %0d words", BUFFER_WORDS));
-    ready_mode = READY_RANDOM;
-    ready_percent = 40;
+    fill_buffer(stalled_words[0]);
+
+    // Pass one more word, so that an odd number of words lies between the two fills
+    void'(send(read_word(ADDRESS_TABLE_ENTRIES)));
     settle();
+    fill_buffer(stalled_words[1]);
+    if (stalled_words[0] != stalled_words[1]) begin
+      fail($sformatf("the buffer took %0d words, then %0d after one more word had passed", stalled_words[0], stalled_words[1]));
+    end
 
     // Two sensor responses that cannot leave must stop the ring input
     $display("requests: two sensor responses waiting");
