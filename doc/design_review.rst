@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. The table keeps the result, and every fix is carried in Specification and Interface.
+The plan was checked before design work by working concrete cases through it with only the requirements and the plan at hand. The table keeps the result, and every fix is carried in Specification and Interface.
 
 .. list-table::
    :header-rows: 1
@@ -30,17 +30,17 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R4
      - A slice of 137 x 88 um leaves about 0.4 um round each SRAM at 54%. A 1 um halo gives 61%, and the confirm at 100 x 188 um sits at 36%.
      - serious
-     - The halo (1 um) is chosen first and the partitions are sized from it: slices about 141 x 90 um, confirm about 101 x 178 um, die about 435 x 196 um.
-     - utilization, floorplan check
+     - The halo (1 um) is chosen first and the partitions are sized from it and the synthesized cell area: slices 156.816 x 95.040 um, confirm 94.176 x 179.280 um, die 460.080 x 205.200 um.
+     - utilization (50.8% in a slice and 48.9% in the confirm at placement), floorplan check
    * - R5
-     - Plain two-choice placement into 2,048 two-entry words refuses its first insert near 1,300 entries and about one insert in twenty at 2,048. The customers of a refused prefix are dropped.
+     - Plain two-choice placement into 2,048 two-entry words refuses its first insert near 1,200 entries (29% of the table) and about one insert in twenty at 2,048. The customers of a refused prefix are dropped.
      - moderate
-     - Bounded cuckoo relocation of up to four moves before refusal. The fill at the first refusal is measured.
+     - Bounded cuckoo relocation of up to four moves before refusal. The first refusal comes at about 47% to 53% of the table (47.3% in the testbench, a mean of 53% in the model).
      - ``+test=fill`` (FIGURE ``table_fill_pct``), ``+test=workload`` with the table at least half full
    * - R6
      - Idle slots come in groups of four every 84 cycles. With one update in flight, three of each four are wasted and an update takes 84 cycles, against 64.
      - moderate
-     - Up to two updates in flight when they share no counter word and no table word, with write slots in request order.
+     - Up to two updates in flight when they share no counter word and no table word, with write slots in request order. Grouped idle slots then give 42 cycles without relocation and 46 to 54 cycles with the table half full.
      - ``+test=workload`` with grouped idle slots, FIGURE ``update_interval_cycles`` at most 64
    * - R7
      - A class holding 2001:db8:ab::/48 is reconfigured to /40. A delete of that prefix is masked differently and finds nothing, so the entry and its counters stay. A class changed from IPv6 /24 to IPv4 /24 lets 32.1.13.0/24 match an IPv6 entry.
@@ -60,7 +60,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R10
      - The confirm spanned the die's height, so nothing could reach the east strip except the die margins, and the verdict registers' clock could not be held to the port-register window.
      - moderate
-     - The confirm is shortened to 178 um, and a 12 um channel under it carries clock, reset and scan to the east strip.
+     - The confirm is shortened to 179.28 um, and a 12 um channel under it carries clock, reset and scan to the east strip.
      - insertion and skew script, port-register arrivals in the sign-off timing
    * - R11
      - The orderings between a lookup and an update were stated at the SRAMs, which the testbench cannot see, and the synchronizer phase moves the write slot by a cycle or two.
@@ -78,20 +78,20 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The root is in the horizontal channel at the pin's x, east of the keep-out, and the tree's latency counts the M7 run over S3.
      - insertion and skew script
    * - R14
-     - With five columns of two SRAMs, one class's three banks cannot stand together, so its hit path crosses about 33 um of SRAM.
+     - With twelve SRAMs in three mirrored pairs, one class's three banks cannot stand round one channel, so its hit path crosses SRAM columns.
      - minor
-     - Local class 2 is named in the floorplan and its path is timed on the placement.
+     - Local class 3 takes the spare south place of every pair, is named in the floorplan, and its path is timed on the placement (+75 ps).
      - placed timing of the slice's hit stage
    * - R15
      - The locked cell ceilings (38,000, 36,000 and 24,000) are twice the estimates, so a synthesis at 1.5 times the estimates would pass unflagged.
      - moderate
-     - None. The limit is a ceiling, since synthesis settings alone move a count by half. The class count set from the first synthesis brings the design to its planned size, and the README compares the total with 106,000.
+     - None. The limit is a ceiling, since synthesis settings alone move a count by half. The class count set from the first synthesis brings the design to its planned size. At four classes a slice the total is about 94,900 cells against 106,000 (85,010 at three), and the record of the first synthesis compares the two.
      - first-synthesis cell count
 
 Cases found in the specification
 --------------------------------
 
-Three further cases were found while the plan was made precise for the RTL, and their fixes are adopted.
+Further cases were found while the plan was made precise for the RTL and the design was measured. The fixes of S1 to S3 are adopted, and S4 is open.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,8 @@ Three further cases were found while the plan was made precise for the RTL, and 
      - moderate
      - Register writes wait until every earlier insert and delete has committed or ended.
      - ``+test=hazards``
+   * - S4
+     - The table is above about 60% full and idle slots come in pairs or groups of four. No other update runs during a relocation, and each step waits for the next group, so the mean update interval can exceed 64 cycles.
+     - moderate
+     - None. The limit holds at half fill (46 to 54 cycles with grouped idle slots).
+     - ``+test=workload`` at half fill with grouped idle slots, FIGURE ``update_interval_cycles``

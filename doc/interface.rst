@@ -161,7 +161,7 @@ When the path ends at step *k*, the victim of *P(k-1)* goes into the first free 
 
 A delete clears the whole entry that has its tag (all 64 bits become 0) and subtracts 1 from its counters. It is absent when no occupied entry of its candidate words has the tag. Duplicate, absent and full requests change neither table nor counters.
 
-With random prefixes the first full insert comes at about 53% of the 4,096 entries on average, and between about 40% and 61% from one fill to another. Plain two-choice placement would refuse at about 29%. The testbench measures the figure as ``table_fill_pct``.
+With random prefixes the first full insert comes at about 53% of the 4,096 entries on average, and between about 43% and 61% from one fill to another. Plain two-choice placement would refuse at about 29%. The testbench measures the figure as ``table_fill_pct``.
 
 Registers
 ~~~~~~~~~

@@ -1,7 +1,7 @@
 Specification
 =============
 
-The ingress source-address validator checks the source address of every packet against the prefixes that are provisioned on its ingress interface, at one lookup per cycle of a 1.25 GHz clock. It is built as three levels. ``sav_top`` holds the input and output stages, the interface enables, the class pick, the update engine, the ring side and the thermal sensor. Four copies of ``sav_slice`` (``u_slice0`` to ``u_slice3``) hold the length classes as counting Bloom filters. One ``sav_confirm`` (``u_confirm``) holds the exact table and gives the verdict. What you see at the ports and in the registers is specified in Interface and is not repeated here.
+The ingress source-address validator checks the source address of every packet against the prefixes that are provisioned on its ingress interface, at one lookup per cycle of a 1.25 GHz clock. It is built as three levels. ``sav_top`` holds the input and output stages, the interface enables, the class pick, the update engine, the ring side and the thermal sensor. Four copies of ``sav_slice`` (``u_slice0`` to ``u_slice3``) hold the 16 length classes, four in each, as counting Bloom filters. One ``sav_confirm`` (``u_confirm``) holds the exact table and gives the verdict. What you see at the ports and in the registers is specified in Interface and is not repeated here.
 
 Levels and units
 ----------------
@@ -22,14 +22,16 @@ Unit                        Function
 ``thermal_sensor``          black box (``u_sensor``), clocked by ``ring_clk``
 ==========================  ==================================================================
 
-A slice contains ``CLASSES_PER_SLICE`` length classes (``sav_slice_class``). Each class has its family and length and three counter banks (``sav_slice_bank``), and each bank has one 256x64 SRAM, its word address, its counter select and its read-modify-write hold for two update contexts. The slice answers each lookup with one hit bit per class at edge 7.
+A slice contains ``CLASSES_PER_SLICE`` (4) length classes (``sav_slice_class``). Each class has its family and length and three counter banks (``sav_slice_bank``), and each bank has one 256x64 SRAM, its word address, its counter select and its read-modify-write hold for two update contexts. The slice answers each lookup with one hit bit per class at edge 7.
 
 The confirm contains the eight 256x128 SRAMs of the table in two halves of four, the table hashes, the four entry compares with their parity checks, the verdict, the hold words of two update contexts and the relocation path.
 
 Sizing
 ~~~~~~
 
-``CLASSES_PER_SLICE`` in ``sav_pkg`` sets the classes and SRAMs of each slice (three banks a class) and the number of classes (four times it). It is planned at 3 and may be 2 to 4. The first synthesis, at 3, gives the cells of a class, and you keep the value whose total comes nearest 106,000. The outline is then fixed at RTL freeze. At 3 the estimates are 19,000 cells a slice, 18,000 in the confirm and 12,000 in the top, 106,000 in all. The measured counts are to be recorded from the first synthesis in the run table. The floorplan below is drawn for 3, and another value changes the SRAM count of a slice (6 or 12) and the slice outline.
+``CLASSES_PER_SLICE`` in ``sav_pkg`` sets the classes and SRAMs of each slice (three banks a class) and the number of classes (four times it). It may be 2 to 4, and it takes the value whose first-synthesis total comes nearest 106,000 cells. The requirements' figures of 45 SRAMs and 106,000 cells assumed three classes a slice. The first synthesis gave 85,010 cells at 3 and about 94,900 at 4, so ``CLASSES_PER_SLICE`` is 4, which gives 16 classes and 57 SRAMs. The outline is fixed at RTL freeze.
+
+At 4 the levels synthesize to 15,930 cells a slice, 11,708 in the confirm and about 20,500 in the top. The top's count is that of the synthesis after the update engine's class compare was fixed (First synthesis and the class count).
 
 Pipeline
 --------
@@ -120,12 +122,16 @@ A damaged entry (parity fails) is never free and never a victim, so it is never 
 Update interval
 ~~~~~~~~~~~~~~~
 
-With keys at line rate one slot in 21 is idle. An insert or delete without relocation takes two slots, so with evenly spaced idle slots the engine completes one update every 42 cycles, and since D is below 21 the write uses the next idle slot. When idle slots come in groups of four every 84 cycles, the two updates read in one group write in the next, and the two free slots of that group start the next pair. That is two updates per 84 cycles, again 42. With one update in flight it would take 84 cycles. Relocation adds one slot for each step and one for each pair of path words, and discards the second update in flight, so the mean with the table half full lies above 42. The workload run of the testbench measures it (FIGURE ``update_interval_cycles``) against the limit of 64.
+With keys at line rate one slot in 21 is idle. An insert or delete without relocation takes two slots, so with evenly spaced idle slots the engine completes one update every 42 cycles, and since D is below 21 the write uses the next idle slot. When idle slots come in groups of four every 84 cycles, the two updates read in one group write in the next, and the two free slots of that group start the next pair. That is two updates per 84 cycles, again 42. With one update in flight it would take 84 cycles.
+
+Relocation adds one slot for each step and one for each pair of path words, and no other update runs while it lasts. With the table half full the mean interval is 42 to 46 cycles with single idle slots and 46 to 54 with pairs or groups of four, because each step waits for the next group. Above about 60% fill the grouped mean can exceed the limit of 64. This is a known weakness of running no other update during a relocation (Design review, S4). The workload run of the testbench measures the interval at half fill (FIGURE ``update_interval_cycles``) against 64.
 
 Table fill
 ~~~~~~~~~~
 
-Plain two-choice placement into 2,048 words of two entries refuses its first insert near a third of the table. The four-move walk raises the fill at the first refusal, because an insert into two full words can still move a resident entry to its other word. A model of this placement rule with the table hashes (``scripts/table_fill_estimate.py``, 20 fills of random prefixes into one class) gives the first refusal at 29% of the table without moves and at 53% with four moves, the lowest fill being 43%. Between 50% and 60% fill about one insert in ten relocates and about one in a hundred is refused, so a workload at half fill sees relocations and an occasional full response. The table-fill run of the testbench measures the figure on the RTL as ``table_fill_pct``.
+Plain two-choice placement into 2,048 words of two entries refuses its first insert at about 29% of the table. The four-move walk raises the fill at the first refusal, because an insert into two full words can still move a resident entry to its other word. A model of this placement rule with the table hashes (``scripts/table_fill_estimate.py``, 20 fills of random prefixes into one class) gives a mean of 53%, the lowest fill being 43%. The table-fill run of the testbench measures 47.3% on class 15 (``table_fill_pct``), so the first refusal comes at about 47% to 53%. Between 50% and 60% fill about one insert in ten relocates and about one in a hundred is refused, so a workload at half fill sees relocations and an occasional full response.
+
+A second walk from the half-1 candidate word would raise the mean to about 67% by the same model. It is not built, and the fill at the first refusal remains a weakness of the design.
 
 Clocks, resets and modes
 ------------------------
@@ -191,19 +197,19 @@ Chains    Level                       Clock
 
 Each partition declares ``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]`` in its RTL, and the chains are stitched by the flow. No chain ends on a synchronizer's first stage, so that a value that may be metastable never drives a scan output.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``sav_clock_gate``, with their SE pin on ``scan_en``. They cover the interface enable groups, the class configuration, the key and tag delay lines (enabled while the slot carries something) and the read-modify-write holds. A gated register with a reset value has the gate enable ORed with the reset, because a synchronous reset needs a clock edge.
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``sav_clock_gate``, with their SE pin on ``scan_en``. They cover the interface enable groups, the class configuration in the slices, the key and tag delay lines (enabled while the slot carries something) and the read-modify-write holds. A gated register with a reset value has the gate enable ORed with the reset, because a synchronous reset needs a clock edge.
 
 Memories and sensor
 -------------------
 
-=====================  =====  ================  ============  ========
-Macro                  Count  Place             Size (um)     Power
-=====================  =====  ================  ============  ========
-``fakeram_256x64``     36     nine in a slice   16.72 x 42    1.2 mW
-``fakeram_256x128``    8      confirm           16.72 x 84    2.0 mW
-``fakeregfile_64x64``  1      top, west strip   8.36 x 28     0.5 mW
-``thermal_sensor``     1      top, crossing     14 x 10       0.42 mW
-=====================  =====  ================  ============  ========
+=====================  =====  ==================  ============  ========
+Macro                  Count  Place               Size (um)     Power
+=====================  =====  ==================  ============  ========
+``fakeram_256x64``     48     twelve in a slice   16.72 x 42    1.2 mW
+``fakeram_256x128``    8      confirm             16.72 x 84    2.0 mW
+``fakeregfile_64x64``  1      top, west strip     8.36 x 28     0.5 mW
+``thermal_sensor``     1      top, crossing       14 x 10       0.42 mW
+=====================  =====  ==================  ============  ========
 
 The SRAMs are used only through ``sav_ram_256x64``, ``sav_ram_256x128`` and ``sav_ram_64x64_2clk``. A read has one cycle of latency, the word read in a write cycle is the old one, and ``ce_in`` is low when the array is idle, so power follows activity. The testbench uses the project's own models of the three macros (plain overwrite, X on an unknown address or enable), because the kit's simulation models OR the write data into the old word. The power figures are those of the sign-off power settings, since the kit's Liberty gives no usable power for these macros.
 
@@ -234,50 +240,65 @@ Its views are generated by ``scripts/sensor_views.py`` with the same figures at 
 Floorplan
 ---------
 
-The sizes are a first estimate at 0.15 um\ :sup:`2` a cell and a 1 um halo round each SRAM, to be redone from the first synthesis. The halo is chosen first and the partitions are sized from it. Utilization is the standard-cell area (taps, tree and repair cells included, fill excluded) over the core area less the macros and their halos, measured on the routed database.
+The halo of 1 um round each SRAM is chosen first, and the partitions are sized from it and from the cell area after synthesis and the swap to scan flops. Utilization is the standard-cell area (taps, tree and repair cells included, fill excluded) over the core area less the macros and their halos. Its targets of 54% in a slice and 53% in the confirm hold on the routed database, so the core is sized for the cell area grown by 10% in a slice and 22% in the confirm. The confirm grows more because its narrow channels cut the rows into many short segments, each with a tap at both ends. Heights are multiples of 2.16 um, the common multiple of a row pair and the M4 pitch, and widths are multiples of 0.432 um, the common multiple of the site and the M5 pitch. The core is inset by one row (0.27 um) at the south and north edges, so the edge rails keep their vias.
 
-A slice needs nine SRAMs of 18.72 x 44 um with their halos, 7,413 um\ :sup:`2`, and 19,000 cells of 2,850 um\ :sup:`2`, which fill 5,278 um\ :sup:`2` at 54%. The total of 12,691 um\ :sup:`2` gives about 141 x 90 um, where 90 um is two SRAMs with halos (88 um) and 1 um at each edge.
+A slice needs twelve SRAMs of 18.72 x 44 um with their halos, 9,884 um\ :sup:`2`, and 2,419 um\ :sup:`2` of cells, which take 4,928 um\ :sup:`2` at 54% after the growth. The slice is 95.04 um (44 x 2.16 um) high. Two SRAM rows with their halos need only 88 um, and the extra height narrows the slice until the die comes near 2.2:1. The 14,812 um\ :sup:`2` over the core height of 94.5 um give 156.7 um, rounded up to 156.816 um.
 
-The confirm needs eight SRAMs of 18.72 x 86 um, 12,879 um\ :sup:`2`, and 18,000 cells of 2,700 um\ :sup:`2`, which fill 5,094 um\ :sup:`2` at 53%. The total of 17,973 um\ :sup:`2` gives about 101 x 178 um, where 178 um is two SRAMs with halos (172 um) and 3 um at each edge.
+The confirm needs eight SRAMs of 18.72 x 86 um, 12,879 um\ :sup:`2`, and 1,699 um\ :sup:`2` of cells, which take 3,911 um\ :sup:`2` at 53% after the growth. Its height of 179.28 um (83 x 2.16 um) holds two SRAMs a column with a gap of 10.7 um between the rows. The 16,790 um\ :sup:`2` over the core height of 178.74 um give 93.9 um, rounded up to 94.176 um.
 
 ===================  ===================  =======================================================
 Region               Size (um)            Contents
 ===================  ===================  =======================================================
-die                  about 435 x 196      aspect 2.2:1
+die                  460.080 x 205.200    aspect 2.24:1
 west strip           20 wide, full        input stage, fold, interface enables, slot scheduler,
                      height               update engine, buffer and ring logic at the north end
-S0, S1               141 x 90 each        north row, S0 west (R0), S1 east (MY)
-S2, S3               141 x 90 each        south row, S2 west (MX), S3 east (R180)
+S0, S1               156.816 x 95.040     north row, S0 at x 20 (R0), S1 at x 188.8 (MY)
+S2, S3               156.816 x 95.040     south row, S2 at x 20 (MX), S3 at x 188.8 (R180)
 vertical channel     12 wide              between the slice columns, broadcast registers near the
                                           crossing, ``alarm`` wire to the north edge
 horizontal channel   12 high              key path from the west, hit collection and pick,
                                           request path to the confirm, clock root, sensor
 confirm channel      12 wide              between S1 and S3 and the confirm
-confirm              101 x 178            east column, request pins on the west edge at the
+confirm              94.176 x 179.280     at x 357.6, y 12, request pins on the west edge at the
                                           horizontal channel, verdict pins on the east edge
 south channel        12 high              under the confirm, clock, reset and scan to the east
                                           strip
-east strip           8 wide               verdict registers and port buffers
+east strip           8.3 wide             verdict registers and port buffers
 ===================  ===================  =======================================================
 
-The width adds up as 20 + 141 + 12 + 141 + 12 + 101 + 8 = 435 um. The height is two slice rows and the horizontal channel (192 um) with 2 um at the north and south edges, and in the east column the south channel and the confirm take 190 um of the 196 um.
+The width adds up as 20 + 156.8 + 12 + 156.8 + 12 + 94.2 + 8.3 = 460.1 um, where the east strip of 8 um takes what the rounding to the grid adds. The height is two slice rows and the horizontal channel (202.08 um) with 1.5 um margins, rounded up to 205.2 um, so the slice rows stand 1.56 um from the south and north edges. In the east column the south channel and the confirm take 191.3 um.
 
-The sensor stands in the horizontal channel at the crossing of the four slices, where their thermal model puts the hot spot. Because the confirm takes the east column, that point is about 50 um west of the die's center. The 12 um channel leaves 1 um above and below the 10 um sensor, and each slice keeps a 2 um band at its corner by the crossing free of cells to complete the 3 um keep-out. The keep-out blocks M1 to M4, so the broadcast crosses it on M5 to M7 and the broadcast registers stand round it. The sensor's interface runs on the 4 ns ring clock, so its wires can take the length of the horizontal channel to the ring logic in the west strip.
+The sensor stands in the horizontal channel at the crossing of the four slices, where their thermal model puts the hot spot, with its lower-left corner at (175.8, 97.6) um. Because the confirm takes the east column, that point is about 47 um west of the die's center. The 12 um channel leaves 1 um above and below the 10 um sensor, and the 14 um sensor reaches 1 um into each slice column. Each slice therefore keeps a corner of 4 x 2 um at the crossing free of cells, taps and end caps to complete the 3 um keep-out. The keep-out blocks M1 to M4, so the broadcast crosses it on M5 to M7 and the broadcast registers stand round it. The sensor's interface runs on the 4 ns ring clock, so its wires can take the length of the horizontal channel to the ring logic in the west strip.
 
-Each slice has its pins on the edge that faces the vertical channel, near the crossing, so that the four mirrored copies present their pins at one spot. Its SRAMs stand in five columns of two along its outer edge. The outer four columns form two mirrored pairs, each with its pin edges facing a channel of at most 12 um, and the fifth column faces the logic along the inner edge. Each bank's address register, counter select and read-modify-write stand in that channel beside the SRAM pins, so only addresses, counter indexes and hit bits cross the SRAM columns, on M5 and M6. Local classes 0 and 1 each have their three banks round one pair's channel. Local class 2 has banks 6 and 7 in the fifth column and bank 8 in the spare place of the inner pair, so its three-way AND crosses about 33 um of SRAM (two column widths), and that path is timed on the placement.
+Each slice has its pins on the edge that faces the vertical channel, within 31 um of the crossing corner, so that the four mirrored copies present their pins at one spot. Its twelve SRAMs stand in six columns of two, which form three mirrored pairs from the west edge, each with its pin edges facing a channel of 11.95 um. A logic strip of about 16 um along the pin edge holds the rest. Each bank's address register, counter select and read-modify-write stand in its pair's channel beside the SRAM pins, so only addresses, counter indexes and hit bits cross the SRAM columns, on M5 and M6. Local classes 0 to 2 each have their three banks round one pair's channel. Local class 3 has the spare south place of every pair, so its three-way AND collects from all three channels, and the hit path of its bank in the westmost pair crosses the other SRAM columns to the logic strip. That path is timed on every placement.
 
-The confirm keeps each half of the table as two columns of two SRAMs round one channel that holds that half's compares. The request and verdict wires cross the outer columns on M5 and M6.
+The confirm keeps each half of the table as two mirrored columns of two SRAMs round one channel of 11.95 um, which holds that half's compares. Half 0 stands flush with the west edge and half 1 with the east edge. The request, clock, reset and scan pins are on the west edge in the gap between the SRAM rows, which faces the horizontal channel, and the response pins are on the east edge at the same height, so the request and response wires run through that gap.
 
-Pins are placed as follows: ``pkt_*`` on the west edge, ``verdict_*`` on the east edge, ``ring_*`` on the north edge above the west strip, ``alarm`` on the north edge at the vertical channel, and ``clk`` (middle), ``rst_n`` and the scan pins on the south edge.
+Pins are placed as follows: ``pkt_*`` on the west edge below the register file, ``verdict_*`` on the east edge, ``ring_*`` on the north edge above the west strip, ``alarm`` on the north edge at the vertical channel, ``clk`` alone on M7 at x 230 on the south edge (the middle, under S3), and ``rst_n`` and the scan pins on the south edge at the vertical channel.
 
 The partitions route signals and clocks on M1 to M6 and the top on M1 to M7. Over a partition the top has only M7, which runs vertically, so east-west top wiring stays in the channels. SLVT cells are at most 28% of the cells of each level.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+Every timing figure in this specification that comes from a run is taken at placement, at the slow corner with ideal clocks and placement parasitics. The figures are estimates, because the SRAM timing rests on the typical-only fakeram Liberty.
+
+============  ===================  ============  ===========  ========  ======
+Level         Outline (um)         Placed cells  Utilization  WNS       SLVT
+============  ===================  ============  ===========  ========  ======
+sav_slice     156.816 x 95.040     16,438        50.8%        +38 ps    0.0%
+sav_confirm   94.176 x 179.280     13,306        48.9%        +15 ps    0.8%
+sav_top       460.080 x 205.200    21,804        23.3%        +15 ps    2.8%
+============  ===================  ============  ===========  ========  ======
+
+Placed cells include taps, end caps and repair buffers. The top's utilization is that of its own cells over its free area, which is the die less the partitions, the macros and their halos. In the slice the hit path of class 3 has +75 ps of slack, against +122 ps to +191 ps for the other classes.
 
 Clock tree
 ----------
 
 Every flop and SRAM of the block sees ``clk`` 490 ps to 590 ps after the pin, with at most 100 ps of skew, measured flat. The parser and forwarding blocks are balanced to this window.
 
-The ``clk`` pin is at the middle of the south edge, under S3. The top's trunk runs north on M7 over S3 (about 98 um) to the root in the horizontal channel at the pin's x, about 40 um east of the sensor's keep-out, and the tree's latency counts that run. From the root the tree branches along the channels to the partitions' clock pins, the west strip and the buffer, and through the confirm channel and the south channel to the east strip. Each partition's own tree has a latency Lp from its pin, so the top delivers the clock to that pin at about 540 ps minus Lp, and to its own registers and the buffer at about 540 ps. The input registers in the west strip and the verdict registers in the east strip are port registers, and their arrivals must lie within the sign-off's port-register window of the mean.
+The ``clk`` pin is at the middle of the south edge, under S3. The top's trunk runs north on M7 over S3 (about 100 um) to the root in the horizontal channel at the pin's x, about 37 um east of the sensor's keep-out, and the tree's latency counts that run. From the root the tree branches along the channels to the partitions' clock pins, the west strip and the buffer, and through the confirm channel and the south channel to the east strip. Each partition's own tree has a latency Lp from its pin, so the top delivers the clock to that pin at about 540 ps minus Lp, and to its own registers and the buffer at about 540 ps. The input registers in the west strip and the verdict registers in the east strip are port registers, and their arrivals must lie within the sign-off's port-register window of the mean.
 
 The clock load of the SRAM pins comes from the typical-only Liberty, so the insertion delays that include an SRAM are estimates at the slow and fast corners.
 
@@ -286,41 +307,48 @@ Power grid
 
 The partitions use M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply pins, and M6 straps that are the partition's supply pins. The top's cells in the channels and strips get the same M1, M2, M5 and M6 grid. The top adds M7 straps over the whole die, joined to the partitions' M6 pins, to its own M6 straps and, through M6, to the sensor's M5 pins.
 
-The static IR limit of 2.5% per rail is shared out as 1.0% inside each partition, from its M6 pins, and 1.5% in the top, from its M7 straps. The sensor pins see at most 1%. The SRAMs count 1.2 mW, 2.0 mW and 0.5 mW each (10.8 mW in a slice and 16 mW in the confirm), and the sensor 0.42 mW.
+The static IR limit of 2.5% per rail is shared out as 1.0% inside each partition, from its M6 pins, and 1.5% in the top, from its M7 straps. The sensor pins see at most 1%. The SRAMs count 1.2 mW, 2.0 mW and 0.5 mW each (14.4 mW in a slice and 16 mW in the confirm), and the sensor 0.42 mW.
 
 Partition port budgets
 ----------------------
 
-Each crossing between the top and a partition has exactly one top register and one partition register, with only wire and buffers between them. The 776 ps of a cycle (800 ps less 24 ps of uncertainty) are split so that the outside of a partition gets 320 ps (40% of the period) and the inside 456 ps.
+Each crossing between the top and a partition has exactly one top register and one partition register, with only wire and buffers between them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 32 12 12
+================  =======================================  ============================================
+Partition         Ports                                    Top register
+================  =======================================  ============================================
+``sav_slice``     ``slot_*``, ``rst_n`` (inputs)           broadcast, edge 3, at the crossing
+``sav_slice``     ``hit``, ``update_status_*`` (outputs)   hit collection, edge 8, at the crossing
+``sav_confirm``   ``request_*``, ``rst_n`` (inputs)        class pick, edge 9
+``sav_confirm``   ``response_*`` (outputs)                 verdict (east) and answer (center), edge 15
+================  =======================================  ============================================
 
-   * - Partition
-     - Ports
-     - Top register
-     - Outside
-     - Inside
-   * - ``sav_slice``
-     - ``slot_*``, ``rst_n`` (inputs)
-     - broadcast, edge 3, at the crossing
-     - 320 ps
-     - 456 ps
-   * - ``sav_slice``
-     - ``hit``, ``update_status_*`` (outputs)
-     - hit collection, edge 8, at the crossing
-     - 320 ps
-     - 456 ps
-   * - ``sav_confirm``
-     - ``request_*``, ``rst_n`` (inputs)
-     - class pick, edge 9
-     - 320 ps
-     - 456 ps
-   * - ``sav_confirm``
-     - ``response_*`` (outputs)
-     - verdict (east) and answer (center), edge 15
-     - 320 ps
-     - 456 ps
+The partitions' constraints give every input and output port a delay of 400 ps outside (half the period) for setup and 0 ps for hold, taken against the mean clock arrival. The inside of a partition therefore has 376 ps after the 24 ps of uncertainty. That covers a port buffer, a short wire to the port register beside the pin and its setup, or the register's clock-to-output and the wire to the pin. The shift-mode constraints keep the same 400 ps against the 10 ns period.
 
-The outside share is the larger risk, because it grows with the floorplan. It covers the top register's clock-to-output and the longest top wire, about 160 um from the class pick near the crossing to the confirm's west edge, buffered along the horizontal channel. The same 40% is what the parser gets on the block's own inputs. The inside share covers a port buffer, a short wire to the port register beside the pin and its setup, or its clock-to-output and the wire to the pin. Both are taken against a clock that reaches every register at about 540 ps. Neither side should spend its whole share, because flat timing adds the real skew between the two registers (up to 100 ps). Minimum delays outside are 0 ps, and hold across each crossing is closed in flat timing with extracted parasitics, where that skew is known. In shift mode the scan ports get the same split of the 10 ns period (4 ns outside). The figures that include an SRAM clock pin are estimates, as above.
+The top is timed against the partitions' timing models, which carry each port's own inside delay, so the top's side of a crossing is checked against the real figure and not against 400 ps. The outside is the larger risk, because it grows with the floorplan. The longest top wire runs about 175 um from the class pick near the crossing to the confirm's west edge, buffered along the horizontal channel. Neither side should spend its whole share, because flat timing adds the real skew between the two registers (up to 100 ps). Hold across each crossing is closed in flat timing with extracted parasitics, where that skew is known. The block's own ports have the budgets given in Integration notes.
+
+Flat timing reads the placed netlists and parasitics of every level into one design. The table gives the worst slack of each top path at the top's placement and of each crossing in flat timing, whose figures cover every path of the crossing, resets included.
+
+================================  ==========  ==========
+Path                              Top (ps)    Flat (ps)
+================================  ==========  ==========
+broadcast to slices               +549        +451
+slices to hit collection          +358        +323
+class pick                        +40
+pick to confirm                   +442        +369
+confirm to verdict                +274
+confirm to answer                 +267        +290
+answer to engine                  +292
+key ports                         +201
+verdict ports                     +40
+all paths                         +15         +15
+================================  ==========  ==========
+
+Status
+------
+
+Every level is placed. Clock trees, routing, GDS, scan stitching and full sign-off are not done yet.
+
+The class configuration copy in the update engine is not clock gated, because the engine has no ``scan_en`` port. This departs from the plan, which gates it as it gates the slices' copies.
+
+The testbench kills 22 of 30 mutants (73%) against a bar of 85%, and directed tests are being added.

@@ -45,7 +45,7 @@ make ci
 - `scripts/floorplan_check.sh` on the placed slice and its bad cases in `tests/cases/floorplan_bad`;
 - `signoff run --early` on every level (the placed slice, the synthesized confirm and top).
 
-Open items stand in `signoff/pending`.
+Open items of the sign-off stand in `signoff/pending` while they are open. None is listed for the checks that CI runs.
 
 ## Building
 
