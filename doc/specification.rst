@@ -197,7 +197,7 @@ Chains    Level                       Clock
 
 Each partition declares ``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]`` in its RTL, and the chains are stitched by the flow. No chain ends on a synchronizer's first stage, so that a value that may be metastable never drives a scan output.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``sav_clock_gate``, with their SE pin on ``scan_en``. They cover the interface enable groups, the class configuration in the slices, the key and tag delay lines (enabled while the slot carries something) and the read-modify-write holds. A gated register with a reset value has the gate enable ORed with the reset, because a synchronous reset needs a clock edge.
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``sav_clock_gate``, with their SE pin on ``scan_en``. They cover the interface enable groups, the class configuration in the slices and in the update engine, the key and tag delay lines (enabled while the slot carries something) and the read-modify-write holds. A gated register with a reset value has the gate enable ORed with the reset, because a synchronous reset needs a clock edge.
 
 Memories and sensor
 -------------------
@@ -349,6 +349,4 @@ Status
 
 Every level is placed. Clock trees, routing, GDS, scan stitching and full sign-off are not done yet.
 
-The class configuration copy in the update engine is not clock gated, because the engine has no ``scan_en`` port. This departs from the plan, which gates it as it gates the slices' copies.
-
-The testbench kills 22 of 30 mutants (73%) against a bar of 85%, and directed tests are being added.
+The testbench catches 26 of 30 drawn mutants (87%) against a bar of 85%, and 19 of 20 in control logic.

@@ -215,6 +215,7 @@ module sav_top
   sav_update_engine u_engine (
     .clk             (clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .link_reset      (core_link_reset),
     .request_valid   (ring_request_valid),
     .request_data    (ring_request_data),

@@ -5,6 +5,7 @@ module sav_update_engine
 (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      scan_en,
   input  logic                      link_reset,
 
   input  logic                      request_valid,
@@ -230,6 +231,7 @@ module sav_update_engine
   sav_update_registers u_registers (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .ready            (ready),
     .command_ready    (command_ready),
     .head_op          (head_op),

@@ -5,6 +5,7 @@ module sav_update_registers
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   output logic                          ready,
 
   input  logic                          command_ready,
@@ -233,8 +234,18 @@ module sav_update_registers
   assign command_data = (go & is_read) ? read_data : 32'd0;
   assign config_request = config_accept;
 
+  // Gate the class configuration, opening it for a reset too
+  logic config_clk;
+
+  sav_clock_gate u_config_gate (
+    .clk      (clk),
+    .enable   (config_accept | reset),
+    .scan_en  (scan_en),
+    .gated_clk(config_clk)
+  );
+
   // Class configuration
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (reset) begin
       class_ipv6 <= '0;
       class_length <= '0;
