@@ -26,6 +26,11 @@ load_ff = 10
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# Models of the other levels' macros, for the top-level bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]

@@ -18,6 +18,7 @@ The picture shows the top after global placement (run `place-c4-top`): the four 
 | Verdict latency | at most 20 cycles | 15 cycles, fixed | bench `+test=workload` |
 | Update interval | at most 64 cycles | 44.1 mean (42 without moves, up to 54 with grouped idle slots at half fill) | bench `+test=workload` |
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 26 of 30, 19 of 20; 98.5% lines, 99.2% branches | `function-3`, `coverage-1` |
 | Core clock at SS | 0.8 ns | placed WNS +38 ps slice, +15 ps confirm, +15 ps top, +15 ps flat (estimates, ideal clocks) | `place-c4-*`, `flat-c4` |
 | Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505) | `synth-c4` |
 | SRAMs | 45 at three classes | 57 at four classes (48 + 8 + 1) | `synth-c4` |
