@@ -16,6 +16,7 @@ STAGE := flow/stage.sh
 LEVELS := sav_slice sav_confirm sav_top
 PARTITIONS := sav_slice sav_confirm
 STAGES := synth floorplan macros pins pdn place
+LATE_STAGES := cts grt route fill final
 MODEL_CORNERS := ss tt ff
 
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
@@ -28,6 +29,7 @@ ABC_DELAY_PS ?= 600
 
 .PHONY: all ci counts libs clean checks fourstate fourstate-bad floorplan-check floorplan-bad pictures $(LEVELS) sav_top-flat \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) \
+  $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(LATE_STAGES))) \
   $(foreach level,$(PARTITIONS),$(level)-abstract $(level)-models $(addprefix $(level)-model-,$(MODEL_CORNERS)))
 
 all: sav_top-flat $(addsuffix -models,$(PARTITIONS))
@@ -82,6 +84,31 @@ $(1)-pdn: $(1)-pins
 $(1)-place: $(1)-pdn
 	@$(STAGE) $(1) place pdn 4_place.odb $$($(1)_COMMON) flow/place.tcl -- \
 	  $$($(1)_ENV) $(OPENROAD) flow/place.tcl
+
+# Clock tree, routing and the final views of one partition
+# These stages load the slow and fast corners together, so that repair sees
+# setup and hold at once.
+$(1)_LATE = $$($(1)_COMMON) flow/corners.tcl
+
+$(1)-cts: $(1)-place
+	@$(STAGE) $(1) cts place 4_cts.odb $$($(1)_LATE) flow/cts.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/cts.tcl
+
+$(1)-grt: $(1)-cts
+	@$(STAGE) $(1) grt cts 5_1_grt.odb $$($(1)_LATE) flow/global_route.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/global_route.tcl
+
+$(1)-route: $(1)-grt
+	@$(STAGE) $(1) route grt 5_route.odb $$($(1)_LATE) flow/detail_route.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/detail_route.tcl
+
+$(1)-fill: $(1)-route
+	@$(STAGE) $(1) fill route 6_final.odb $$($(1)_LATE) flow/finish.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/finish.tcl
+
+$(1)-final: $(1)-fill
+	@$(STAGE) $(1) gds fill 6_final.gds flow/gds.sh -- \
+	  $$($(1)_ENV) flow/gds.sh $(1)
 
 $(1): $(1)-place
 endef

@@ -41,6 +41,24 @@ set pin_groups {
 # Placement
 set place_density 0.62
 
+# Clock tree
+set sram_clock_pin clk
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_setup_margin 20
+set cts_hold_margin 10
+set hold_buffers {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# Routing
+set route_adjustment 0.25
+set route_setup_margin 10
+set route_hold_margin 5
+set route_worst_slack -20
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Reports
 # Each path runs from a class's SRAMs to its hit register. The far bank of
 # class 3 stands in the westmost pair, so its path crosses four SRAM columns.

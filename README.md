@@ -73,5 +73,5 @@ Make `build` a link to a folder outside the checkout (for example under `/var/ca
 | `constraints/` | SDC of every level in modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD stage scripts and per-level settings |
 | `signoff/`, `designs/` | sign-off configuration and the design descriptions |
-| `scripts/` | own checks and helpers |
+| `scripts/` | own checks, the CI script and the picture and view generators |
 | `runs/` | run table, run records and layout pictures |
