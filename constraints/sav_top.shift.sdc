@@ -109,12 +109,13 @@ set_false_path -hold -from $response_words -to [get_clocks ring_clk]
 # over_temp is an asynchronous level. It drives the alarm port directly and
 # the first stage of the ring side's synchronizer, and the bounds keep both
 # wires short. The tester samples the port against ring_clk, as every other
-# port in this mode.
+# port in this mode, so the bound to the port adds the 3 ns output budget to
+# the 1 ns of wire allowed in func.
 set over_temp [get_pins u_sensor/over_temp]
 set alarm_stage [get_pins -of_objects [get_cells u_ring.u_sensor_registers.u_over_temp_sync.first_stage*] -filter "lib_pin_name == D"]
 set_output_delay {*}$ring -max 3000 [get_ports alarm]
 set_output_delay {*}$ring -min 0 [get_ports alarm]
-set_max_delay 1000 -ignore_clock_latency -from $over_temp -to [get_ports alarm]
+set_max_delay 4000 -ignore_clock_latency -from $over_temp -to [get_ports alarm]
 set_false_path -hold -from $over_temp -to [get_ports alarm]
 set_max_delay 1000 -ignore_clock_latency -from $over_temp -to $alarm_stage
 set_false_path -hold -from $over_temp -to $alarm_stage
