@@ -16,7 +16,7 @@ STAGE := flow/stage.sh
 LEVELS := sav_slice sav_confirm sav_top
 PARTITIONS := sav_slice sav_confirm
 STAGES := synth floorplan macros pins pdn place
-LATE_STAGES := cts grt route fill final
+LATE_STAGES := cts grt route eco fill final
 MODEL_CORNERS := ss tt ff
 
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
@@ -102,8 +102,12 @@ $(1)-route: $(1)-grt
 	@$(STAGE) $(1) route grt 5_route.odb $$($(1)_LATE) flow/detail_route.tcl -- \
 	  $$($(1)_ENV) $(OPENROAD) flow/detail_route.tcl
 
-$(1)-fill: $(1)-route
-	@$(STAGE) $(1) fill route 6_final.odb $$($(1)_LATE) flow/finish.tcl -- \
+$(1)-eco: $(1)-route
+	@$(STAGE) $(1) eco route eco_swaps.tcl $$($(1)_LATE) flow/eco.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/eco.tcl
+
+$(1)-fill: $(1)-eco
+	@$(STAGE) $(1) fill eco 6_final.odb $$($(1)_LATE) flow/finish.tcl -- \
 	  $$($(1)_ENV) $(OPENROAD) flow/finish.tcl
 
 $(1)-final: $(1)-fill

@@ -47,7 +47,11 @@ set cts_hold_margin 10
 set hold_buffers {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # Routing
+# The channels carry the SRAMs' buses north and south, so the vertical layers
+# M3 and M5 fill first. Derated like the others, they sent the router round
+# 34 extra passes of detours that cost 200 ps of setup.
 set route_adjustment 0.25
+set route_layer_adjustments {M3 0.10 M5 0.10}
 set route_setup_margin 10
 set route_hold_margin 5
 set route_worst_slack -20
