@@ -347,6 +347,6 @@ all paths                         +15         +15
 Status
 ------
 
-Every level is placed. Clock trees, routing, GDS, scan stitching and full sign-off are not done yet.
+Every level is placed. The slice and the confirm are routed to GDS (run records in the run table): the slice meets setup by 6 ps and the confirm misses it by 14 ps at SS after routing, with partition clock latencies of 256 and 263 ps (mean, SS) and skews of 46 and 77 ps. The top's clock tree and routing, the stitching of scan chains in the make order, and the sign-off of the confirm and the top are not done yet.
 
 The testbench catches 26 of 30 drawn mutants (87%) against a bar of 85%, and 19 of 20 in control logic.

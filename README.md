@@ -8,7 +8,7 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 The picture shows the top after global placement (run `place-c4-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
 
-**The block is not signed off.** Every level is placed on its floorplan and meets 0.8 ns at placement. Clock trees, routing, GDS, scan stitching and the full `signoff run` are not done yet.
+**The block is not signed off.** Every level is placed on its floorplan and meets 0.8 ns at placement. The slice and the confirm are routed to GDS, and the slice has been through the whole `signoff run` with four items open (see `signoff/pending`). The top is not yet routed, scan chains are stitched by a script that is not yet in the make order, and the confirm misses setup by 14 ps after routing.
 
 ## Targets and results
 
@@ -19,13 +19,17 @@ The picture shows the top after global placement (run `place-c4-top`): the four 
 | Update interval | at most 64 cycles | 44.1 mean (42 without moves, up to 54 with grouped idle slots at half fill) | bench `+test=workload` |
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
 | Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 26 of 30, 19 of 20; 98.5% lines, 99.2% branches | `function-3`, `coverage-1` |
-| Core clock at SS | 0.8 ns | placed WNS +38 ps slice, +15 ps confirm, +15 ps top, +15 ps flat (estimates, ideal clocks) | `place-c4-*`, `flat-c4` |
+| Core clock at SS | 0.8 ns | routed WNS +6 ps slice, -14 ps confirm; placed +15 ps top and flat (estimates) | `route-c4-*`, `place-c4-top`, `flat-c4` |
+| Hold at FF | 0 ps | +2 ps slice, +5 ps confirm, routed | `route-c4-*` |
+| Partition clock latency and skew | skew at most 100 ps | slice 256 ps mean, 46 ps skew; confirm 263 ps mean, 77 ps skew (SS) | `route-c4-*` |
+| Static IR drop in a partition | 1.0% | 0.91% in the slice | `route-c4-slice` sign-off |
+| DRC, LVS | clean | slice clean in the sign-off; router clean on both partitions | `route-c4-*` |
 | Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505) | `synth-c4` |
 | SRAMs | 45 at three classes | 57 at four classes (48 + 8 + 1) | `synth-c4` |
 | Outline | near 2.2:1 | 460.1 x 205.2 um, 2.24:1 | `place-c4-top` |
-| Utilization | slice 54%, confirm 53% (routed) | 50.8% and 48.9% at placement | `place-c4-*` |
-| SLVT share | at most 28% | 0.0% slice, 0.8% confirm, 2.8% top | `place-c4-*` |
-| Insertion delay, skew, IR, DRC, LVS | see the specification | not measured yet | |
+| Utilization | slice 54%, confirm 53% (routed) | 57.5% and 52.7% routed | `route-c4-*` |
+| SLVT share | at most 28% | 0.5% slice, 7.3% confirm routed, 2.8% top placed | `route-c4-*`, `place-c4-top` |
+| Block insertion 490 to 590 ps, IR at the sensor pins | see the specification | not measured yet, the top has no tree | |
 
 Figures that rest on the typical-only fakeram Liberty are estimates. The run table and the records of the runs that decided something are in `runs/`.
 
@@ -57,7 +61,8 @@ Make `build` a link to a folder outside the checkout (for example under `/var/ca
 | `make counts` | synthesis of every level and the cell counts |
 | `make sav_slice-place`, `make sav_confirm-place` | a partition through global placement |
 | `make sav_top-place` | partitions, their abstracts and timing models, and the top through global placement |
-| `make all` | the above and flat timing across the levels |
+| `make sav_slice-final`, `make sav_confirm-final` | a partition through clock tree, routing, ECO, fill and GDS |
+| `make all` | the above placement and flat timing across the levels |
 | `make checks` | own checks: four-state reset simulation and floorplan check, each with its bad case |
 | `make pictures` | layout pictures of every level |
 
