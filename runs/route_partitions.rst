@@ -38,3 +38,18 @@ After routing, an ECO stage repairs setup by swapping cell flavours only, which 
    "router violations", "0", "0"
 
 The confirm's last failing path has 104 ps of skew on it (an SRAM clocked at 318 ps against a gated capture flop at 214 ps) and is already all SLVT, so the next step is a better balance of the SRAM buffers against the gated branches, not more repair. There is no hold repair after routing yet, and the slice's 57.5% is above the 54% target because the tree, hold buffers and repair added 17% to the placed cells. Scan chains were not stitched in these runs. The partition abstracts and timing models used by the top are still those of the placed databases. All timing rests on the typical-only fakeram Liberty and is an estimate.
+
+Sign-off of the routed confirm
+------------------------------
+
+The routed confirm was run through the whole sign-off (``signoff run signoff/sav_confirm.toml``). Twenty-three checks passed, among them routing, DRC, LVS, grid, IR drop (0.72% against 1.0%), power (48.3 mW, an estimate), equivalence, gate-level simulation and this level's mutant draw. Five failed:
+
+::
+
+   FAIL  slack        fail setup/func/SS: -0.014452 ns, u_half0.g_ram[1].u_ram.u_ram/rd_out[35] to u_hold.g_step[4].good_hold[0]$_DFF_P_/D; 2 of 4925 endpoints miss
+   FAIL  clocks       fail slew/func/TT: 63.758 ps (at most 60), u_hold.victim_tag_hold[22]$_DFF_P_/CLK; 9 of 1905 pins over
+   FAIL  electrical   fail slew/func/SS: 1927 pins over; worst address_context$_DFF_P_/SE 42.32 ns (at most 0.32)
+   FAIL  structure    scan_in unread, scan_out constant
+   ERROR record       runs/signoff.csv has no row for sav_confirm
+
+The setup miss is the one the flow reported. The clock slew is on one gated branch of the relocation hold, which the tree leaves with too long a net for the typical corner's 60 ps limit. The scan-enable slew and the structure items have the same cause as in the slice. Each stands in the pending list.
