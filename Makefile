@@ -15,7 +15,7 @@ STAGE := flow/stage.sh
 
 LEVELS := sav_slice sav_confirm sav_top
 PARTITIONS := sav_slice sav_confirm
-STAGES := synth floorplan macros pins pdn place
+STAGES := synth floorplan macros pins pdn place scan
 LATE_STAGES := cts grt route eco fill final
 MODEL_CORNERS := ss tt ff
 
@@ -27,7 +27,7 @@ include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 SYNTH_VT ?= LVT RVT
 ABC_DELAY_PS ?= 600
 
-.PHONY: all ci counts libs clean checks fourstate fourstate-bad floorplan-check floorplan-bad pictures $(LEVELS) sav_top-flat \
+.PHONY: all ci counts libs clean checks fourstate fourstate-bad floorplan-check floorplan-bad pictures scan-shift scan-bad $(LEVELS) sav_top-flat \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) \
   $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(LATE_STAGES))) \
   $(foreach level,$(PARTITIONS),$(level)-abstract $(level)-models $(addprefix $(level)-model-,$(MODEL_CORNERS)))
@@ -90,8 +90,13 @@ $(1)-place: $(1)-pdn
 # setup and hold at once.
 $(1)_LATE = $$($(1)_COMMON) flow/corners.tcl
 
-$(1)-cts: $(1)-place
-	@$(STAGE) $(1) cts place 4_cts.odb $$($(1)_LATE) flow/cts.tcl -- \
+# Scan chains, stitched by location on the placement
+$(1)-scan: $(1)-place
+	@$(STAGE) $(1) scan place 4_scan.odb $$($(1)_COMMON) flow/scan_stitch.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/scan_stitch.tcl
+
+$(1)-cts: $(1)-scan
+	@$(STAGE) $(1) cts scan 4_cts.odb $$($(1)_LATE) flow/cts.tcl -- \
 	  $$($(1)_ENV) $(OPENROAD) flow/cts.tcl
 
 $(1)-grt: $(1)-cts
@@ -121,16 +126,16 @@ endef
 # The LEF, netlist and parasitics come from one session, and each corner's
 # timing model from a session of its own with only that corner loaded.
 define abstract_rules
-$(1)-abstract: $(1)-place
-	@$(STAGE) $(1) abstract place $(1).lef $$($(1)_COMMON) flow/abstract.tcl -- \
+$(1)-abstract: $(1)-scan
+	@$(STAGE) $(1) abstract scan $(1).lef $$($(1)_COMMON) flow/abstract.tcl -- \
 	  $$($(1)_ENV) $(OPENROAD) flow/abstract.tcl
 
 $(1)-models: $(addprefix $(1)-model-,$(MODEL_CORNERS))
 endef
 
 define model_rule
-$(1)-model-$(2): $(1)-place
-	@$(STAGE) $(1) model_$(2) place $(1)_$(2).lib flow/timing_model.tcl constraints/$(1).func.sdc -- \
+$(1)-model-$(2): $(1)-scan
+	@$(STAGE) $(1) model_$(2) scan $(1)_$(2).lib flow/timing_model.tcl constraints/$(1).func.sdc -- \
 	  $$($(1)_ENV) CORNER=$(2) $(OPENROAD) flow/timing_model.tcl
 endef
 
@@ -206,7 +211,13 @@ floorplan-check: $(addsuffix -place,$(LEVELS))
 floorplan-bad: sav_slice-place
 	tests/cases/floorplan_bad/run.sh
 
-checks: fourstate fourstate-bad floorplan-check floorplan-bad
+scan-shift: $(addsuffix -scan,$(PARTITIONS))
+	for level in $(PARTITIONS); do scripts/scan_shift.sh $$level || exit 1; done
+
+scan-bad: sav_slice-scan
+	tests/cases/scan_bad/run.sh
+
+checks: fourstate fourstate-bad floorplan-check floorplan-bad scan-shift scan-bad
 
 # Layout pictures of every level
 pictures: $(addsuffix -place,$(LEVELS))

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
-read_db $level_dir/4_place.odb
+read_db $level_dir/4_scan.odb
 source $platform/setRC.tcl
 
 # Write the outline, pins and obstructions

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
-read_db $level_dir/4_place.odb
+read_db $level_dir/4_scan.odb
 read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use

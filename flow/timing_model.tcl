@@ -7,7 +7,7 @@ set level_dir $::env(LEVEL_DIR)
 set lib_dir $::env(LIB_DIR)
 set corner $::env(CORNER)
 
-read_db $level_dir/4_place.odb
+read_db $level_dir/4_scan.odb
 
 # Read this corner's Liberty alone
 # With several corners loaded, every model would get the slow corner's

@@ -8,7 +8,7 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 The picture shows the top after global placement (run `place-c4-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
 
-**The block is not signed off.** Every level is placed on its floorplan and meets 0.8 ns at placement. The slice and the confirm are routed to GDS, and the slice has been through the whole `signoff run` with four items open (see `signoff/pending`). The top is not yet routed, scan chains are stitched by a script that is not yet in the make order, and the confirm misses setup by 14 ps after routing.
+**The block is not signed off.** Every level is placed on its floorplan and meets 0.8 ns at placement. The slice and the confirm are routed to GDS, and the slice has been through the whole `signoff run` with four items open (see `signoff/pending`). The top is not yet routed, the partitions' scan chains are stitched before their clock trees but the routed databases predate that stage, and the confirm misses setup by 14 ps after routing.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ Make `build` a link to a folder outside the checkout (for example under `/var/ca
 | `make sav_top-place` | partitions, their abstracts and timing models, and the top through global placement |
 | `make sav_slice-final`, `make sav_confirm-final` | a partition through clock tree, routing, ECO, fill and GDS |
 | `make all` | the above placement and flat timing across the levels |
-| `make checks` | own checks: four-state reset simulation and floorplan check, each with its bad case |
+| `make checks` | own checks: four-state reset simulation, floorplan check and scan shift simulation, each with its bad case |
 | `make pictures` | layout pictures of every level |
 
 ## Contents
