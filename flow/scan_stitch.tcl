@@ -461,6 +461,16 @@ close $table
 puts [format "SUMMARY %s scan %d chains traced, %d flops, lengths %s, wire %.0f um" $level \
   [llength $traced] [llength $flop_names] [join $lengths /] $total_wire]
 
+# Buffer the scan enable
+# The func constraints hold scan_en at 0, so repair takes its net for a
+# constant and leaves thousands of SE pins on one port. Lift the case
+# analysis for this repair alone, then restore the constraints.
+unset_case_analysis [get_ports scan_en]
+repair_design
+detailed_placement
+read_constraints
+puts [format "SUMMARY %s scan enable buffered, %d cells" $level [llength [$block getInsts]]]
+
 write_db $level_dir/4_scan.odb
 
 # Write the netlist for the shift simulation
