@@ -45,7 +45,8 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan ports
 # Chains 0 to 14 run on clk and chain 15 on ring_clk. The ports carry nothing
-# in function mode and get half the period, as the partition ports do.
+# in function mode. Chains 0 to 9 pass straight to partition pins that keep
+# 400 ps of their own, so the top's core scan ports get 100 ps.
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -54,9 +55,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set ring_scan_input [get_ports {scan_in[15]}]
 set ring_scan_output [get_ports {scan_out[15]}]
-set_input_delay {*}$core -max 400 $core_scan_inputs
+set_input_delay {*}$core -max 100 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 400 $core_scan_outputs
+set_output_delay {*}$core -max 100 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$ring -max 2000 $ring_scan_input
 set_input_delay {*}$ring -min 0 $ring_scan_input

@@ -84,7 +84,7 @@ proc check_top_constraints {} {
   set left {}
   foreach line [split $report "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} continue
+    if {$name eq "" || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $line]} continue
     if {[string match "  *" $line] && $name in $waived} {
       puts "Waived endpoint without an arc: $name"
       continue

@@ -15,12 +15,13 @@ sdc = ["constraints/sav_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/sav_top.shift.sdc"]
 
-# Scan ports are timed in shift; in func they carry no data
+# Scan ports are timed in shift; in func they carry no data, and chains 0 to
+# 9 end on partition pins that keep 400 ps of their own
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[macro]]
 name = "fakeram_256x64"
