@@ -53,3 +53,16 @@ The routed confirm was run through the whole sign-off (``signoff run signoff/sav
    ERROR record       runs/signoff.csv has no row for sav_confirm
 
 The setup miss is the one the flow reported. The clock slew is on one gated branch of the relocation hold, which the tree leaves with too long a net for the typical corner's 60 ps limit. The scan-enable slew and the structure items have the same cause as in the slice. Each stands in the pending list.
+
+Top after scan stitching of the partitions
+------------------------------------------
+
+Once the partitions' scan chains were stitched before their clock trees (``place-c4-scan-top``), the top's placement read the new abstracts and timing models, and ``scan_out[9]`` became a timed path from the confirm:
+
+::
+
+   Startpoint: u_confirm (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: scan_out[9] (output port clocked by clk)
+      -87.1   slack (VIOLATED)
+
+The path spent 400 ps of budget inside the partition and 400 ps at the port. The scan ports carry nothing in function mode, so the top's core scan ports now get 100 ps there, and the placed top and flat timing came back to +8 ps with zero TNS. The worst top paths are the class pick (+28 ps) and the verdict ports (+37 ps).

@@ -20,6 +20,8 @@ Each row is one run of a level to the stage named. Timing is at the slow corner 
    "function-3", "sav_top", "RTL bench", "", "", "", "", "", "", ""
    "coverage-1", "sav_top", "RTL bench", "", "", "", "", "", "", ""
    "route-c4-slice", "sav_slice", "GDS", "+6", "0", "+1.6", "0", "0", "2,759", "route_partitions.rst, slice_signoff_1.rst"
+   "place-c4-scan-top", "sav_top", "placement", "+8", "0", "", "", "", "3,399", "route_partitions.rst"
+   "flat-c4-scan", "all", "placement", "+8", "0", "", "", "", "", "route_partitions.rst"
    "route-c4-confirm", "sav_confirm", "GDS", "-14", "-21", "+5", "0", "0", "2,005", "route_partitions.rst"
 
 Runs ``function-3`` (bench and mutants, 26 of 30 and 19 of 20 caught) and ``coverage-1`` (98.5% of lines, 99.2% of branches) were made on the engine with its gated class configuration. Runs ``place-c3-*`` were made at three classes per slice, the others at four. ``place-c4-wide`` is the first top placement, with the slice 90.72 um high.

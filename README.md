@@ -19,7 +19,7 @@ The picture shows the top after global placement (run `place-c4-top`): the four 
 | Update interval | at most 64 cycles | 44.1 mean (42 without moves, up to 54 with grouped idle slots at half fill) | bench `+test=workload` |
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
 | Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 26 of 30, 19 of 20; 98.5% lines, 99.2% branches | `function-3`, `coverage-1` |
-| Core clock at SS | 0.8 ns | routed WNS +6 ps slice, -14 ps confirm; placed +15 ps top and flat (estimates) | `route-c4-*`, `place-c4-top`, `flat-c4` |
+| Core clock at SS | 0.8 ns | routed WNS +6 ps slice, -14 ps confirm; placed +8 ps top and flat (estimates) | `route-c4-*`, `place-c4-scan-top`, `flat-c4-scan` |
 | Hold at FF | 0 ps | +2 ps slice, +5 ps confirm, routed | `route-c4-*` |
 | Partition clock latency and skew | skew at most 100 ps | slice 256 ps mean, 46 ps skew; confirm 263 ps mean, 77 ps skew (SS) | `route-c4-*` |
 | Static IR drop in a partition | 1.0% | 0.91% in the slice | `route-c4-slice` sign-off |
