@@ -8,7 +8,7 @@ read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 # Find the mean place of a list of {iterm x y}
 proc centroid {loads} {
@@ -269,12 +269,22 @@ foreach inst [$block getInsts] {
 puts "SUMMARY $level cts $clone_count clock gate copies"
 
 # Place the root in the horizontal channel
-# The port's wire runs north on M7 over the south-east slice to a root at
-# the clock pin's x, east of the sensor's keep-out. The partitions' branches
-# start at the root, and the top's trunk behind a buffer that takes its
-# delay.
-set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+# The global router keeps every top wire off the partitions, M7 included, so
+# the port's wire cannot run north over the south-east slice. It took the
+# south edge and the confirm's channel, about 300 um, and reached the root
+# 105 ps late. A port buffer at the south end of the vertical channel now
+# drives it up that channel to the root, just east of the sensor's keep-out.
+# The partitions' branches start at the root, and the top's trunk behind a
+# buffer that takes its delay.
+set sensor_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sensor_master} {
+    set sensor_box [$inst getBBox]
+  }
+}
+set port_x [ord::microns_to_dbu [channel_centre vertical]]
+set port_y [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 0.27]}]
+set root_x [expr {[$sensor_box xMax] + [ord::microns_to_dbu [expr {$sensor_keepout + 1.0}]]}]
 set root_y [ord::microns_to_dbu [channel_centre horizontal]]
 set sinks {}
 foreach iterm [$clock_net getITerms] {
@@ -282,7 +292,8 @@ foreach iterm [$clock_net getITerms] {
     lappend sinks $iterm
   }
 }
-set root_net [add_buffer $clock_net $cts_root_buffer clkbuf_top_root $root_x $root_y]
+set port_net [add_buffer $clock_net $trunk_buffer clkbuf_top_port $port_x $port_y]
+set root_net [add_buffer $port_net $cts_root_buffer clkbuf_top_root $root_x $root_y]
 set trunk_net [add_buffer $root_net $trunk_buffer clkbuf_top_trunk $root_x $root_y]
 foreach iterm $sinks {
   $iterm disconnect
@@ -419,6 +430,22 @@ foreach round {1 2 3} {
   detailed_placement -max_displacement {2000 400}
   estimate_parasitics -placement
 }
+
+# Hold the tree's cells in place
+# Later legalizations moved clock buffers and gate copies up to 20 um, which
+# spread the registers' arrivals from 614 to 1,008 ps at global route.
+set frozen 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match ICG* $master]} continue
+  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+  set net [$output getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    $inst setPlacementStatus FIRM
+    incr frozen
+  }
+}
+puts "SUMMARY $level cts $frozen clock buffers and gates held in place"
 set top_mean [mean [concat {*}[dict values [gate_arrivals clk]]]]
 puts [format "SUMMARY %s cts top registers %.0f ps, %d delay and trunk buffers in all" $level $top_mean $delay_count]
 foreach iterm $partition_clocks {

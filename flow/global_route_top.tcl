@@ -31,11 +31,15 @@ proc count_overflow {file} {
     return 0
   }
   set stream [open $file]
-  set count [regexp -all {<item>} [read $stream]]
+  set text [read $stream]
   close $stream
+  set count [regexp -all -line {^violation type:} $text]
+  if {!$count && [string trim $text] ne ""} {
+    error "cannot read the congestion report $file"
+  }
   return $count
 }
-puts "SUMMARY $level global_route overflow [count_overflow $congestion] tiles"
+puts "SUMMARY $level global_route overflow [count_overflow $congestion] regions"
 
 # Time the routed estimate
 estimate_parasitics -global_routing
@@ -56,13 +60,21 @@ set_dont_use $hold_buffers
 # which can be further than the default reach.
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
+file delete -force $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 check_placement
+
+# Route again in full where the reroute left overflow
+# The incremental reroute makes no extra passes.
+if {[count_overflow $congestion]} {
+  file delete -force $congestion
+  global_route -allow_congestion -congestion_report_file $congestion
+}
 
 # Report the routed estimate
 estimate_parasitics -global_routing
 check_constraints
-puts "SUMMARY $level repaired overflow [count_overflow $congestion] tiles"
+puts "SUMMARY $level repaired overflow [count_overflow $congestion] regions"
 report_arrivals repaired
 report_corners repaired
 report_cells repaired

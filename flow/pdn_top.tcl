@@ -32,8 +32,10 @@ define_pdn_grid -name partitions -macro -cells {sav_slice sav_confirm} \
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Join the sensor's M5 pins through M6 straps over it
+# The straps keep the core grid's pitch, because every east-west wire that
+# crosses the sensor runs on M6. Its 0.6 mA needs no more.
 define_pdn_grid -name sensor -macro -cells $sensor_master
-add_pdn_stripe -grid sensor -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid sensor -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid sensor -layers {M5 M6}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
 

@@ -16,6 +16,48 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Buffer the ports
 buffer_ports
 
+# Place the interface enables in the west strip
+# Left to the placer, the 1,024 enable flops spread along both channels up to
+# the crossing, and their write and read wires then crossed the sensor's
+# keep-out, where only M6 runs east and west. They are placed bit by bit, so
+# that each bit's 32 flops, and the multiplexers that read them, stay
+# together. Each row holds a few flops and leaves the rest to the
+# multiplexers.
+set block [ord::get_db_block]
+set site_width [ord::microns_to_dbu 0.054]
+set row_height [ord::microns_to_dbu 0.27]
+set enable_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_enable\.g_group\\?\[(\d+)\\?\]\.word\\?\[(\d+)\\?\]} [$inst getName] -> group bit]} {
+    lappend enable_flops [list $bit $group $inst]
+  }
+}
+if {[llength $enable_flops] != 1024} {
+  error "found [llength $enable_flops] interface enable flops, not 1024"
+}
+set enable_flops [lsort -integer -index 1 $enable_flops]
+set enable_flops [lsort -integer -index 0 $enable_flops]
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set first_row [expr {[ord::microns_to_dbu $enable_south] / $row_height}]
+set slot_width [expr {([ord::microns_to_dbu $west_strip] - [ord::microns_to_dbu $enable_west]) / $enable_row_flops}]
+set index 0
+foreach entry $enable_flops {
+  set inst [lindex $entry 2]
+  set row [expr {$first_row + $index / $enable_row_flops}]
+  set x [expr {[ord::microns_to_dbu $enable_west] + ($index % $enable_row_flops) * $slot_width}]
+  set x [expr {$x / $site_width * $site_width}]
+  set y [expr {$row * $row_height}]
+  $inst setOrient [dict get $row_orients $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "SUMMARY %s place interface enables at y %.2f to %.2f um" $level $enable_south \
+  [ord::dbu_to_microns [expr {($first_row + ($index - 1) / $enable_row_flops + 1) * $row_height}]]]
+
 # Place the cells, then the pins against them, then the cells again
 # The clock pin keeps its place.
 global_placement -skip_io -density $place_density

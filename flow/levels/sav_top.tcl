@@ -50,7 +50,12 @@ set m7_strap_spacing 0.2
 set m7_strap_pitch 10.8
 
 # Placement
+# The interface enables take 171 rows of six flops in the west strip, south
+# of the horizontal channel and clear of the key ports' buffers.
 set place_density 0.55
+set enable_south 44.0
+set enable_west 1.2
+set enable_row_flops 6
 
 # Clock tree
 # Every flop and SRAM of the block must see clk at 490 to 590 ps at the slow
@@ -58,10 +63,9 @@ set place_density 0.55
 # each partition's pin gets the clock its measured latency earlier.
 set insertion_target 540
 
-# The tree is built against placement estimates of its wires. In a trial the
-# routed clock reached every register and partition pin about 120 ps later,
-# most of it on the port's wire to the root, so the tree aims that much early.
-set clock_route_allowance 120
+# The tree is built against placement estimates of its wires, on M6. Routed
+# wires take detours along the channels, so the tree aims this much early.
+set clock_route_allowance 30
 set partition_masters {sav_slice sav_confirm}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
