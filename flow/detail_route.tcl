@@ -42,6 +42,10 @@ if {$worst < $route_worst_slack} {
 }
 
 # Route
+# The top routes alone, after the partitions, so it may take more threads.
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
 set drc_report $level_dir/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 0
 puts "SUMMARY $level detail_route drc [drt::detailed_route_num_drvs] violations"

@@ -1,0 +1,61 @@
+Top routing
+===========
+
+Run ``route-c4w-top`` took the top to global route with setup 1,224 ps short, hold 252 ps short and register arrivals of 614 ps to 1,008 ps, and its detailed routing did not finish. This record covers the three causes found in that database and the run that followed (``route-c4e-top``).
+
+Interface enables across the crossing
+-------------------------------------
+
+The global router's congestion report of ``route-c4w-top`` had 19 regions, every one of them at the sensor's west or east edge (x 178.4 um to 179.6 um and 192.1 um). Over the sensor only M6 runs east and west, because the sensor blocks M1 to M4. The nets with guides through the gcell column at the sensor's west edge were traced back through their buffers:
+
+::
+
+   nets with guides crossing x 178.4-179.6 in the channel: 162
+   M6 116 M4 15 M2 31
+     61 _ -> _
+     46 _ -> u_enable
+     20 _ -> g_broadcast u_delay
+
+Most of them were the interface enables' write data and read multiplexers. The placer had spread the 1,024 enable flops from x 109 um to 187 um and y 82 um to 151 um, along both channels up to the crossing, because the west strip was full. The flow now places the enable flops itself, bit by bit, six to a row, in the west strip between 43.7 um and 89.9 um from the south edge, and the placer puts their multiplexers round them. Nets whose pins lie on both sides of the sensor fell from 82 to 48 at placement, and the first global route ended without overflow.
+
+The clock port's wire
+---------------------
+
+The trunk was planned to run north from the clock pin on M7 over the south-east slice. The global router does not use M7 over a partition at all, because the partition's M6 is fully obstructed below it (no M7 guide lay over any partition in the database). The port's wire therefore ran east along the south edge, north through the confirm's channel and back west along the horizontal channel, about 300 um. It reached the root 57 ps after the pin with placement estimates and 162 ps after it with the global route's. A port buffer at the south end of the vertical channel now drives the wire north to a root just east of the sensor's keep-out, and the tree estimates its wires on M6, where they run.
+
+The tree's buffers and gate copies are held in place once it is built. In ``route-c4w-top`` the legalization after repair moved them, which spread the registers' arrivals from 614 ps to 1,008 ps.
+
+Overflow count
+--------------
+
+The global-route stage counted XML items in the router's congestion report, which is plain text, so every level read zero overflow. The count now reads the report's regions and stops on a report that it cannot read. With it, the confirm's reroute after repair was found to leave nine tiles one track over. Its signed-off run had the same global route, and the detailed router cleared them (0 violations). Detailed routing now refuses more than ten overflowing regions or any tile two tracks over, and three at the top, whose one such tile stands at the sensor's north-west corner.
+
+Results
+-------
+
+.. csv-table:: Top at global route, after repair (SS, global-route parasitics)
+   :header: "Figure", "route-c4w-top", "route-c4e-top"
+
+   "nets across the sensor at placement", "82", "48"
+   "overflow, first global route", "107 tracks", "0"
+   "overflow after repair", "not counted", "9 regions, one 3 tracks over"
+   "register arrivals (ps)", "614 to 1,008", "512 to 587"
+   "setup WNS (ps)", "-1,224", "-1,117"
+   "setup TNS (ns)", "-421.9", "-39.3"
+   "hold at FF (ps)", "-252", "-10"
+   "global-route stage (min)", "27", "25"
+
+The registers now lie inside the 490 ps to 590 ps window at global route. Setup is still far from met. The failing endpoints (426) group as follows:
+
+::
+
+   FLOW  -1117.1    5 u_engine.u_sequencer -> u_engine.u_response
+   FLOW   -756.3   13 u_engine.u_sequencer -> u_engine.u_registers
+   FLOW   -339.8   54 u_pick -> u_pick
+   FLOW   -332.2    5 u_engine.u_registers -> u_engine.u_response
+   FLOW   -283.1    8 u_engine.u_registers -> u_engine.u_registers
+   FLOW   -280.0    2 u_output -> verdict_code
+   FLOW   -261.3    4 g_broadcast -> u_delay
+   FLOW   -236.3   71 u_engine.u_sequencer -> u_enable
+
+The worst paths are the update engine's register reads and writes. Its registers stand where their readers are (the class configuration beside the class pick at the east end of the horizontal channel, the verdict counters beside the output stage), while the address decode stands in the west strip, so one cycle spans the die's width and the repair strings up to ten wire buffers on a net. The next steps are to place the engine's registers with the engine, as was done for the enables, and to let the class pick read a registered copy of the configuration.
