@@ -151,7 +151,10 @@ $(foreach level,$(LEVELS),$(foreach corner,$(MODEL_CORNERS),$(eval $(call model_
 # in either reruns its floorplan and every later stage.
 # The top's detailed route runs after the partitions and takes most of the
 # machine. Its result depends on the thread count, which is therefore fixed.
+# Its violations fell from 17,582 to 1,118 in eight passes of about five
+# minutes each, so the router stops after twelve and leaves the rest listed.
 TOP_ROUTE_THREADS := 12
+TOP_ROUTE_PASSES := 12
 sav_top_ENV = env LEVEL=sav_top LEVEL_DIR=build/sav_top MACROS="$(sav_top_LAYOUT_MACROS)"
 sav_top_VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/$(level)_ss.lib) \
   views/thermal_sensor.lef views/thermal_sensor_ss.lib
@@ -206,7 +209,7 @@ sav_top-grt: sav_top-cts
 
 sav_top-route: sav_top-grt
 	@$(STAGE) sav_top route grt 5_route.odb $(sav_top_LATE) flow/detail_route.tcl -- \
-	  $(sav_top_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl
+	  $(sav_top_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=$(TOP_ROUTE_PASSES) $(OPENROAD) flow/detail_route.tcl
 
 sav_top-eco: sav_top-route
 	@$(STAGE) sav_top eco route eco_swaps.tcl $(sav_top_LATE) flow/eco.tcl -- \

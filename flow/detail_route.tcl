@@ -47,7 +47,11 @@ if {[info exists ::env(ROUTE_THREADS)]} {
   set_thread_count $::env(ROUTE_THREADS)
 }
 set drc_report $level_dir/5_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 0
+set passes {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set passes [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 0 {*}$passes
 puts "SUMMARY $level detail_route drc [drt::detailed_route_num_drvs] violations"
 
 write_db $level_dir/5_route.odb
