@@ -59,3 +59,29 @@ The registers now lie inside the 490 ps to 590 ps window at global route. Setup 
    FLOW   -236.3   71 u_engine.u_sequencer -> u_enable
 
 The worst paths are the update engine's register reads and writes. Its registers stand where their readers are (the class configuration beside the class pick at the east end of the horizontal channel, the verdict counters beside the output stage), while the address decode stands in the west strip, so one cycle spans the die's width and the repair strings up to ten wire buffers on a net. The next steps are to place the engine's registers with the engine, as was done for the enables, and to let the class pick read a registered copy of the configuration.
+
+Detailed route
+--------------
+
+The first detailed route at four threads needed 12.5 minutes for its initial pass (17,582 violations), so the top's route now runs alone at a fixed twelve threads. The violations then fell as follows, at four to fifteen minutes a pass:
+
+.. csv-table:: Top detailed route, violations after each pass
+   :header: "Pass", "0", "1", "2", "3", "4", "5", "6", "7", "8", "9", "10"
+
+   "violations", "17,582", "4,732", "3,802", "1,667", "1,429", "1,332", "1,261", "1,229", "1,118", "933", "741"
+
+An uncapped run was stopped at pass 8, because at that pace it would not end within the session. The route now stops after twelve passes and the rest stays listed.
+
+The route stopped after pass 12 with 369 violations: 145 end-of-line keep-outs, 126 shorts, 50 spacing, 35 end-of-line spacing, 11 cut spacing and 2 cut shorts. Every one but one lies where the west strip opens into the horizontal channel (x 20 um to 40 um, y 80 um to 120 um), mostly on M2 (221) and M4 (91). Every net between the west strip and the rest of the top enters the 12 um channel there, and the global router had left no overflow at that mouth, so its capacity on M2 and M4 is overstated where the channel's cells need M2 for their pins. Reserving M2 at the channel's mouth and moving the crossing wires to M4 and M6 is the next step.
+
+The routed top after the flavour-swap stage:
+
+.. csv-table:: route-c4e-top, final database (SS and FF, extracted by the flow)
+   :header: "Figure", "Value"
+
+   "setup WNS / TNS", "-912 ps / -17.7 ns (-1,205 ps before 2,429 flavour swaps)"
+   "hold at FF", "-26 ps"
+   "register arrivals at SS", "520 to 578 ps"
+   "register arrivals at FF", "302 to 357 ps"
+   "detailed-route violations", "369"
+   "cells", "25,440 (3,830 um2), SLVT 11.7%"

@@ -119,6 +119,15 @@ EOF
         cells+=("$copy")
       done
     done
+
+    # Add the physical cells of a final netlist (taps, fill), which have no ports
+    [ -f "$kit/empty.v" ] || die "no $kit/empty.v"
+    cells+=("$kit/empty.v")
+    for tag in L SL; do
+      copy=$work/empty_$tag.v
+      sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$tag/g" "$kit/empty.v" > "$copy"
+      cells+=("$copy")
+    done
     ;;
 esac
 

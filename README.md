@@ -6,15 +6,17 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 ![sav_top](runs/pictures/sav_top.png)
 
-The picture shows the top after global placement (run `place-c4-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
+The picture shows the routed top (run `route-c4e-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
 
-**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, run `signoff-slice-3`). The confirm passes every check but clock-pin slew, which stands open in `signoff/pending` (run `signoff-confirm-3`). The top has its own clock trunk and is globally routed on the final partitions, but it misses setup by 1.2 ns and hold by 252 ps at global route, because every top wire runs along a 12 um channel, and its registers see the clock between 614 ps and 1,008 ps (run `route-c4w-top`, `runs/clock_trees.rst`). Its detailed routing was started from that global route and had 14,610 violations after the router's first pass, so the top has no routed database, GDS or sign-off run yet. The scan shift simulation passes on both partitions' final netlists. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
+**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, run `signoff-slice-3`). The confirm passes every check but clock-pin slew, which stands open in `signoff/pending` (run `signoff-confirm-3`). The top is routed (run `route-c4e-top`, `runs/top_routing.rst`): its registers see the clock at 512 ps to 587 ps at global route, inside the block's window, but setup misses by about 1.1 ns on the update engine's register reads and writes, and its detailed route was stopped after twelve passes with TOP_DRC violations left. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
 
 Weaknesses found while checking, and not yet cured:
 
-- The sensor IR script, run on the placed top with the kit's default activity, saw its worst top cell pin drop 3.5% (VDD) and 3.3% (VSS) in the west strip, against the top's share of 1.5%. This is an estimate, and the top's own sign-off IR has not run.
+- The update engine's registers stand beside their readers across the die (class configuration at the class pick, counters at the output stage) while its address decode stands in the west strip, so single-cycle paths span the die's width.
+- The global router does not use M7 over a partition, so every top wire stays in the channels, and the sensor's column, where only M6 crosses, is the top's most congested spot.
+- Repair at global route legalized 148 buffers, and the tree's port buffer, into the 1.3 um rows below the south-east slice. Those rows' rails are fed only at their ends, and the top's sign-off IR drop is 23% there. Elsewhere the sensor IR script sees its worst top cell pin drop 3.7% at the mouth of the horizontal channel, against the top's share of 1.5%.
+- The top's sign-off configuration has no [[crossing]] or [[allow]] entries yet, so 444 crossings and 64 constant or unread ports stand open.
 - The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver.
-- Flat timing and the flat clock window have not run on a final layout, because the top has none. Their scripts were checked on the placed top and on the partitions' earlier routed runs.
 - A recorded clean `make signoff` has not been made.
 
 ## RTL freeze
@@ -31,15 +33,15 @@ The RTL is frozen at commit `7718627` (the last change to `rtl/` and `models/`),
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30, 19 of 20; slice 29 of 30; confirm 27 of 30, 20 of 20 | `function-4`, `function-slice-2`, `signoff-confirm-3` |
 | Coverage | 90% of lines and branches | 98.5% of lines, 99.2% of branches | `coverage-2`, CI |
-| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +5.4 ps after extraction; top -1,224 ps at global route | `signoff-slice-3`, `signoff-confirm-3`, `route-c4w-top` |
-| Hold at FF | 0 ps | slice +1.8 ps, confirm +0.2 ps; top -252 ps at global route | same |
+| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +5.4 ps after extraction; top -912 ps on the flow's extraction | `signoff-slice-3`, `signoff-confirm-3`, `route-c4e-top` |
+| Hold at FF | 0 ps | slice +1.8 ps, confirm +0.2 ps; top -26 ps on the flow's extraction | same |
 | Clock latency and skew in a partition | skew at most 100 ps | slice 266 ps, skew 33 ps; confirm 274 ps, skew 67 ps (SS, sign-off) | same |
-| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | not met: top registers 614 to 1,008 ps at global route; partitions' pins placed for the top's range, so not measured flat on the final layout | `route-c4w-top` |
-| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 109.9 ps on 16 pins (open) | same |
-| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.75%; sensor pins 0.071% (VDD) and 0.106% (VSS), an estimate on the top placed before the slice was widened | sign-off runs; `sensor_ir.sh` |
-| DRC, LVS | clean | slice and confirm clean; top not run | same |
+| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 496.3 to 590.5 ps at SS over 15,676 flops and SRAMs (5 confirm registers up to 0.5 ps late), skew 94.2 ps at SS, 89.8 ps at TT, 85.2 ps at FF | `flat-c4e` (`clock_window.sh` on the final layouts) |
+| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 109.9 ps on 16 pins; top 341.5 ps on 794 pins (both open) | same, `signoff-top-1` |
+| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.75%; top 23% (cells in unfed edge rows, open); sensor pins 0.164% (VDD) and 0.114% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` on `route-c4e-top` |
+| DRC, LVS | clean | slice and confirm clean; top: detailed route stopped with 369 violations at the west mouth of the horizontal channel | same, `route-c4e-top` |
 | Utilization, routed | slice 54%, confirm 53% | 53.2% and 49.7% | `floorplan_check.sh --final` on `route-c4w-slice`, `route-c4c-confirm` |
-| SLVT share | at most 28% of cells | slice 0.46%, confirm 5.28%, top 4.4% at global route | `slvt_share.sh` |
+| SLVT share | at most 28% of cells | slice 0.46%, confirm 5.28%, top 11.7% after the flavour swaps | `slvt_share.sh` on `route-c4e-top` |
 | Channels | at most 12 um | 12 um channels, SRAM channels 11.95 um | floorplan check |
 | Outline | near 2.2:1, fixed at RTL freeze | 466.128 x 205.200 um, 2.27:1 | floorplan check |
 | Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505) | `synth-c4` |
