@@ -88,3 +88,5 @@ Not checked in these runs
 -------------------------
 
 The top trials above ran on the top placed against the partitions before the slice was widened, and their arrivals come from placement parasitics. The flat figures of the final layout are in the sign-off records.
+
+The top's routing after these runs, with the moved clock root, is recorded in ``top_routing.rst``.

@@ -85,3 +85,23 @@ The routed top after the flavour-swap stage:
    "register arrivals at FF", "302 to 357 ps"
    "detailed-route violations", "369"
    "cells", "25,440 (3,830 um2), SLVT 11.7%"
+
+Flat checks of the final layouts
+--------------------------------
+
+The project's own scripts were run on the final databases of all three levels (run ``flat-c4e``), with the top's netlist and parasitics from its final stage and the partitions' from their sign-off runs:
+
+::
+
+   SS     clk at 15676 flops and SRAMs: skew 94.2 ps, earliest 496.3 ps at u_slice1/.../u_ram/clk, latest 590.5 ps at u_confirm/u_hold.g_held[1].word_hold[41]$_DFF_P_/CLK
+   TT     clk at 15676 flops and SRAMs: skew 89.8 ps
+   FF     clk at 15676 flops and SRAMs: skew 85.2 ps
+   Failed at SS: 5 of 15676 arrivals outside 490 to 590 ps (496.3 to 590.5 ps)
+   flat_timing: func SS setup all               -912.1 ps
+   flat_timing: func FF hold  all                -26.3 ps
+   flat_timing: shift SS setup all                185.9 ps
+   flat_timing: shift FF hold  all                -26.3 ps
+
+The block's insertion window is met but for five confirm registers, 0.5 ps late. The flat misses are the top's own paths. The scan shift simulation passed through all 16 chains of the final netlists, and the four-state simulation passed on them once it was given the kit's models of the physical cells (taps and fill), which it had lacked. The SLVT share is 11.7% in the top and 3.4% in the block. The sensor's pins drop 0.164% (VDD) and 0.114% (VSS) with the kit's default activity.
+
+The same IR run showed the top's worst cell pin at 83% drop. Repair at global route had legalized 148 buffers, and the tree's port buffer, into the 1.3 um rows below the south-east slice, whose rails are fed only at their ends. Those rows must be kept free of cells, and the port buffer placed above them in the vertical channel. Elsewhere the worst top cell pin drops 3.7%, at the mouth of the horizontal channel.
