@@ -37,3 +37,22 @@ sav_slice,setup_slack_ns,0.014888
 sav_slice,synth_cells,16247
 sav_slice,timed_endpoints,11844
 sav_slice,wire_length_um,132922
+sav_top,bench_cycles,45478
+sav_top,bench_loaded_end_ns,35756
+sav_top,bench_loaded_start_ns,17039
+sav_top,bench_lookups_per_cycle,1
+sav_top,bench_table_fill_pct,47.3
+sav_top,bench_update_interval_cycles,44.1
+sav_top,bench_verdict_latency_cycles,15
+sav_top,cell_area_um2,3829.7
+sav_top,core_area_um2,95397.8
+sav_top,die_area_um2,95649.5
+sav_top,excepted_endpoints,320
+sav_top,exceptions,30
+sav_top,hold_slack_ns,-0.026285
+sav_top,period_ns,0.8
+sav_top,power_mw,314.99
+sav_top,setup_slack_ns,-0.91209
+sav_top,synth_cells,20533
+sav_top,timed_endpoints,17432
+sav_top,wire_length_um,310149

@@ -105,3 +105,24 @@ The project's own scripts were run on the final databases of all three levels (r
 The block's insertion window is met but for five confirm registers, 0.5 ps late. The flat misses are the top's own paths. The scan shift simulation passed through all 16 chains of the final netlists, and the four-state simulation passed on them once it was given the kit's models of the physical cells (taps and fill), which it had lacked. The SLVT share is 11.7% in the top and 3.4% in the block. The sensor's pins drop 0.164% (VDD) and 0.114% (VSS) with the kit's default activity.
 
 The same IR run showed the top's worst cell pin at 83% drop. Repair at global route had legalized 148 buffers, and the tree's port buffer, into the 1.3 um rows below the south-east slice, whose rails are fed only at their ends. Those rows must be kept free of cells, and the port buffer placed above them in the vertical channel. Elsewhere the worst top cell pin drops 3.7%, at the mouth of the horizontal channel.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/sav_top.toml`` ran in full on ``route-c4e-top`` (run ``signoff-top-1``, 32 minutes at eight jobs, half of it in the DRC deck):
+
+::
+
+   FAIL  structure    4 of 6 items passed
+   FAIL  electrical   7 of 13 items passed
+   OPEN  slack        28 of 36 items passed
+   FAIL  crossings    1 of 2 items passed
+   OPEN  clocks       14 of 16 items passed
+   FAIL  routing      4 of 21 items passed
+   FAIL  ir           0 of 2 items passed
+   FAIL  lvs          6 of 7 items passed
+   FAIL  rtl          5 of 6 items passed
+   FAIL  drc          3 of 7 items passed
+   SIGNOFF FAIL sav_top (not signed off): 18 passed
+
+The groups lock, size, design, equiv, parasitics, placement, corners, grid, constrained, sdc, exceptions, bench, coverage, power, gatesim, macros, mutants and goals passed. Sign-off's setup is -912 ps at SS (221 endpoints), -604 ps at TT and -432 ps at FF, and hold -26 ps at FF, as the flow's own extraction gave. The verdict ports miss output setup by 116 ps. The DRC and LVS misses lie at the channel mouth with the routing violations, and the IR miss in the edge rows described above. Scan-enable pins in the east strip see up to 0.90 ns of slew, and 794 top register clock pins more than 60 ps at TT. The configuration does not yet list the top's 444 crossings or its 64 constant and unread ports. The gate simulation finds 26 engine registers whose next states differ from the RTL, while the equivalence proof passes; this was not examined further in this run. Each miss stands in the pending list.

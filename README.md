@@ -8,7 +8,7 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 The picture shows the routed top (run `route-c4e-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
 
-**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, run `signoff-slice-3`). The confirm passes every check but clock-pin slew, which stands open in `signoff/pending` (run `signoff-confirm-3`). The top is routed (run `route-c4e-top`, `runs/top_routing.rst`): its registers see the clock at 512 ps to 587 ps at global route, inside the block's window, but setup misses by about 1.1 ns on the update engine's register reads and writes, and its detailed route was stopped after twelve passes with TOP_DRC violations left. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
+**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, run `signoff-slice-3`). The confirm passes every check but clock-pin slew, which stands open in `signoff/pending` (run `signoff-confirm-3`). The top is routed and has a GDS (run `route-c4e-top`, `runs/top_routing.rst`). Measured flat on the final layouts, every flop and SRAM of the block sees the clock at 496.3 ps to 590.5 ps at SS with 94.2 ps of skew (run `flat-c4e`), so the window is met but for five confirm registers 0.5 ps late. The top's full sign-off run (`signoff-top-1`) fails: setup misses by 912 ps on the update engine's register reads and writes, its detailed route was stopped after twelve passes with 369 violations at the west mouth of the horizontal channel, which also holds its DRC and LVS misses, and cells in the edge rows below a slice drop 23% of the supply. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
 
 Weaknesses found while checking, and not yet cured:
 
