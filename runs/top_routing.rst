@@ -126,3 +126,5 @@ Sign-off of the top
    SIGNOFF FAIL sav_top (not signed off): 18 passed
 
 The groups lock, size, design, equiv, parasitics, placement, corners, grid, constrained, sdc, exceptions, bench, coverage, power, gatesim, macros, mutants and goals passed. Sign-off's setup is -912 ps at SS (221 endpoints), -604 ps at TT and -432 ps at FF, and hold -26 ps at FF, as the flow's own extraction gave. The verdict ports miss output setup by 116 ps. The DRC and LVS misses lie at the channel mouth with the routing violations, and the IR miss in the edge rows described above. Scan-enable pins in the east strip see up to 0.90 ns of slew, and 794 top register clock pins more than 60 ps at TT. The configuration does not yet list the top's 444 crossings or its 64 constant and unread ports. The gate simulation finds 26 engine registers whose next states differ from the RTL, while the equivalence proof passes; this was not examined further in this run. Each miss stands in the pending list.
+
+After that run the top's configuration got its [[allow]] entries (56 address bits outside the key fold, 8 response bits that are always 0) and its seven [[crossing]] entries (Gray pointers, resets, the response FIFO's words, the sensor's over-temperature level). ``signoff run --only structure,crossings`` then passed both groups (run ``signoff-top-struct``). The direct path from the over-temperature level to ``alarm`` is taken on its reason alone, which the command prints as not verified.

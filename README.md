@@ -15,7 +15,7 @@ Weaknesses found while checking, and not yet cured:
 - The update engine's registers stand beside their readers across the die (class configuration at the class pick, counters at the output stage) while its address decode stands in the west strip, so single-cycle paths span the die's width.
 - The global router does not use M7 over a partition, so every top wire stays in the channels, and the sensor's column, where only M6 crosses, is the top's most congested spot.
 - Repair at global route legalized 148 buffers, and the tree's port buffer, into the 1.3 um rows below the south-east slice. Those rows' rails are fed only at their ends, and the top's sign-off IR drop is 23% there. Elsewhere the sensor IR script sees its worst top cell pin drop 3.7% at the mouth of the horizontal channel, against the top's share of 1.5%.
-- The top's sign-off configuration has no [[crossing]] or [[allow]] entries yet, so 444 crossings and 64 constant or unread ports stand open.
+- The direct path from the sensor's over-temperature level to `alarm` is listed as a crossing taken on its reason, which sign-off does not verify.
 - The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver.
 - A recorded clean `make signoff` has not been made.
 
