@@ -21,6 +21,10 @@ module sav_update_decode
   output logic                        decode_drop,
   output logic [1:0]                  decode_op,
   output logic [CLASS_BITS-1:0]       decode_class,
+  // Synthesis keeps this register's binary code. Re-encoded one-hot as a
+  // state machine, its flops no longer matched the RTL's bit for bit in the
+  // sign-off's register comparison.
+  (* fsm_encoding = "none" *)
   output logic [1:0]                  decode_local,
   output logic [IFACE_BITS-1:0]       decode_address,
   output logic [KEY_BITS-1:0]         decode_key

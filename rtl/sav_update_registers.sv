@@ -53,6 +53,9 @@ module sav_update_registers
   logic                                damaged;
   logic [CLASSES-1:0][ENTRY_BITS-1:0]  class_entries;
   logic [ENTRY_BITS-1:0]               table_entries;
+  // Synthesis keeps the state's binary code, as in the RTL (see the decode's
+  // local class register).
+  (* fsm_encoding = "none" *)
   logic [1:0]                          state;
   logic                                counted;
   logic                                counted_delete;
