@@ -53,13 +53,20 @@ if grep -q '^\[ERROR\]' $dir/logs/gds_stream.log; then
   exit 1
 fi
 
-# Check the stream against the database
+# Check the stream against the database, and write it again without dates
+# The stream carries the time it was written, so a rerun with the same layout
+# would give a file with other content, and every record of its checksum
+# would go stale.
 $PYTHON_EXE - $dir/6_final.gds $level <<'PYTHON'
 import sys
 import klayout.db as db
 
 layout = db.Layout()
 layout.read(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(sys.argv[1], options)
 top = layout.cell(sys.argv[2])
 instances = sum(1 for _ in top.each_inst())
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
