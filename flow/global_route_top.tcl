@@ -52,7 +52,12 @@ report_corners global_route
 # than 15 minutes on its first pass without a gain, so only slew, load and
 # hold are repaired here.
 estimate_parasitics -global_routing
+# The func constraints hold scan_en at 0, so repair would take its net for a
+# constant: east-strip scan-enable pins reached 0.90 ns of slew on routed
+# wires (run signoff-top-1). The case analysis is lifted for this repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
+read_constraints
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_buffers

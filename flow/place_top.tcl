@@ -13,6 +13,46 @@ set_dont_use $dont_use
 # that run east and west stay in the channels.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Block the edge rows under and over the slices
+# Between the slices and the die's south and north edges lie rows about
+# 1.3 um tall, whose rails are fed only at their ends. Repair buffers
+# legalized there dropped 23% of the supply (run signoff-top-1). The rows
+# under and over each slice stay empty and lose their taps, which serve no
+# cell there. The vertical channel's part of those rows keeps its cells, as
+# the channel's M5 straps feed it, and so do the rows themselves, whose rails
+# carry the channel's grid to the M6 straps along the edges.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [ord::microns_to_dbu 0.27]
+set edge_strips {}
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set box [[$block findInst $name] getBBox]
+  if {[$box yMin] < [$core yMin] + [ord::microns_to_dbu 5.0]} {
+    lappend edge_strips [list [$box xMin] [$core yMin] [$box xMax] \
+      [expr {(([$box yMin] + $row_height - 1) / $row_height) * $row_height}]]
+  } elseif {[$box yMax] > [$core yMax] - [ord::microns_to_dbu 5.0]} {
+    lappend edge_strips [list [$box xMin] [expr {([$box yMax] / $row_height) * $row_height}] \
+      [$box xMax] [$core yMax]]
+  } else {
+    error "$name stands at neither the south nor the north edge"
+  }
+}
+set edge_taps 0
+foreach strip $edge_strips {
+  lassign $strip x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr edge_taps
+    }
+  }
+}
+puts [format "SUMMARY %s place edge rows blocked under and over %d slices, %d taps removed" \
+  $level [llength $edge_strips] $edge_taps]
+
 # Buffer the ports
 buffer_ports
 
@@ -23,7 +63,6 @@ buffer_ports
 # that each bit's 32 flops, and the multiplexers that read them, stay
 # together. Each row holds a few flops and leaves the rest to the
 # multiplexers.
-set block [ord::get_db_block]
 set site_width [ord::microns_to_dbu 0.054]
 set row_height [ord::microns_to_dbu 0.27]
 set enable_flops {}
