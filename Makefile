@@ -266,18 +266,25 @@ checks: fourstate fourstate-bad floorplan-check floorplan-bad scan-shift scan-ba
 views: sav_top-final sav_top-abstract sav_top-models
 
 # Sign-off of every level, and the own checks of the final layout
-# A partition's run must pass before the top's, whose levels check reads it.
-# Each run writes build/signoff/LEVEL, which the flat checks read.
+# The partitions' runs come before the top's, whose levels check reads them.
+# Each run writes build/signoff/LEVEL, which the flat checks read, so a run
+# that ends with a verdict lets them go on. Its exit status is kept in
+# build/signoff/LEVEL.status, and the signoff target fails at the end unless
+# every run passed.
 SIGNOFF_JOBS ?= 4
+signoff_run = mkdir -p build/signoff; status=0; \
+  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) || status=$$?; \
+  echo $$status > build/signoff/$(1).status; \
+  test -f build/signoff/$(1)/report.json
 
 signoff-sav_slice: sav_slice-final
-	signoff run signoff/sav_slice.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,sav_slice)
 
 signoff-sav_confirm: sav_confirm-final
-	signoff run signoff/sav_confirm.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,sav_confirm)
 
 signoff-sav_top: sav_top-final signoff-sav_slice signoff-sav_confirm
-	signoff run signoff/sav_top.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,sav_top)
 
 FLAT_SIGNOFF_RUNS = signoff-sav_slice signoff-sav_confirm signoff-sav_top
 
@@ -290,6 +297,11 @@ final-fourstate: $(addsuffix -final,$(LEVELS))
 signoff: $(FLAT_SIGNOFF_RUNS) flat-timing flat-timing-bad clock-window clock-window-bad \
   final-scan-shift scan-bad final-fourstate fourstate-bad floorplan-final floorplan-final-bad \
   slvt-share slvt-bad sensor-ir sensor-ir-bad
+	@failed=0; for level in $(LEVELS); do \
+	  status=$$(cat build/signoff/$$level.status); \
+	  echo "signoff run $$level: exit status $$status"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed
 
 # Layout pictures of every level
 pictures: $(addsuffix -place,$(LEVELS))
