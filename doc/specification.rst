@@ -29,7 +29,7 @@ The confirm contains the eight 256x128 SRAMs of the table in two halves of four,
 Sizing
 ~~~~~~
 
-``CLASSES_PER_SLICE`` in ``sav_pkg`` sets the classes and SRAMs of each slice (three banks a class) and the number of classes (four times it). It may be 2 to 4, and it takes the value whose first-synthesis total comes nearest 106,000 cells. The requirements' figures of 45 SRAMs and 106,000 cells assumed three classes a slice. The first synthesis gave 85,010 cells at 3 and about 94,900 at 4, so ``CLASSES_PER_SLICE`` is 4, which gives 16 classes and 57 SRAMs. The RTL is frozen at commit ``7718627`` with the outline of 466.128 x 205.200 um (2.27:1). A later RTL change needs a reason from a report, a review or a failing test.
+``CLASSES_PER_SLICE`` in ``sav_pkg`` sets the classes and SRAMs of each slice (three banks a class) and the number of classes (four times it). It may be 2 to 4, and it takes the value whose first-synthesis total comes nearest 106,000 cells. The requirements' figures of 45 SRAMs and 106,000 cells assumed three classes a slice. The first synthesis gave 85,010 cells at 3 and about 94,900 at 4, so ``CLASSES_PER_SLICE`` is 4, which gives 16 classes and 57 SRAMs. The RTL is frozen at commit ``7718627`` with the outline of 466.128 x 205.200 um (2.27:1). A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the update engine's state register and decoded local class keep their binary codes in synthesis, since their one-hot re-encoding failed the sign-off's register comparison.
 
 At 4 the levels synthesize to 15,930 cells a slice, 11,708 in the confirm and about 20,500 in the top. The top's count is that of the synthesis after the update engine's class compare was fixed (First synthesis and the class count).
 
@@ -276,7 +276,9 @@ The confirm keeps each half of the table as two mirrored columns of two SRAMs ro
 
 Pins are placed as follows: ``pkt_*`` on the west edge below the register file, ``verdict_*`` on the east edge, ``ring_*`` on the north edge above the west strip, ``alarm`` on the north edge at the vertical channel, ``clk`` alone on M7 at x 233 on the south edge (the middle, under S3), and ``rst_n`` and the scan pins on the south edge at the vertical channel.
 
-The partitions route signals and clocks on M1 to M6 and the top on M1 to M7. The global router does not use M7 over a partition, whose M6 is fully obstructed, so every top wire stays in the channels and strips.
+The partitions route signals and clocks on M1 to M6 and the top on M1 to M7. The global router does not use M7 over a partition: it blocks the highest layer of its range over a block whose layer below is obstructed, so every top wire stays in the channels and strips. With M8 in its range at no capacity, M7 counted over the partitions (1,243,851 resources against 434,187), but the route then left six tiles one track over at the partitions' edges beside the vertical channel, and repair, which reroutes after every buffer, made no headway in 20 minutes. The top therefore routes as before, with M7 over the channels only (run ``grt-m7-top``).
+
+The rows between each slice and the die's south or north edge, about 1.3 um tall, are fed only at their ends. They stay empty under and over each slice, and lose their taps there. The vertical channel's part of them stays open.
 
 The 1,024 interface enable flops are placed by the flow in the west strip, 43.7 um to 89.9 um from the south edge, six to a row and bit by bit, so that each bit's 32 flops and the multiplexers that read them stand together. Left to the placer, they spread along both channels to the crossing, and their write and read wires crossed the sensor's keep-out, where only M6 runs east and west. SLVT cells are at most 28% of the cells of each level.
 
@@ -300,7 +302,7 @@ Clock tree
 
 Every flop and SRAM of the block sees ``clk`` 490 ps to 590 ps after the pin, with at most 100 ps of skew, measured flat. The parser and forwarding blocks are balanced to this window.
 
-The ``clk`` pin is at the middle of the south edge, under S3. The global router keeps every top wire off the partitions, M7 included, so the port's wire runs west along the south edge (about 47 um) to a port buffer at the south end of the vertical channel. That buffer drives the wire north through the vertical channel to the root in the horizontal channel, 1 um east of the sensor's keep-out, and the tree's latency counts that run. From the root the tree branches along the channels to the partitions' clock pins, the west strip and the buffer, and through the confirm channel and the south channel to the east strip. Each partition's own tree has a latency Lp from its pin, so the top delivers the clock to that pin at about 540 ps minus Lp, and to its own registers and the buffer at about 540 ps. The input registers in the west strip and the verdict registers in the east strip are port registers, and their arrivals must lie within the sign-off's port-register window of the mean.
+The ``clk`` pin is at the middle of the south edge, under S3. The global router keeps every top wire off the partitions, M7 included, so the port's wire runs west along the south edge (about 47 um) to a port buffer at the south end of the vertical channel, in the channel's part of the edge rows, which its M5 straps feed. That buffer drives the wire north through the vertical channel to the root in the horizontal channel, 1 um east of the sensor's keep-out, and the tree's latency counts that run. From the root the tree branches along the channels to the partitions' clock pins, the west strip and the buffer, and through the confirm channel and the south channel to the east strip. Each partition's own tree has a latency Lp from its pin, so the top delivers the clock to that pin at about 540 ps minus Lp, and to its own registers and the buffer at about 540 ps. The input registers in the west strip and the verdict registers in the east strip are port registers, and their arrivals must lie within the sign-off's port-register window of the mean.
 
 Inside a partition the tree builder makes the register tree, with leaf clusters of at most 12 sinks within 30 um so that no clock pin sees more than 60 ps of slew at TT. Each SRAM is then hung on the register tree through a buffer of its own, at the depth of a leaf. Two corrections follow, from the measured slow-corner arrivals. Each clock gate whose registers arrive early gets delay buffers (about 25 ps each) ahead of it, and each SRAM that is late moves up one level of the tree while one that is early gets delay buffers. In the confirm these corrections took the skew at the tree stage from 77 ps to 59 ps. The timing model of each partition is written with its clock arrivals from the pin (mean, minimum and maximum) at each corner.
 

@@ -1,0 +1,65 @@
+Top, second pass
+================
+
+This record covers the changes made after the top's first sign-off run (``signoff-top-1``) and the runs that tried them.
+
+M7 over the partitions (run ``grt-m7-top``)
+-------------------------------------------
+
+The worst setup path of ``signoff-top-1`` (-912 ps) left the update engine's sequencer at (185, 81) um, just south of the crossing, for a gate at (186, 111) um just north of it. Its wire buffers lay along the south edge to x 352 um, up the confirm's channel, back along the north edge and down the vertical channel: about 600 um for 30 um of distance. The routed layout crossed the sensor's mid-line with 92 M5 and 131 M7 wires and the vertical line through the crossing with 68 M6 wires, so the crossing was full, and the global router had sent the rest round the die.
+
+The global router counted M7 over the channels only. Its resource table, with M7 as the highest layer of its range:
+
+::
+
+   M5         Vertical       612941        612941          0.00%
+   M6         Horizontal     439390        439390          0.00%
+   M7         Vertical       434187        434187          0.00%
+
+The router blocks the highest layer of its range over a block whose layer below is obstructed, and every partition obstructs M1 to M6. A trial with M8 in the range at no capacity (adjustment 1.0) gave:
+
+::
+
+   M7         Vertical      1243851       1243851          0.00%
+   M8         Horizontal    2092224             0          100.00%
+
+The full top was then placed, given its tree and routed globally this way (run ``grt-m7-top``). The first global route ended with six tiles one track over, every one at a partition's edge beside the vertical channel, where the tiles have no capacity east and west:
+
+::
+
+   M6              439390         43231            9.84%             3 /  0 / 44
+   M7             1243851         27319            2.20%             1 /  4 / 37
+   violation type: Horizontal congestion
+   	srcs: net:u_input.slot_load
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (178.9800, 111.7200) - (179.5500, 112.2900) on Layer -
+
+Setup at that point was -3,380 ps (TNS -302 ns), against -3,420 ps (TNS -192 ns) in the last session's route without M7 over the partitions, so the extra layer bought no slack before repair. Repair then stayed on its first iteration for over 20 minutes: each repeater reroutes its net incrementally, and with overflow left every reroute ran the router's overflow passes over the whole grid (``grt::FastRouteCore::check2DEdgesUsage`` under ``rsz::RepairDesign::makeRepeater`` in a stack sample). The run was stopped, and the top routes with M7 over the channels only, as before. The finding stands in the specification.
+
+Cures kept for the next route
+-----------------------------
+
+- **Edge rows.** The rows between each slice and the die's south or north edge are blocked, and their taps removed, so no cell legalizes into rails that are fed only at their ends (23% drop in ``signoff-top-1``). The vertical channel's part of those rows stays open, since the channel's M5 straps feed it, and the clock's port buffer stays there. Cutting those rows out at the macro stage was tried first: the power grid check then found the whole vertical channel unconnected, because its rails reach the grid through those rows.
+- **Scan enable.** Repair at global route lifts the case analysis on ``scan_en``, which had left the east strip's scan-enable pins at 0.90 ns of slew.
+- **Register encoding.** The update engine's state register and decoded local class keep their binary codes in synthesis, so that every register of the netlist has its RTL partner (26 registers differed in ``signoff-top-1``).
+
+Clock root moved east (run ``grt-root6-top``)
+---------------------------------------------
+
+In ``signoff-top-1`` the root and two trunk buffers, 1 um east of the sensor's keep-out in the rows that the keep-out cuts, dropped 2.4% of VSS. A run with the root 6 um east of the keep-out, the clock's port buffer moved up out of the edge rows (to the first row above the slices' south edge), and the cures above, ended its first global route with one tile over at the sensor's north-east corner, a branch of the tree among its nets:
+
+::
+
+   violation type: Horizontal congestion
+   	srcs: net:_00135_ ... net:slice_hit\[6\] net:clknet_branch_1063
+   	comment: capacity:12 usage:13 overflow:1
+   	bbox = (191.5200, 107.1600) - (192.0900, 107.7300) on Layer -
+
+Its registers saw the clock at 697 ps to 1,104 ps at global route, against 515 ps to 573 ps in ``route-c4e-top``. A timing report on the same global route traced the delay to the port buffer's net, which carried 71.8 fF against 19.5 fF in ``signoff-top-1`` (about 480 um of wire for 100 um of distance), so that the root stage took 234 ps against 61 ps:
+
+::
+
+     1   71.831   23.953   41.081   66.231 ^ clkbuf_top_port/Y (BUFx24_ASAP7_75t_L)
+     3   23.215   48.414  234.278  300.509 ^ clkbuf_top_root/Y (BUFx12_ASAP7_75t_L)
+
+Repair then stayed on its first iteration again (overflow left, as in ``grt-m7-top``), and the run was stopped. Which of the two moves sent the port's wire round was not separated: both were undone, the port buffer again stands in the vertical channel's edge row, which the channel's straps feed, and the root's drop stays open.

@@ -23,6 +23,10 @@ Weaknesses found while checking, and not yet cured:
 
 The RTL is frozen at commit `7718627` (the last change to `rtl/` and `models/`), with the outline of 466.128 x 205.200 um (2.27:1). The slices are 159.840 x 95.040 um and the confirm 94.176 x 179.280 um. Later RTL changes need a reason from a report, a review or a failing test.
 
+Changes since the freeze:
+
+- The update engine's state register and its decoded local class keep their binary codes in synthesis (`fsm_encoding = "none"`). Yosys had re-encoded both one-hot, so their flops no longer matched the RTL's, and the top's sign-off register comparison failed on 26 of 4,043 registers, two of them without a partner (run `signoff-top-1`). The logic is unchanged. The top then synthesizes to 20,721 cells and 3,969 flops.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
