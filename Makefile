@@ -19,6 +19,10 @@ STAGES := synth floorplan macros pins pdn place scan
 LATE_STAGES := cts grt route eco fill final
 MODEL_CORNERS := ss tt ff
 
+# The sign-off runs that the flat checks read. Set before the checks' rules
+# are read, whose prerequisites are expanded there.
+FLAT_SIGNOFF_RUNS = signoff-sav_slice signoff-sav_confirm signoff-sav_top
+
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 include $(wildcard mk/*.mk)
 
@@ -286,7 +290,6 @@ signoff-sav_confirm: sav_confirm-final
 signoff-sav_top: sav_top-final signoff-sav_slice signoff-sav_confirm
 	$(call signoff_run,sav_top)
 
-FLAT_SIGNOFF_RUNS = signoff-sav_slice signoff-sav_confirm signoff-sav_top
 
 final-scan-shift: $(addsuffix -final,$(LEVELS))
 	scripts/scan_shift.sh sav_top --netlist 6_final.v --work build/checks/scan_shift-final
