@@ -3,6 +3,11 @@ Top, second pass
 
 This record covers the changes made after the top's first sign-off run (``signoff-top-1``) and the runs that tried them.
 
+Partitions rerouted
+-------------------
+
+Editing the detailed-route script made the partitions' route stages stale. Both were rerouted from their global routes: their netlists, DEF, LEF, timing models and latencies came out byte-identical, and their parasitics differed only in the date line. Their GDS is now written without dates, so it changed once, and both were signed off again on it: the slice passes every check (``signoff-slice-4``, ``SIGNOFF PASS``), and the confirm every check but clock-pin slew, as before (``signoff-confirm-4``).
+
 M7 over the partitions (run ``grt-m7-top``)
 -------------------------------------------
 
@@ -63,3 +68,22 @@ Its registers saw the clock at 697 ps to 1,104 ps at global route, against 515 p
      3   23.215   48.414  234.278  300.509 ^ clkbuf_top_root/Y (BUFx12_ASAP7_75t_L)
 
 Repair then stayed on its first iteration again (overflow left, as in ``grt-m7-top``), and the run was stopped. Which of the two moves sent the port's wire round was not separated: both were undone, the port buffer again stands in the vertical channel's edge row, which the channel's straps feed, and the root's drop stays open.
+
+Overflow passes and repair (runs ``grt-edge-top``, ``grt-it5-top``)
+-------------------------------------------------------------------
+
+With the root back at 1 um and the port buffer back in the vertical channel's edge row, the edge rows blocked under and over each slice only, and the new netlist, the first global route (run ``grt-edge-top``) again ended with four tiles over, at the sensor's north corners, and again the registers saw the clock late:
+
+::
+
+   SUMMARY sav_top global_route overflow 4 regions
+   SUMMARY sav_top global_route clock slow, flop 3762 min 682 mean 721 max 750, sram 6 min 462 ...
+   SUMMARY sav_top global_route setup wns -3495 ps tns -849477 ps, hold fast -91 ps slow 3 ps
+
+The tree stage had them at 505 ps to 575 ps with placement estimates, and ``route-c4e-top`` at 515 ps to 573 ps after its global route. A trial global route of the same tree with five overflow passes in place of 50 timed the worst register path with its clock at 594 ps through the port buffer's net at 18.2 fF, and setup at -162 ps. The router's overflow passes therefore move the clock's nets round the congestion together with the data, by about 170 ps here; in ``route-c4e-top`` they happened not to.
+
+A second run with M7 over the partitions on this placement (run ``grt-m7b-top``) ended with 13 regions over and the clock as late (684 ps to 759 ps, setup -3,233 ps), so M7 over the partitions does not cure it. It was stopped in repair.
+
+The stage was then run with five passes (run ``grt-it5-top``): the clock held (510 ps to 583 ps) and setup read -163 ps, but 8,833 regions were left over, most of them over the confirm (x 360 um to 460 um) and the north-west slice, where only M7 is free. Those short routes cross partitions that no wire can cross, so the figure is not a bound on what routing can reach. The detailed route refuses such a global route, and the top keeps the router's 50 passes.
+
+Both runs showed why repair had stalled: with overflow left, every incremental reroute that repair makes after a buffer ran the overflow passes over the whole grid (``grt::FastRouteCore::check2DEdgesUsage`` under ``rsz::RepairDesign::makeRepeater`` in a stack sample). Repair now sets the router to one pass while it works (``grt::set_congestion_iterations 1``) and five for the reroute after legalization. In ``grt-it5-top``, with 8,833 regions over, repair then took about three minutes: 218 buffers for 109 slew misses and 130 hold buffers.

@@ -8,16 +8,19 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 The picture shows the routed top (run `route-c4e-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
 
-**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, run `signoff-slice-3`). The confirm passes every check but clock-pin slew, which stands open in `signoff/pending` (run `signoff-confirm-3`). The top is routed and has a GDS (run `route-c4e-top`, `runs/top_routing.rst`). Measured flat on the final layouts, every flop and SRAM of the block sees the clock at 496.3 ps to 590.5 ps at SS with 94.2 ps of skew (run `flat-c4e`), so the window is met but for five confirm registers 0.5 ps late. The top's full sign-off run (`signoff-top-1`) fails: setup misses by 912 ps on the update engine's register reads and writes, its detailed route was stopped after twelve passes with 369 violations at the west mouth of the horizontal channel, which also holds its DRC and LVS misses, and cells in the edge rows below a slice drop 23% of the supply. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
+**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-3` and, on the same layout with its GDS now written without dates, `signoff-slice-4`). The confirm passes every check but clock-pin slew, which stands open in `signoff/pending` (`signoff-confirm-3`, `signoff-confirm-4`). The top's last routed layout and GDS, and its only full sign-off run (`signoff-top-1`), predate the changes of its second pass, which has not reached detailed routing (`runs/top_second_pass.rst`). That run failed on setup (-912 ps), the route's 369 violations at the west mouth of the horizontal channel with their DRC and LVS misses, and 23% of IR drop in the edge rows below a slice. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
+
+The top's second pass blocks the edge rows under and over the slices, repairs the scan enable's slew on routed wires, keeps the update engine's registers in their RTL encoding, and keeps repair from stalling on a global route with overflow. Its global routes showed that the top's nets, its clock's included, must detour round the partitions and the sensor's crossing: with the router's overflow passes the registers see the clock about 170 ps late and setup misses by more than 3 ns before repair, and without them the routes cross partitions that no wire can cross. The runs point to the floorplan's channels rather than the router's settings.
 
 Weaknesses found while checking, and not yet cured:
 
+- The top's east-west wiring has only the 12 um horizontal and south channels and the sensor's crossing, where only M6 runs east and west. The global router's overflow passes send the top's wires, and the clock's, round the partitions (runs `grt-edge-top`, `grt-it5-top`).
 - The update engine's registers stand beside their readers across the die (class configuration at the class pick, counters at the output stage) while its address decode stands in the west strip, so single-cycle paths span the die's width.
-- The global router does not use M7 over a partition, so every top wire stays in the channels, and the sensor's column, where only M6 crosses, is the top's most congested spot.
-- Repair at global route legalized 148 buffers, and the tree's port buffer, into the 1.3 um rows below the south-east slice. Those rows' rails are fed only at their ends, and the top's sign-off IR drop is 23% there. Elsewhere the sensor IR script sees its worst top cell pin drop 3.7% at the mouth of the horizontal channel, against the top's share of 1.5%.
+- The global router does not use M7 over a partition: it blocks the highest layer of its range over a block whose layer below is obstructed. With M8 in its range at no capacity it does (run `grt-m7-top`), but that did not cure the clock's detour (run `grt-m7b-top`), and the top keeps M7 over the channels.
+- The clock root and two trunk buffers, 1 um east of the sensor's keep-out, dropped 2.4% of VSS in `signoff-top-1`. Moving the root 6 um east sent the port's wire round (run `grt-root6-top`), and the root stays.
 - The direct path from the sensor's over-temperature level to `alarm` is listed as a crossing taken on its reason, which sign-off does not verify.
-- The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver.
-- A recorded clean `make signoff` has not been made.
+- The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver, and cutting the edge rows out made the power grid check find the whole channel unconnected.
+- A recorded clean `make signoff` has not been made. `make signoff` now runs every check even when a level's sign-off fails, and orders the flat checks after the runs under `make -j`, which it did not before.
 
 ## RTL freeze
 
