@@ -25,6 +25,12 @@ read_constraints
 set congestion $level_dir/congestion.rpt
 file delete -force $congestion
 pin_access
+# The router's 50 overflow passes reroute round the channels: the top's
+# registers then saw the clock about 170 ps late and setup read -3,495 ps.
+# With five passes on the same placement the clock kept its tree's 510 to
+# 583 ps and setup read -163 ps, but 8,833 regions were left over (runs
+# grt-edge-top and grt-it5-top), which the detailed route refuses. The
+# channels lack the capacity that the short routes need.
 global_route -allow_congestion -congestion_report_file $congestion -verbose
 proc count_overflow {file} {
   if {![file exists $file]} {
@@ -51,6 +57,11 @@ report_corners global_route
 # the channels, are left for the floorplan to cure. Setup repair spent more
 # than 15 minutes on its first pass without a gain, so only slew, load and
 # hold are repaired here.
+# Repair reroutes each changed net at once, and with any overflow left every
+# such reroute ran the router's 50 overflow passes over the whole grid: repair
+# stayed on its first iteration for over 20 minutes. The reroutes during
+# repair make one pass, and the reroutes after it five.
+grt::set_congestion_iterations 1
 estimate_parasitics -global_routing
 # The func constraints hold scan_en at 0, so repair would take its net for a
 # constant: east-strip scan-enable pins reached 0.90 ns of slew on routed
@@ -63,14 +74,13 @@ repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_buffers
 # Buffers that repair puts on wires over a partition must move to a channel,
 # which can be further than the default reach.
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations 5
 detailed_placement -max_displacement {2000 400}
 file delete -force $congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion -congestion_iterations 5
 check_placement
 
 # Route again in full where the reroute left overflow
-# The incremental reroute makes no extra passes.
 if {[count_overflow $congestion]} {
   file delete -force $congestion
   global_route -allow_congestion -congestion_report_file $congestion
