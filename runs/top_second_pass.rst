@@ -87,3 +87,16 @@ A second run with M7 over the partitions on this placement (run ``grt-m7b-top``)
 The stage was then run with five passes (run ``grt-it5-top``): the clock held (510 ps to 583 ps) and setup read -163 ps, but 8,833 regions were left over, most of them over the confirm (x 360 um to 460 um) and the north-west slice, where only M7 is free. Those short routes cross partitions that no wire can cross, so the figure is not a bound on what routing can reach. The detailed route refuses such a global route, and the top keeps the router's 50 passes.
 
 Both runs showed why repair had stalled: with overflow left, every incremental reroute that repair makes after a buffer ran the overflow passes over the whole grid (``grt::FastRouteCore::check2DEdgesUsage`` under ``rsz::RepairDesign::makeRepeater`` in a stack sample). Repair now sets the router to one pass while it works (``grt::set_congestion_iterations 1``) and five for the reroute after legalization. In ``grt-it5-top``, with 8,833 regions over, repair then took about three minutes: 218 buffers for 109 slew misses and 130 hold buffers.
+
+Where the top's wires go (analysis of the placed top of ``grt-edge-top``)
+-------------------------------------------------------------------------
+
+The top's pins were counted on the placed database, net by net, against two cuts and the crossing:
+
+::
+
+   nets with pins west of the vertical channel and east of it:      31 (2 of them clock nets)
+   nets with pins south of the horizontal channel and north of it: 233
+   nets with pins within 15 um of the sensor and outside that box: 885 (7,028 pins inside it)
+
+Few nets have to cross the vertical channel, and the west strip, the vertical channel over the sensor (M5 and M7), the confirm's channel and the east strip give the 233 north-south nets several hundred tracks. The demand gathers at the crossing instead: the slices are turned so that their pin corners meet there, the broadcast registers stand in the vertical channel beside it, and 885 nets leave it. There the 14 um sensor fills the 12 um vertical channel and leaves 1 um passages above and below it in the horizontal channel, and it blocks M1 to M4. Every overflowing tile of ``grt-edge-top`` and ``grt-root6-top``, and those of ``route-c4w-top`` before them, lies at the sensor's corners. This points at the crossing's geometry, not the channels' total capacity, as what the next floorplan pass has to change, within the places that the architecture fixes for the sensor and the pin corners.
