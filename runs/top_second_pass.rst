@@ -84,6 +84,8 @@ The tree stage had them at 505 ps to 575 ps with placement estimates, and ``rout
 
 A second run with M7 over the partitions on this placement (run ``grt-m7b-top``) ended with 13 regions over and the clock as late (684 ps to 759 ps, setup -3,233 ps), so M7 over the partitions does not cure it. It was stopped in repair.
 
+A trial global route of the same tree with the clock on M4 to M7 in place of M6 and M7 (run ``grt-clk47-top``, no repair) brought the top's registers to 524 ps to 620 ps, but the partitions' clock pins to 305 ps to 952 ps, and setup read -2,673 ps and hold -581 ps, with four tiles over. It is no cure either.
+
 The stage was then run with five passes (run ``grt-it5-top``): the clock held (510 ps to 583 ps) and setup read -163 ps, but 8,833 regions were left over, most of them over the confirm (x 360 um to 460 um) and the north-west slice, where only M7 is free. Those short routes cross partitions that no wire can cross, so the figure is not a bound on what routing can reach. The detailed route refuses such a global route, and the top keeps the router's 50 passes.
 
 Both runs showed why repair had stalled: with overflow left, every incremental reroute that repair makes after a buffer ran the overflow passes over the whole grid (``grt::FastRouteCore::check2DEdgesUsage`` under ``rsz::RepairDesign::makeRepeater`` in a stack sample). Repair now sets the router to one pass while it works (``grt::set_congestion_iterations 1``) and five for the reroute after legalization. In ``grt-it5-top``, with 8,833 regions over, repair then took about three minutes: 218 buffers for 109 slew misses and 130 hold buffers.
