@@ -278,7 +278,7 @@ Pins are placed as follows: ``pkt_*`` on the west edge below the register file, 
 
 The partitions route signals and clocks on M1 to M6 and the top on M1 to M7. The global router does not use M7 over a partition: it blocks the highest layer of its range over a block whose layer below is obstructed, so every top wire stays in the channels and strips. With M8 in its range at no capacity, M7 counted over the partitions (1,243,851 resources against 434,187), but the route still left tiles over, and the registers still saw the clock about 170 ps late (runs ``grt-m7-top``, ``grt-m7b-top``). The top therefore routes as before, with M7 over the channels only.
 
-The router's overflow passes reroute the top's wires, the clock's among them, round the partitions and the sensor's crossing. With five passes in place of 50 the clock kept its tree's arrivals, but thousands of regions were left over the partitions (run ``grt-it5-top``). Repair after the global route reroutes each net that it changes, so it sets the router to one overflow pass while it works and five for the reroute after legalization; with 50, every such reroute swept the whole grid and repair stalled.
+The router's overflow passes reroute the top's wires, the clock's among them, round the partitions and the sensor's crossing. With five passes in place of 50 the clock kept its tree's arrivals, but thousands of regions were left over the partitions (run ``grt-it5-top``). Repair after the global route reroutes each net that it changes, so it sets the router to one overflow pass while it works and five for the reroute after legalization. With 50, every such reroute swept the whole grid 50 times where overflow was left, and repair stalled. With one it took about three minutes for 218 buffers, but a route whose detours call for many more buffers still takes long, since every reroute still sweeps the grid once.
 
 The rows between each slice and the die's south or north edge, about 1.3 um tall, are fed only at their ends. They stay empty under and over each slice, and lose their taps there. The vertical channel's part of them stays open.
 
