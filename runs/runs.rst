@@ -41,6 +41,7 @@ Each row is one run of a level to the stage named. Timing is at the slow corner 
    "flat-c4e", "all", "GDS", "-912", "-17,835", "-26", "", "", "", "top_routing.rst"
    "signoff-top-1", "sav_top", "sign-off", "-912", "-17,410", "-26", "9", "369", "3,830", "top_routing.rst"
    "signoff-top-struct", "sav_top", "sign-off, structure and crossings", "", "", "", "", "", "", "top_routing.rst"
+   "synth-c4f", "sav_top", "synthesis", "", "", "", "", "", "", "top_second_pass.rst"
    "signoff-slice-4", "sav_slice", "sign-off", "+14.9", "0", "+1.8", "0", "0", "2,863", "top_second_pass.rst"
    "signoff-confirm-4", "sav_confirm", "sign-off", "+5.4", "0", "+0.2", "0", "0", "2,130", "top_second_pass.rst"
    "grt-m7-top", "sav_top", "global route, stopped in repair", "-3,380", "-302,141", "-14", "6", "", "", "top_second_pass.rst"

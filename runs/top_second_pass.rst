@@ -46,7 +46,7 @@ Cures kept for the next route
 
 - **Edge rows.** The rows between each slice and the die's south or north edge are blocked, and their taps removed, so no cell legalizes into rails that are fed only at their ends (23% drop in ``signoff-top-1``). The vertical channel's part of those rows stays open, since the channel's M5 straps feed it, and the clock's port buffer stays there. Cutting those rows out at the macro stage was tried first: the power grid check then found the whole vertical channel unconnected, because its rails reach the grid through those rows.
 - **Scan enable.** Repair at global route lifts the case analysis on ``scan_en``, which had left the east strip's scan-enable pins at 0.90 ns of slew.
-- **Register encoding.** The update engine's state register and decoded local class keep their binary codes in synthesis, so that every register of the netlist has its RTL partner (26 registers differed in ``signoff-top-1``).
+- **Register encoding.** The update engine's state register and decoded local class keep their binary codes in synthesis, so that every register of the netlist has its RTL partner (26 registers differed in ``signoff-top-1``: the local class and the 24 hash-bank bits that read it). The top then synthesized to 20,721 cells and 3,969 flops (run ``synth-c4f``), against 20,533 and 3,973. The bench, mutants, coverage and the early check pass on it.
 
 Clock root moved east (run ``grt-root6-top``)
 ---------------------------------------------

@@ -51,7 +51,7 @@ Changes since the freeze:
 | SLVT share | at most 28% of cells | slice 0.46%, confirm 5.28%, top 11.7% after the flavour swaps | `slvt_share.sh` on `route-c4e-top` |
 | Channels | at most 12 um | 12 um channels, SRAM channels 11.95 um | floorplan check |
 | Outline | near 2.2:1, fixed at RTL freeze | 466.128 x 205.200 um, 2.27:1 | floorplan check |
-| Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505) | `synth-c4` |
+| Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505); the top now 20,721 after the encoding change | `synth-c4`, `synth-c4f` |
 | SRAMs | 45 at three classes | 57 at four classes (48 + 8 + 1) | `synth-c4` |
 
 Figures that rest on the typical-only fakeram Liberty are estimates. The run table and the records of the runs that decided something are in `runs/`.
