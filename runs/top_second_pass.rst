@@ -84,7 +84,7 @@ The tree stage had them at 505 ps to 575 ps with placement estimates, and ``rout
 
 A second run with M7 over the partitions on this placement (run ``grt-m7b-top``) ended with 13 regions over and the clock as late (684 ps to 759 ps, setup -3,233 ps), so M7 over the partitions does not cure it. It was stopped in repair.
 
-A trial global route of the same tree with the clock on M4 to M7 in place of M6 and M7 (run ``grt-clk47-top``, no repair) brought the top's registers to 524 ps to 620 ps, but the partitions' clock pins to 305 ps to 952 ps, and setup read -2,673 ps and hold -581 ps, with four tiles over. It is no cure either.
+A trial global route of the same tree with the clock on M4 to M7 in place of M6 and M7 (run ``grt-clk47-top``, no repair) brought the top's registers to 524 ps to 620 ps, but the partitions' clock pins to 305 ps to 952 ps, and setup read -2,673 ps and hold -516 ps at the fast corner, with four tiles over. It is no cure either.
 
 The stage was then run with five passes (run ``grt-it5-top``): the clock held (510 ps to 583 ps) and setup read -163 ps, but 8,833 regions were left over, most of them over the confirm (x 360 um to 460 um) and the north-west slice, where only M7 is free. Those short routes cross partitions that no wire can cross, so the figure is not a bound on what routing can reach. The detailed route refuses such a global route, and the top keeps the router's 50 passes.
 
@@ -102,3 +102,8 @@ The top's pins were counted on the placed database, net by net, against two cuts
    nets with pins within 15 um of the sensor and outside that box: 885 (7,028 pins inside it)
 
 Few nets have to cross the vertical channel, and the west strip, the vertical channel over the sensor (M5 and M7), the confirm's channel and the east strip give the 233 north-south nets several hundred tracks. The demand gathers at the crossing instead: the slices are turned so that their pin corners meet there, the broadcast registers stand in the vertical channel beside it, and 885 nets leave it. There the 14 um sensor fills the 12 um vertical channel and leaves 1 um passages above and below it in the horizontal channel, and it blocks M1 to M4. Every overflowing tile of ``grt-edge-top`` and ``grt-root6-top``, and those of ``route-c4w-top`` before them, lies at the sensor's corners. This points at the crossing's geometry, not the channels' total capacity, as what the next floorplan pass has to change, within the places that the architecture fixes for the sensor and the pin corners.
+
+The committed flow (run ``grt-c4f-top``)
+----------------------------------------
+
+The top's global-route stage as committed (50 overflow passes, then one pass during repair and five after it) gave the same first route as ``grt-edge-top``: four tiles over, the registers' clock at 682 ps to 750 ps, setup -3,495 ps. Its repair was still on its first iteration after 18 minutes, sweeping the grid once for each of the many buffers that the detoured nets call for, and the run was stopped there. The next make of the top repeats this stage.
