@@ -192,3 +192,130 @@ proc balance_srams {clock} {
   estimate_parasitics -placement
   return $moved
 }
+
+# Find the output pin of an instance
+proc output_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# Group pins into boxes whose width plus height is at most span
+proc group_pins {pins span} {
+  set groups {}
+  while {[llength $pins]} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set mean_x [expr {$sum_x / [llength $pins]}]
+    set mean_y [expr {$sum_y / [llength $pins]}]
+    set seed ""
+    set seed_distance -1
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+      if {$distance > $seed_distance} {
+        set seed $pin
+        set seed_distance $distance
+      }
+    }
+    lassign [$seed getAvgXY] found seed_x seed_y
+    set order {}
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      lappend order [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $pin]
+    }
+    set group {}
+    set rest {}
+    lassign [list $seed_x $seed_y $seed_x $seed_y] x_low y_low x_high y_high
+    foreach entry [lsort -integer -index 0 $order] {
+      set pin [lindex $entry 1]
+      lassign [$pin getAvgXY] found x y
+      set new_low_x [expr {min($x_low, $x)}]
+      set new_low_y [expr {min($y_low, $y)}]
+      set new_high_x [expr {max($x_high, $x)}]
+      set new_high_y [expr {max($y_high, $y)}]
+      if {$new_high_x - $new_low_x + $new_high_y - $new_low_y <= $span} {
+        lappend group $pin
+        lassign [list $new_low_x $new_low_y $new_high_x $new_high_y] x_low y_low x_high y_high
+      } else {
+        lappend rest $pin
+      }
+    }
+    lappend groups [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}] $group]
+    set pins $rest
+  }
+  return $groups
+}
+
+# Centre an instance on a point
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Bring far clock sinks within reach of a buffer
+# The far sinks of a leaf are grouped, and each group gets a copy of the leaf
+# buffer on the same input, so they keep their depth. A far sink hanging on a
+# branch net instead gets a buffer on that net, which puts it at the depth of
+# the clustered sinks beside it.
+proc tighten_leaves {reach} {
+  global level
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $reach]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [[output_of $driver] getAvgXY] found driver_x driver_y
+
+    # Find the far sinks and whether the net also feeds buffers
+    set far {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set output [output_of $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          incr branches
+        }
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} continue
+
+    # Give each group of far sinks a buffer of its own
+    set source [expr {$branches ? $net : [[$driver findITerm A] getNet]}]
+    foreach group [group_pins $far [expr {2 * $limit}]] {
+      lassign $group x y members
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_reach_$added]
+      set leaf [odb::dbNet_create $block clknet_reach_$added]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $leaf
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      place_at $buffer $x $y
+      puts [format "%s: %d far sinks on %s, from %s" [$buffer getName] [llength $members] \
+        [$net getName] [$source getName]]
+      incr added
+    }
+  }
+  puts "SUMMARY $level cts far sinks $added buffers added"
+}

@@ -30,8 +30,20 @@ foreach inst [$block getInsts] {
 # Build the tree
 # Clusters are kept to 30 um and 12 sinks, because wider leaves reached 68 ps
 # of routed slew at the clock pins against the 60 ps limit at TT.
+set cts_options {}
+if {[info exists cts_obstruction_aware] && !$cts_obstruction_aware} {
+  lappend cts_options -no_obstruction_aware
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_max_diameter 30 -sink_clustering_size 12 -repair_clock_nets
+  -sink_clustering_max_diameter 30 -sink_clustering_size 12 -repair_clock_nets {*}$cts_options
+
+# Bring far sinks within reach of a buffer
+# The distances are measured on the legalized tree, since a buffer that the
+# tree builder put on an SRAM moves off it only here.
+if {[info exists cts_sink_reach]} {
+  detailed_placement
+  tighten_leaves $cts_sink_reach
+}
 
 # Give each SRAM a leaf of its own
 # Its buffer hangs on the net that drives the nearest free leaf buffer, so

@@ -48,6 +48,17 @@ set cts_setup_margin 20
 set cts_hold_margin 10
 set hold_buffers {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
+# Keep the tree buffers near their flops
+# Nets of up to 200 sinks are not clustered but split as an H-tree, and the
+# tree builder moved the branch points that fell on an SRAM along its edge to
+# keep their branch lengths. Leaf buffers ended up to 81 um from their flops,
+# and 16 clock pins reached 109.9 ps of slew at TT (run signoff-confirm-3).
+# Its blockage handling is therefore off, so such buffers are legalized beside
+# their sinks, and a flop still more than 30 um from its buffer gets a buffer
+# of its own.
+set cts_obstruction_aware 0
+set cts_sink_reach 30
+
 # Routing
 # The channels carry the SRAMs' buses north and south, so the vertical layers
 # M3 and M5 fill first. Derated like the others, they sent the router round
