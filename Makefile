@@ -16,7 +16,7 @@ STAGE := flow/stage.sh
 LEVELS := sav_slice sav_confirm sav_top
 PARTITIONS := sav_slice sav_confirm
 STAGES := synth floorplan macros pins pdn place scan
-LATE_STAGES := cts grt route eco fill final
+LATE_STAGES := cts grt route eco ecoroute fill final
 MODEL_CORNERS := ss tt ff
 
 # The sign-off runs that the flat checks read. Set before the checks' rules
@@ -33,7 +33,7 @@ SYNTH_VT ?= LVT RVT
 ABC_DELAY_PS ?= 600
 
 .PHONY: all ci counts libs clean checks signoff signoff-sav_slice signoff-sav_confirm signoff-sav_top final-scan-shift final-fourstate fourstate fourstate-bad floorplan-check floorplan-bad pictures scan-shift scan-bad $(LEVELS) sav_top-flat \
-  $(addprefix sav_top-,scan cts grt route eco fill final) \
+  $(addprefix sav_top-,scan cts grt route eco ecoroute fill final) \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) \
   $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(LATE_STAGES))) \
   $(foreach level,$(LEVELS),$(level)-abstract $(level)-models $(addprefix $(level)-model-,$(MODEL_CORNERS))) views
@@ -117,8 +117,12 @@ $(1)-eco: $(1)-route
 	@$(STAGE) $(1) eco route eco_swaps.tcl $$($(1)_LATE) flow/eco.tcl -- \
 	  $$($(1)_ENV) $(OPENROAD) flow/eco.tcl
 
-$(1)-fill: $(1)-eco
-	@$(STAGE) $(1) fill eco 6_final.odb $$($(1)_LATE) flow/finish.tcl -- \
+$(1)-ecoroute: $(1)-eco
+	@$(STAGE) $(1) ecoroute eco 5_eco.odb $$($(1)_LATE) flow/eco_route.tcl -- \
+	  $$($(1)_ENV) $(OPENROAD) flow/eco_route.tcl
+
+$(1)-fill: $(1)-ecoroute
+	@$(STAGE) $(1) fill ecoroute 6_final.odb $$($(1)_LATE) flow/finish.tcl -- \
 	  $$($(1)_ENV) $(OPENROAD) flow/finish.tcl
 
 $(1)-final: $(1)-fill
@@ -219,8 +223,12 @@ sav_top-eco: sav_top-route
 	@$(STAGE) sav_top eco route eco_swaps.tcl $(sav_top_LATE) flow/eco.tcl -- \
 	  $(sav_top_ENV) $(OPENROAD) flow/eco.tcl
 
-sav_top-fill: sav_top-eco
-	@$(STAGE) sav_top fill eco 6_final.odb $(sav_top_LATE) flow/finish.tcl -- \
+sav_top-ecoroute: sav_top-eco
+	@$(STAGE) sav_top ecoroute eco 5_eco.odb $(sav_top_LATE) flow/eco_route.tcl -- \
+	  $(sav_top_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=$(TOP_ROUTE_PASSES) $(OPENROAD) flow/eco_route.tcl
+
+sav_top-fill: sav_top-ecoroute
+	@$(STAGE) sav_top fill ecoroute 6_final.odb $(sav_top_LATE) flow/finish.tcl -- \
 	  $(sav_top_ENV) $(OPENROAD) flow/finish.tcl
 
 sav_top-final: sav_top-fill $(addsuffix -final,$(PARTITIONS))

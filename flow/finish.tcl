@@ -2,17 +2,8 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
-read_db $level_dir/5_route.odb
-
-# Make the flavour swaps
-set block [ord::get_db_block]
-set swaps [open $level_dir/eco_swaps.tcl]
-foreach line [split [string trim [read $swaps]] "\n"] {
-  if {$line eq ""} continue
-  lassign $line name master
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-}
-close $swaps
+# The routed repair stage has made the flavour swaps
+read_db $level_dir/5_eco.odb
 
 report_cells final
 report_flavours final

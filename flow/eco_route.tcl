@@ -1,0 +1,251 @@
+# Routed repair: slew, load and hold on the extracted wires
+# The repairs before detailed routing see the global route or the placement's
+# estimate. The top's routed wires detour round the crossing, which left
+# 1,329 pins over the slew limit and hold misses at the fast corner that
+# neither estimate showed (run signoff-top-2). This stage reads the routed
+# layout with the flavour swaps made, times it on the extracted wires, and
+# repairs what misses with buffers and new sizes. Only the changed nets are
+# routed again. A level with nothing to repair passes through unchanged.
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/levels/$level.tcl
+
+read_db $level_dir/5_route.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# Route on the layers and adjustments of the global route stage
+# The top's global route takes its guard layer into the range at no capacity,
+# so that M7 counts over the partitions.
+if {$level eq "sav_top"} {
+  set_routing_layers -signal M2-$route_guard_layer -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  set_global_routing_layer_adjustment $route_guard_layer 1.0
+} else {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  if {[info exists route_layer_adjustments]} {
+    dict for {layer adjustment} $route_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 5
+}
+# Setup is repaired here in the partitions, whose misses are a few ps, with
+# 10 ps in hand: the confirm's routed repair met its 0 ps target and read 0 ps
+# after the reroute (run eco-confirm-probe). The top's setup misses stand on
+# the floorplan, and repair would not end.
+if {![info exists eco_setup_repair]} {
+  set eco_setup_repair [expr {$level ne "sav_top"}]
+}
+
+# Make the flavour swaps
+set block [ord::get_db_block]
+set swaps [open $level_dir/eco_swaps.tcl]
+foreach line [split [string trim [read $swaps]] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+close $swaps
+
+# Read the extracted wires over the placement's estimate
+# The swaps keep every wire, so the extraction of the routed layout stands.
+# New nets that repair makes are estimated from the placement.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/5_route.spef
+}
+set ::clock_tree_built 1
+read_constraints
+
+# Count what misses
+proc violations {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}] \
+    [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}] \
+    [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]]
+}
+lassign [violations] slew cap setup hold_fast hold_slow
+puts [format "SUMMARY %s routed before repair: %d slew and %d capacitance violations, setup %.0f ps, hold fast %.0f ps slow %.0f ps" \
+  $level $slew $cap $setup $hold_fast $hold_slow]
+
+set hold_target [expr {min($hold_fast, $hold_slow)}]
+if {!$slew && !$cap && $hold_target >= 0 && (!$eco_setup_repair || $setup >= 0)} {
+  puts "SUMMARY $level routed repair: nothing to repair"
+  write_db $level_dir/5_eco.odb
+  exit
+}
+
+# Keep the cells and connections as they are
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+proc connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [connections $net]
+}
+
+# Repair
+# The func constraints hold scan_en at 0, so repair would take its net for a
+# constant and leave its pins' slew. The case analysis is lifted for the
+# slew and load repair.
+global_route -start_incremental -congestion_iterations 5
+if {[llength [get_ports -quiet scan_en]]} {
+  unset_case_analysis [get_ports scan_en]
+}
+repair_design -slew_margin 10
+read_constraints
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_buffers
+if {$eco_setup_repair && $setup < 0} {
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_gate_cloning
+}
+# Legalize the new and resized cells alone
+# Every other cell is held in place, so that its wires and its neighbours'
+# pin access stand.
+set held_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before_insts $name] 1] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held_cells $inst
+}
+if {$level eq "sav_top"} {
+  detailed_placement -max_displacement {2000 400}
+} else {
+  detailed_placement -max_displacement {200 40}
+}
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net whose pins changed or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq \
+    [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} continue
+  lappend changed $inst
+}
+set dirty {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [connections $net]} {
+    dict set dirty $name $net
+  }
+}
+
+# Unroute the nets of the changed cells and of every cell within reach of one
+# The detailed router stopped with a pin without an access point (DRT-1231)
+# on an untouched flop beside a moved cell, whose wires still stood (run
+# eco-confirm-probe). The nets of the cells that touch a change are therefore
+# routed again too.
+proc unroute_around {cells reach} {
+  global dirty
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set bin [ord::microns_to_dbu 5.0]
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
+  set near {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+        if {![dict exists $bins $i,$j]} continue
+        foreach inst [dict get $bins $i,$j] {
+          set other [$inst getBBox]
+          if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+          dict set near [$inst getName] $inst
+        }
+      }
+    }
+  }
+  dict for {name inst} $near {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set dirty [$net getName] $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return [list [dict size $near] $destroyed]
+}
+lassign [unroute_around $changed 0.3] near destroyed
+puts "SUMMARY $level routed repair: [llength $changed] cells added, moved or resized, $near cells within 0.3 um, $destroyed nets unrouted"
+
+# Route the changed nets
+# A pin without an access point stops the detailed router. It is run again
+# with the nets unrouted within a wider reach, up to twice.
+set congestion $level_dir/eco_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion -congestion_iterations 5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+set passes {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set passes [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+foreach reach {0 2.0 6.0} {
+  if {$reach > 0} {
+    lassign [unroute_around $changed $reach] near destroyed
+    puts "SUMMARY $level routed repair: detail_route stopped ($message), again with $near cells within $reach um, $destroyed nets unrouted"
+  }
+  if {![catch {detailed_route -output_drc $level_dir/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 0 {*}$passes} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $reach == 6.0} {
+    error $message
+  }
+}
+puts "SUMMARY $level routed repair: detail_route drc [drt::detailed_route_num_drvs] violations"
+
+# Write the repaired layout, then time it
+# Extraction drops the router's patches from the session's database, so it
+# comes after the database is written.
+report_cells repaired
+write_db $level_dir/5_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/5_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/5_eco.spef
+}
+lassign [violations] slew cap setup hold_fast hold_slow
+puts [format "SUMMARY %s routed after repair: %d slew and %d capacitance violations, setup %.0f ps, hold fast %.0f ps slow %.0f ps" \
+  $level $slew $cap $setup $hold_fast $hold_slow]
