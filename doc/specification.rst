@@ -280,7 +280,9 @@ The partitions route signals and clocks on M1 to M6 and the top on M1 to M7. Ove
 
 The router's overflow passes reroute the top's wires, the clock's among them, round the partitions and the sensor's crossing. With five passes in place of 50 the clock kept its tree's arrivals, but thousands of regions were left over the partitions (run ``grt-it5-top``). Repair after the global route reroutes each net that it changes, so it sets the router to one overflow pass while it works and five for the reroute after legalization. With 50, every such reroute swept the whole grid 50 times where overflow was left, and repair stalled. With one it took about three minutes for 218 buffers, but a route whose detours call for many more buffers still takes long, since every reroute still sweeps the grid once.
 
-The rows between each slice and the die's south or north edge, about 1.3 um tall, are fed only at their ends. They stay empty under and over each slice, and lose their taps there. The vertical channel's part of them stays open.
+After detailed routing each level is extracted and repaired on its routed wires. Cell flavours are swapped for setup first, since a swap keeps every wire. Slew, load and hold, and in the partitions setup with 10 ps in hand, are then repaired with buffers and new sizes. Only the new and resized cells are legalized, with every other cell held in place, and the nets of the changed cells and of the cells that touch them are routed again. A level with nothing left to repair passes through unchanged. The top's setup is not repaired there, since its misses stand on the floorplan.
+
+The rows between each slice and the die's south or north edge, about 1.3 um tall, are fed only at their ends. They stay empty under and over each slice, and lose their taps there. The vertical channel's part of them stays open. Of these rows only the lowest runs the die's whole width, and it gets a tap in the middle of the vertical channel, since the taps that served its cells there stood under the slices.
 
 The 1,024 interface enable flops are placed by the flow in the west strip, 43.7 um to 89.9 um from the south edge, six to a row and bit by bit, so that each bit's 32 flops and the multiplexers that read them stand together. Left to the placer, they spread along both channels to the crossing, and their write and read wires crossed the sensor's keep-out, where only M6 runs east and west. SLVT cells are at most 28% of the cells of each level.
 
@@ -319,6 +321,10 @@ The top's own registers stand along 12 um channels, and the stock tree builder r
 7. The tree's buffers and gate copies are then held in place (status ``FIRM``), so that later legalization cannot move them.
 
 The clock keeps to M6 and M7 at the top. Routed on M4 to M7 it took the channels' detours, and the registers' arrivals spread from 714 ps to 1,232 ps at global route.
+
+The global router's overflow passes still sent a clock net round the crossing in every run: the slices' shared branch (824 um for about 130 um, run ``route-port-top``) or the trunk's net (595 um for 306 um of extent, run ``grt-clkguide-trial``). The global-route stage therefore routes the clock alone first, with every data net set aside, and keeps each clock net's guides. After everything is routed and repaired, each clock net whose route is longer than 1.25 times its own route plus 10 um gets its own route's guides back, and the detailed router follows them. The stage times the clock nets on the placement's estimate on M6, as the tree stage does, and the data nets on the global route.
+
+The ring clock's tree is built by the tree builder. Each ring flop more than 30 um from its clock driver then gets a buffer of the driver's kind beside it, one level deeper than its neighbours, which the 4 ns period allows.
 
 The clock load of the SRAM pins comes from the typical-only Liberty, so the insertion delays that include an SRAM are estimates at the slow and fast corners.
 

@@ -186,6 +186,51 @@ clock_tree_synthesis -clk_nets ring_clk -root_buf $cts_root_buffer -buf_list $ct
   -sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 12 -repair_clock_nets
 detailed_placement -max_displacement {2000 400}
 
+# Bring the ring clock's far flops within reach of a buffer
+# The builder hung the core reset's synchronizer into the ring domain, which
+# stands in the horizontal channel about 170 um from the rest of that domain,
+# straight on a branch net, and its clock pin saw 179 ps of slew at TT (run
+# signoff-top-2). Each ring flop more than 30 um from its clock driver gets a
+# buffer of the driver's kind beside it, on the driver's net. It is one buffer
+# deeper than its neighbours, which the ring clock's 4 ns period allows.
+set ring_reach [ord::microns_to_dbu 30]
+set ring_added 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match *ring_clk* [$net getName]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [[output_of $driver] getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $ring_reach} {
+      lappend far $iterm
+    }
+  }
+  foreach group [group_pins $far [expr {2 * $ring_reach}]] {
+    lassign $group x y members
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_ring_reach_$ring_added]
+    set leaf [odb::dbNet_create $block clknet_ring_reach_$ring_added]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    place_at $buffer $x $y
+    puts [format "%s: %d far ring flops on %s" [$buffer getName] [llength $members] [$net getName]]
+    incr ring_added
+  }
+}
+if {$ring_added} {
+  detailed_placement -max_displacement {2000 400}
+}
+puts "SUMMARY $level cts ring clock $ring_added buffers for far flops"
+
 # Take the placement's repair buffers off clk and the gated clocks
 # Placement buffered the long clock nets like any other, and the trunk and
 # the split gates below replace them.

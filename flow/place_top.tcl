@@ -53,6 +53,45 @@ foreach strip $edge_strips {
 puts [format "SUMMARY %s place edge rows blocked under and over %d slices, %d taps removed" \
   $level [llength $edge_strips] $edge_taps]
 
+# Give the vertical channel's part of each edge row a tap
+# Those parts keep their cells, but the taps that served them stood under and
+# over the slices and went with the edge rows' blockage: 14 cells there were
+# up to 184 um from a tap (run signoff-top-2). Each edge row gets a tap in the
+# middle of the vertical channel.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_$flop_tag]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set channel_low [[[$block findInst u_slice0] getBBox] xMax]
+set channel_high [[[$block findInst u_slice1] getBBox] xMin]
+set channel_middle [expr {($channel_low + $channel_high) / 2}]
+set channel_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set in_strip 0
+  foreach strip $edge_strips {
+    lassign $strip x0 y0 x1 y1
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      set in_strip 1
+    }
+  }
+  if {!$in_strip || [$box xMin] > $channel_middle || [$box xMax] < $channel_middle} continue
+  set tapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set tap_box [$inst getBBox]
+    if {[$tap_box yMin] == [$box yMin] && [$tap_box xMin] >= $channel_low && [$tap_box xMax] <= $channel_high} {
+      set tapped 1
+    }
+  }
+  if {$tapped} continue
+  set x [expr {[$box xMin] + (($channel_middle - [$box xMin]) / $site_width) * $site_width}]
+  set tap [odb::dbInst_create $block $tap_master edge_tap_$channel_taps]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus LOCKED
+  incr channel_taps
+}
+puts "SUMMARY $level place $channel_taps taps in the vertical channel's part of the edge rows"
+
 # Buffer the ports
 buffer_ports
 
