@@ -180,17 +180,19 @@ time_routed global_route
 report_arrivals global_route
 report_corners global_route
 
-# Repair slew and load against the placement's estimate
+# Repair slew and load against the global route's parasitics
 # The top's setup misses at this stage, about 2 ns on paths that detour round
 # the channels, are left for the floorplan to cure. Setup repair spent more
 # than 15 minutes on its first pass without a gain, so only slew, load and
-# hold are repaired here. On routed parasitics, repair reroutes every net that
-# it changes at once, and each reroute swept the whole grid: it stayed on its
-# first pass for over 18 minutes (runs grt-c4f-top and grt-port-top). Slew
-# and load are therefore repaired on the placement's estimate, and the
-# changed nets rerouted together.
+# hold are repaired here. On live routed parasitics, repair reroutes every net
+# that it changes at once, and each reroute swept the whole grid: it stayed on
+# its first pass for over 18 minutes (runs grt-c4f-top and grt-port-top).
+# Repaired on the placement's estimate instead, slew missed the detours: 1,329
+# pins reached up to 5.85 ns after extraction (run signoff-top-2). Repair
+# therefore reads the parasitics that the global route wrote out (read above),
+# so that only the new nets are estimated, and the changed nets are rerouted
+# together afterwards.
 global_route -start_incremental -congestion_iterations 5
-estimate_parasitics -placement
 # The func constraints hold scan_en at 0, so repair would take its net for a
 # constant: east-strip scan-enable pins reached 0.90 ns of slew on routed
 # wires (run signoff-top-1). The case analysis is lifted for this repair.
