@@ -280,7 +280,7 @@ The partitions route signals and clocks on M1 to M6 and the top on M1 to M7. Ove
 
 The router's overflow passes reroute the top's wires, the clock's among them, round the partitions and the sensor's crossing. With five passes in place of 50 the clock kept its tree's arrivals, but thousands of regions were left over the partitions (run ``grt-it5-top``). Repair after the global route reroutes each net that it changes, so it sets the router to one overflow pass while it works and five for the reroute after legalization. With 50, every such reroute swept the whole grid 50 times where overflow was left, and repair stalled. With one it took about three minutes for 218 buffers, but a route whose detours call for many more buffers still takes long, since every reroute still sweeps the grid once.
 
-After detailed routing each level is extracted and repaired on its routed wires. Cell flavours are swapped for setup first, since a swap keeps every wire. Slew, load and hold, and in the partitions setup with 10 ps in hand, are then repaired with buffers and new sizes. Only the new and resized cells are legalized, with every other cell held in place, and the nets of the changed cells and of the cells that touch them are routed again. A level with nothing left to repair passes through unchanged. The top's setup is not repaired there, since its misses stand on the floorplan.
+After detailed routing each level is extracted and repaired on its routed wires. Cell flavours are swapped for setup first, since a swap keeps every wire. Slew, load and hold, and in the partitions setup with 20 ps in hand, are then repaired with buffers and new sizes. Only the new and resized cells are legalized, with every other cell held in place, and the nets of the changed cells and of every cell within 2 um of one are routed again. With fewer nets unrouted the detailed router stopped at a pin without an access point. A level with nothing left to repair passes through unchanged. The top's setup is not repaired there, since its misses stand on the floorplan.
 
 The rows between each slice and the die's south or north edge, about 1.3 um tall, are fed only at their ends. They stay empty under and over each slice, and lose their taps there. The vertical channel's part of them stays open. Of these rows only the lowest runs the die's whole width, and it gets a tap in the middle of the vertical channel, since the taps that served its cells there stood under the slices.
 
@@ -373,6 +373,6 @@ all paths                         +15         +15
 Status
 ------
 
-Every level is placed. The slice and the confirm are routed to GDS (run records in the run table): the slice meets setup by 6 ps and the confirm misses it by 14 ps at SS after routing, with partition clock latencies of 256 and 263 ps (mean, SS) and skews of 46 and 77 ps. The top's clock tree and routing, the stitching of scan chains in the make order, and the sign-off of the confirm and the top are not done yet.
+Every level has a routed layout and GDS. The slice and the confirm sign off with every check passing (runs ``signoff-slice-4`` and ``signoff-confirm-5``): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. The top's routed layout is that of its second pass, whose sign-off fails (run ``signoff-top-2``). Its third pass, with the clock routed alone first and slew repaired on routed wires, is described in the run records and the README.
 
 The testbench catches 26 of 30 drawn mutants (87%) against a bar of 85%, and 19 of 20 in control logic.

@@ -33,9 +33,10 @@ if {![info exists eco_hold_margin]} {
   set eco_hold_margin 5
 }
 # Setup is repaired here in the partitions, whose misses are a few ps, with
-# 10 ps in hand: the confirm's routed repair met its 0 ps target and read 0 ps
-# after the reroute (run eco-confirm-probe). The top's setup misses stand on
-# the floorplan, and repair would not end.
+# 20 ps in hand: the confirm's routed repair met a 0 ps target and read 0 ps
+# after the reroute (run eco-confirm-probe), and with 10 ps in hand it reached
+# +9.5 ps and again read 0 ps (run ecoroute-confirm-1). The top's setup misses
+# stand on the floorplan, and repair would not end.
 if {![info exists eco_setup_repair]} {
   set eco_setup_repair [expr {$level ne "sav_top"}]
 }
@@ -113,7 +114,7 @@ unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_buffers
 if {$eco_setup_repair && $setup < 0} {
-  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_gate_cloning
+  repair_timing -setup -setup_margin 20 -skip_last_gasp
 }
 # Legalize the new and resized cells alone
 # Every other cell is held in place, so that its wires and its neighbours'
@@ -155,9 +156,12 @@ foreach net [$block getNets] {
 
 # Unroute the nets of the changed cells and of every cell within reach of one
 # The detailed router stopped with a pin without an access point (DRT-1231)
-# on an untouched flop beside a moved cell, whose wires still stood (run
-# eco-confirm-probe). The nets of the cells that touch a change are therefore
-# routed again too.
+# on an untouched flop near a moved cell, whose wires still stood, when only
+# the changed nets were unrouted (run eco-confirm-probe), and again when the
+# cells within 0.3 um were unrouted too (run ecoroute-confirm-1). With the
+# cells within 2 um it routed clean. A second detailed route in the same
+# session after such a stop ended with 132 violations that 64 passes did not
+# clear (run ecoroute-confirm-1), so the stage routes once and fails on a stop.
 proc unroute_around {cells reach} {
   global dirty
   set block [ord::get_db_block]
@@ -204,12 +208,10 @@ proc unroute_around {cells reach} {
   }
   return [list [dict size $near] $destroyed]
 }
-lassign [unroute_around $changed 0.3] near destroyed
-puts "SUMMARY $level routed repair: [llength $changed] cells added, moved or resized, $near cells within 0.3 um, $destroyed nets unrouted"
+lassign [unroute_around $changed 2.0] near destroyed
+puts "SUMMARY $level routed repair: [llength $changed] cells added, moved or resized, $near cells within 2 um, $destroyed nets unrouted"
 
 # Route the changed nets
-# A pin without an access point stops the detailed router. It is run again
-# with the nets unrouted within a wider reach, up to twice.
 set congestion $level_dir/eco_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion -congestion_iterations 5
@@ -221,19 +223,12 @@ set passes {}
 if {[info exists ::env(ROUTE_END_ITER)]} {
   set passes [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
-foreach reach {0 2.0 6.0} {
-  if {$reach > 0} {
-    lassign [unroute_around $changed $reach] near destroyed
-    puts "SUMMARY $level routed repair: detail_route stopped ($message), again with $near cells within $reach um, $destroyed nets unrouted"
-  }
-  if {![catch {detailed_route -output_drc $level_dir/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 0 {*}$passes} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $reach == 6.0} {
-    error $message
-  }
+detailed_route -output_drc $level_dir/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 0 {*}$passes
+set violations [drt::detailed_route_num_drvs]
+puts "SUMMARY $level routed repair: detail_route drc $violations violations"
+if {$level ne "sav_top" && $violations} {
+  error "the routed repair left $violations route violations"
 }
-puts "SUMMARY $level routed repair: detail_route drc [drt::detailed_route_num_drvs] violations"
 
 # Write the repaired layout, then time it
 # Extraction drops the router's patches from the session's database, so it

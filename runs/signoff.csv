@@ -6,18 +6,18 @@ sav_confirm,bench_lookups_per_cycle,1
 sav_confirm,bench_table_fill_pct,47.3
 sav_confirm,bench_update_interval_cycles,44.1
 sav_confirm,bench_verdict_latency_cycles,15
-sav_confirm,cell_area_um2,2130.07
+sav_confirm,cell_area_um2,2125.28
 sav_confirm,core_area_um2,16833
 sav_confirm,die_area_um2,16883.9
 sav_confirm,excepted_endpoints,0
 sav_confirm,exceptions,2
-sav_confirm,hold_slack_ns,0.000219
+sav_confirm,hold_slack_ns,0.005444
 sav_confirm,period_ns,0.8
-sav_confirm,power_mw,48.2018
-sav_confirm,setup_slack_ns,0.005402
+sav_confirm,power_mw,48.2069
+sav_confirm,setup_slack_ns,0.003101
 sav_confirm,synth_cells,11708
 sav_confirm,timed_endpoints,9902
-sav_confirm,wire_length_um,205758
+sav_confirm,wire_length_um,204798
 sav_slice,bench_cycles,45478
 sav_slice,bench_loaded_end_ns,35756
 sav_slice,bench_loaded_start_ns,17039

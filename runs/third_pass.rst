@@ -1,0 +1,83 @@
+Third pass
+==========
+
+This record covers the changes made after the top's second sign-off run (``signoff-top-2``) and the runs that tried them.
+
+Partition timing views
+----------------------
+
+Each partition's timing view is written in a session of its own with only that corner's Liberty loaded, and from constraints without the port drivers (``flow/timing_model.tcl``), so the fast view carries the fast clock-to-output and no driving cell is counted into its arcs. This was read again against the trap that a fast view written with several corners loaded gets the slow corner's clock-to-output. Nothing needed changing.
+
+The confirm's clock leaves (runs ``cts-leaves-confirm``, ``signoff-confirm-leaves``)
+------------------------------------------------------------------------------------
+
+The confirm's open sign-off item was 16 clock pins at 109.9 ps of slew at TT, behind leaf buffers up to 81 um from their flops. The tree builder does not cluster the sinks of a gated clock with 200 sinks or fewer, and with its blockage handling on it slides such branch points along the SRAMs' edges. The tree stage now builds the confirm's tree with the blockage handling off, so that those buffers are legalized beside their sinks, and then gives every flop still more than 30 um from its leaf buffer a copy of that buffer on the same input, placed at the group's centre (10 copies). A trial of this through routing and sign-off (``signoff-confirm-leaves``, clock and slack checks only) cleared the clock check, with 30.8 ps of slew at worst and no port register over its window, but left setup at -2.1 ps (one SRAM read path into the hold stage) and hold at -4.5 ps at FF (one endpoint).
+
+A global-route hold margin of 15 ps in place of 5 ps, tried to cover the hold miss (run ``grt-hold15-confirm``), cost setup: -27 ps after repair at global route, below the detailed-route stage's -20 ps gate, which refused it. The margin went back to 5 ps, and both misses are left to the routed repair below.
+
+Routed repair (run ``eco-confirm-probe``)
+-----------------------------------------
+
+The repairs before detailed routing see the placement's estimate or the global route, and the ECO stage after it only swapped cell flavours, which keep every wire. A new stage after it, ``ecoroute``, reads the routed layout with the swaps made, reads the extracted parasitics over the placement's estimate (so new nets are estimated), and, where anything misses, repairs slew, load and hold, and setup in the partitions, legalizes the new and resized cells with every other cell held, unroutes the changed nets and those of the cells that touch a change, and routes them again. A level with nothing to repair passes through unchanged: the slice did, and its final DEF came out identical to the one signed off in ``signoff-slice-4``.
+
+On the confirm's trial layout, the first version stopped ten minutes into the detailed route:
+
+::
+
+   [ERROR DRT-1231] Pin u_hold.g_step\[4\].index_hold\[3\]$_DFF_P_/SE does not have access point
+
+The flop was untouched, near a cell that legalization had moved. A second version unrouted the nets of every cell within 2 um of a change as well (288 cells, 505 nets). On the same layout it repaired two slew misses (one buffer, one resize), one hold miss (one buffer) and the setup miss (one pin swap), and its detailed route took 33 minutes and ended with no violations:
+
+::
+
+   SUMMARY sav_confirm routed before repair: 3 slew and 0 capacitance violations, setup -2 ps, hold fast -5 ps slow 14 ps
+   SUMMARY sav_confirm routed repair: detail_route drc 0 violations
+   SUMMARY sav_confirm routed after repair: 0 slew and 0 capacitance violations, setup 0 ps, hold fast 6 ps slow 13 ps
+
+Setup met its 0 ps target at repair and read 0 ps after the reroute.
+
+The stage as first committed held every unchanged cell in place while it legalized, first unrouted only the cells within 0.3 um of a change, kept 10 ps of setup in hand, and on DRT-1231 routed again in the same session with a wider reach. On the confirm's own layout (run ``ecoroute-confirm-1``) it changed 7 cells and unrouted 177 nets, and the detailed route stopped on the same pin as before. The second route, with the cells within 2 um unrouted (892 nets), began from 4,700 violations and ended with 132 that 64 passes did not clear; setup read 0 ps again after repair had reached +9.5 ps. The route in the same session after a stop is therefore gone: the stage unroutes the cells within 2 um from the start, routes once, and fails if a partition's route is left with violations. Setup repair keeps 20 ps in hand and may clone gates.
+
+The confirm signed off (runs ``route-leaves-confirm``, ``signoff-confirm-5``)
+---------------------------------------------------------------------------
+
+The confirm was rebuilt from its floorplan with the leaf copies, and its routed repair ran as committed (the layout's routed repair is called ``ecoroute-confirm-2`` above). Setup repair with 20 ps in hand changed 47 cells, so 2,969 cells stood within 2 um of a change and 4,470 nets were unrouted, and the detailed route took about an hour with four threads before it ended with no violations:
+
+::
+
+   SUMMARY sav_confirm routed before repair: 3 slew and 0 capacitance violations, setup -2 ps, hold fast -5 ps slow 14 ps
+   SUMMARY sav_confirm routed repair: 47 cells added, moved or resized, 2969 cells within 2 um, 4470 nets unrouted
+   SUMMARY sav_confirm routed after repair: 0 slew and 0 capacitance violations, setup 3 ps, hold fast 5 ps slow 14 ps
+
+``signoff run signoff/sav_confirm.toml -j 4 --record`` then passed every check:
+
+::
+
+   SIGNOFF PASS sav_confirm: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +3.1 ps at SS (the SRAM read path into the hold stage), hold +5.4 ps, the worst clock pin 30.2 ps of slew at TT against 60 ps, port-register skew 24.4 ps at SS against 40 ps, static IR 0.75% on VDD and 0.78% on VSS, and 27 of 30 mutants (20 of 20 in control logic) are caught. The clock figures rest on the typical-only SRAM Liberty and are estimates at SS and FF. The slice's layout came out of the new flow identical to the one signed off in ``signoff-slice-4``, DEF and GDS alike, so that run stands.
+
+The repair's reach is a cost: an hour of routing for a few picoseconds. A repair that changes fewer cells, or a reach that follows the changed cells' pins rather than a fixed distance, would route faster; neither was tried.
+
+The clock routed alone (runs ``grt-clkfirst-probe``, ``grt-cugr-probe``)
+------------------------------------------------------------------------
+
+The top's slices saw the clock about 295 ps late in ``route-port-top`` because their shared branch was routed 824 um for about 130 um. The global router skips special nets, so a probe on the same tree made every data net special and routed the clock alone: 1,489 clock nets in 2 seconds, and the branch took 119 um.
+
+Two ways to keep that route while the data is routed round it failed. Incremental routing after the data nets were made ordinary again stopped with a crash (``grt::GlobalRouter::addDirtyNet``, signal 11), since the router had never seen those nets; and in a fresh session from the clock-only database, incremental routing routed nothing. The router's other engine (``global_route -use_cugr``) took 7 seconds but left 15,287 wire overflows and the registers at 533 ps to 978 ps, so it was dropped.
+
+The global-route stage therefore routes the clock alone first and keeps each clock net's guides, then routes everything. At the end of the stage, every clock net whose full route is longer than 1.25 times its own route plus 10 um gets its own route's guides back, which the detailed router follows. Its tracks were not counted against the data's, so the detailed router finds the room at the crossing. The stage times the clock nets on the placement's estimate, which the tree was built against, and the data nets on the global route's parasitics, written out and merged.
+
+A trial of the stage on the tree of ``route-port-top`` (run ``grt-clkguide-trial``) found two faults before the top was rerun:
+
+- Clock nets left out of the parasitics that are read back get none at all, not the placement's estimate: the registers read 289 ps to 402 ps. The stage now writes the placement's estimate out as well and puts its clock nets into the global route's file.
+- Estimated with the platform's clock wire, the registers then read 501 ps to 745 ps (mean 650 ps) against 496 ps to 545 ps at the tree stage, which estimates clock wires on M6. The stage now does the same.
+
+In that trial the slices' branch kept to 120 um, but the trunk's net was sent round instead, 595 um for 306 um of extent, and it was the one net over the threshold. It was left as routed because its driver's and one sink's pin centres lay 40 nm and 75 nm outside the tiles of their own route's guides, which hold the pins' access points. A pin now counts as covered within 2 um. After repair the trial left 10 regions over, against 21 in ``route-port-top``.
+
+Other cures for the top
+-----------------------
+
+- **Slew on the global route's parasitics.** The worst setup path of ``signoff-top-2`` (-2,841 ps) ran from the core reset's synchronizer through a buffer that drives 41 loads and 178.6 fF, whose wire the global route sent round the crossing. The gate behind it took 3.39 ns on its input slew. Slew and load were repaired on the placement's estimate, which does not show the detour, and are now repaired on the global route's parasitics, written out and read back as for hold.
+- **Taps.** Of the edge rows only the lowest runs the die's whole width. Its taps under the slices went with the edge rows' blockage, and 14 cells in its vertical-channel part were up to 184 um from a tap. It now gets one tap in the middle of the vertical channel.
+- **Ring clock.** The tree builder hung the core reset's synchronizer into the ring domain, which stands in the horizontal channel about 170 um from the rest of that domain, straight on a branch net driven from the north edge, and its clock pin saw 179 ps of slew at TT. Each ring flop more than 30 um from its clock driver now gets a buffer of the driver's kind beside it: three on the tree of ``route-port-top`` (run ``cts-ring-trial``).

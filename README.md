@@ -8,9 +8,11 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 The picture shows the routed top (run `route-port-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
 
-**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-3` and, on the same layout with its GDS now written without dates, `signoff-slice-4`). The confirm passes every check but clock-pin slew, which stands open in `signoff/pending` (`signoff-confirm-3`, `signoff-confirm-4`). The top's latest layout and GDS are those of its second pass (`route-port-top`), and its sign-off run on them (`signoff-top-2`) failed on setup (-2,841 ps) and hold (-215 ps), 300 route violations with their DRC and LVS misses, slew on routed wires, 1.55% of IR drop on VDD, one clock pin's slew, port-register skew and the tap check. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
+**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-3` and, on the same layout with its GDS now written without dates, `signoff-slice-4`); the current flow rebuilds that layout byte for byte. The confirm now signs off with every check passing too (`SIGNOFF PASS`, run `signoff-confirm-5`, recorded): its clock leaf buffers are kept within 30 um of their flops, and a new routed-repair stage fixed its last slew, hold and setup misses on the routed layout. The top's latest layout and GDS in the build are still those of its second pass (`route-port-top`), and its sign-off run on them (`signoff-top-2`) failed on setup (-2,841 ps) and hold (-215 ps), 300 route violations with their DRC and LVS misses, slew on routed wires, 1.55% of IR drop on VDD, one clock pin's slew, port-register skew and the tap check. The top's third pass (below) was not finished in this session. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
 
 The top's second pass blocks the edge rows under and over the slices, repairs the scan enable's slew on routed wires, keeps the update engine's registers in their RTL encoding, and drives the clock's port wire north on M7 over the south-east slice to a root at the pin's x, as planned, with stronger clock gate copies. Its global route (`route-port-top`) brings the top's registers within the insertion window (501 ps to 564 ps at SS), but the slices' shared clock branch has to turn the sensor crossing's corners, where the router's overflow passes send it round 824 um: the slices' pins see the clock about 295 ps late, and setup reads -2,973 ps after repair, with 21 regions over. The runs point to the crossing's corners, not the router's settings.
+
+The top's third pass (record `runs/third_pass.rst`) routes the clock alone before the data and gives a clock net that the overflow passes send round the guides of its own route, repairs slew and load on the global route's parasitics, repairs what still misses on the routed layout, taps the one edge row that runs the die's width in the vertical channel, and buffers the ring clock's far flops. Routed alone, the slices' clock branch takes 119 um in place of 824 um (`grt-clkfirst-probe`). The pass was run on a copy of the build, against the confirm's views from its first routed repair, which differ from the signed-off confirm only in a few cells' sizes and wires; it had not reached detailed routing when this was written, and its figures so far are in the record.
 
 Weaknesses found while checking, and not yet cured:
 
@@ -19,6 +21,7 @@ Weaknesses found while checking, and not yet cured:
 - The global router does not use M7 over a partition when M7 is the top of its range: it blocks the highest layer of its range over a block whose layer below is obstructed. The top's global route therefore takes M8 into its range at no capacity and checks that no route uses it. Where a route comes off M7 over a slice beside the crossing, the slice's corner tiles then end one or two tracks over (run `grt-port-top`).
 - The direct path from the sensor's over-temperature level to `alarm` is listed as a crossing taken on its reason, which sign-off does not verify.
 - The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver, and cutting the edge rows out made the power grid check find the whole channel unconnected.
+- The routed repair unroutes every net within 2 um of a changed cell, because with less the detailed router stopped at a pin without an access point, and a second route in the same session did not converge (`ecoroute-confirm-1`). The confirm's repair of 47 cells thus rerouted 4,470 nets in about an hour.
 - A recorded clean `make signoff` has not been made. `make signoff` now runs every check even when a level's sign-off fails, and orders the flat checks after the runs under `make -j`, which it did not before.
 
 ## RTL freeze
@@ -37,17 +40,17 @@ Changes since the freeze:
 | Verdict latency | at most 20 cycles | 15 cycles, fixed | bench `+test=workload` |
 | Update interval | at most 64 cycles | 44.1 mean (42 without moves, up to 54 with grouped idle slots at half fill) | bench `+test=workload` |
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30, 19 of 20; slice 29 of 30; confirm 27 of 30, 20 of 20 | `function-4`, `function-slice-2`, `signoff-confirm-3` |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30, 19 of 20; slice 29 of 30; confirm 27 of 30, 20 of 20 | `function-4`, `function-slice-2`, `signoff-confirm-5` |
 | Coverage | 90% of lines and branches | 98.5% of lines, 99.2% of branches | `coverage-2`, CI |
-| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +5.4 ps, top -2,841 ps after extraction | `signoff-slice-3`, `signoff-confirm-3`, `signoff-top-2` |
-| Hold at FF | 0 ps | slice +1.8 ps, confirm +0.2 ps, top -215 ps | same |
-| Clock latency and skew in a partition | skew at most 100 ps | slice 266 ps, skew 33 ps; confirm 274 ps, skew 67 ps (SS, sign-off) | same |
+| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -2,841 ps after extraction | `signoff-slice-3`, `signoff-confirm-5`, `signoff-top-2` |
+| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top -215 ps | same |
+| Clock latency and skew in a partition | skew at most 100 ps | slice 266 ps, skew 33 ps (SS, sign-off); confirm 277 ps, skew 75 ps (SS, final stage of `route-leaves-confirm`) | same |
 | Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 461.2 to 901.9 ps at SS over 15,672 flops and SRAMs, skew 440.7 ps: the slices' registers see 819 to 902 ps (open) | `flat-port` (`clock_window.sh` on the final layouts) |
-| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 109.9 ps on 16 pins; top 179 ps on 1 pin (both open) | same, `signoff-confirm-4` |
-| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.75%; top 1.55% on VDD (open); sensor pins 0.166% (VDD) and 0.116% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` on `route-port-top` |
+| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top 179 ps on 1 pin (open) | same |
+| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.55% on VDD (open); sensor pins 0.166% (VDD) and 0.116% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` on `route-port-top` |
 | DRC, LVS | clean | slice and confirm clean; top: 300 route violations (192 by the broadcast registers north of the crossing), 54 DRC violations and 46 LVS shorts | same |
-| Utilization, routed | slice 54%, confirm 53% | 53.2% and 49.7% | `floorplan_check.sh --final` on `route-c4w-slice`, `route-c4c-confirm` |
-| SLVT share | at most 28% of cells | slice 0.46%, confirm 5.28%, top 9.90% after the flavour swaps, block 3.13% | `slvt_share.sh` on `route-port-top` |
+| Utilization, routed | slice 54%, confirm 53% | 53.2% and 49.6% | `floorplan_check.sh --final` on `route-c4w-slice`, `route-leaves-confirm` |
+| SLVT share | at most 28% of cells | slice 0.46%, confirm 6.91%, top 9.90% after the flavour swaps, block 3.33% | `slvt_share.sh` on `route-leaves-confirm` and `route-port-top` |
 | Channels | at most 12 um | 12 um channels, SRAM channels 11.95 um | floorplan check |
 | Outline | near 2.2:1, fixed at RTL freeze | 466.128 x 205.200 um, 2.27:1 | floorplan check |
 | Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505); the top now 20,721 after the encoding change | `synth-c4`, `synth-c4f` |
@@ -82,7 +85,7 @@ Make `build` a link to a folder outside the checkout (for example under `/var/ca
 | Target | Result |
 |---|---|
 | `make counts` | synthesis of every level and the cell counts |
-| `make sav_slice-final`, `make sav_confirm-final` | a partition through scan, clock tree, routing, ECO, fill and GDS |
+| `make sav_slice-final`, `make sav_confirm-final` | a partition through scan, clock tree, routing, flavour swaps, routed repair, fill and GDS |
 | `make sav_top-final` | the partitions, their abstracts and per-corner timing models, and the top to GDS |
 | `make views` | the hand-off views: GDS, LEF and Liberty at SS, TT and FF of `sav_top`, with its netlist and parasitics |
 | `make signoff` | every level rebuilt to GDS, `signoff run` of each level, and the own checks below |
