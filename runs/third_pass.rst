@@ -81,3 +81,37 @@ Other cures for the top
 - **Slew on the global route's parasitics.** The worst setup path of ``signoff-top-2`` (-2,841 ps) ran from the core reset's synchronizer through a buffer that drives 41 loads and 178.6 fF, whose wire the global route sent round the crossing. The gate behind it took 3.39 ns on its input slew. Slew and load were repaired on the placement's estimate, which does not show the detour, and are now repaired on the global route's parasitics, written out and read back as for hold.
 - **Taps.** Of the edge rows only the lowest runs the die's whole width. Its taps under the slices went with the edge rows' blockage, and 14 cells in its vertical-channel part were up to 184 um from a tap. It now gets one tap in the middle of the vertical channel.
 - **Ring clock.** The tree builder hung the core reset's synchronizer into the ring domain, which stands in the horizontal channel about 170 um from the rest of that domain, straight on a branch net driven from the north edge, and its clock pin saw 179 ps of slew at TT. Each ring flop more than 30 um from its clock driver now gets a buffer of the driver's kind beside it: three on the tree of ``route-port-top`` (run ``cts-ring-trial``).
+
+Own checks on the final netlists (run ``final-checks-3``)
+---------------------------------------------------------
+
+The scan shift and four-state simulations were run on the final netlists of the slice (its signed-off layout), the confirm (``route-leaves-confirm``) and the top (``route-port-top``), by ``scripts/scan_shift.sh sav_top --netlist 6_final.v`` and ``scripts/fourstate.sh --mode netlist --netlist 6_final.v``. Both pass: a pattern goes through each of the 16 chains (1,244 flops at most in a chain, chain 15 on ``ring_clk`` with 207), and after reset no control output is unknown in 400 cycles (273 verdicts, 5 ring requests and responses).
+
+The top's third pass (run ``route-cf-top``)
+-------------------------------------------
+
+The top was rerun from its floorplan with every change above, in a copy of the build that holds the slice's views and the confirm's views from ``ecoroute-confirm-1``. That confirm layout failed its own route check, but its abstract (LEF) is identical to the signed-off one's, its mean clock latency at SS differs by 0.3 ps (247.0 ps against 247.3 ps), and its timing arcs by a few cells' worth. The tree stage gave the top's registers 498 ps to 549 ps at SS, and the slices' and the confirm's pins their targets, as in ``cts-port-top``. Three ring flops got buffers beside them.
+
+At the first global route, with the clock routed alone before it:
+
+::
+
+   SUMMARY sav_top global_route clock alone 1507 nets, 13192 um
+   SUMMARY sav_top global_route overflow 12 regions
+   SUMMARY sav_top global_route clock slow, flop 3762 min 498 mean 525 max 549, ...
+   SUMMARY sav_top global_route setup wns -2459 ps tns -408427 ps, hold fast 1 ps slow 4 ps
+
+Hold at the fast corner is +1 ps before any hold repair, against -197 ps in ``grt-port-top``, where the slices' late clock had called for 1,507 hold buffers. Slew and load repair on the global route's parasitics found 306 slew and 6 capacitance misses and inserted 258 buffers and resized 166 cells.
+
+Hold repair on the merged parasitics then left hold at -5 ps at the fast corner, and three clock nets had been sent round by the overflow passes and got their own guides back:
+
+::
+
+   u_engine.u_registers.config_clk_split_271: global route 513 um, alone 30 um, guides of its own route
+   clknet_top_trunk: global route 703 um, alone 310 um, guides of its own route
+   clknet_branch_961: global route 699 um, alone 116 um, guides of its own route
+   SUMMARY sav_top repaired overflow 11 regions
+   SUMMARY sav_top repaired clock slow, flop 3762 min 498 mean 525 max 549, ...
+   SUMMARY sav_top repaired setup wns -2103 ps tns -273638 ps, hold fast -5 ps slow 3 ps
+
+``clknet_branch_961`` is the slices' shared branch. Against ``route-port-top`` at the same point, setup is -2,103 ps against -2,973 ps, hold at the fast corner -5 ps against -131 ps, and 11 regions are over against 21. The stage took 84 minutes, against 27: the first global route's overflow passes took about 45 minutes alongside other runs, and the reroute after slew repair about 25. The clock figures are the placement's estimate, which the detailed route has yet to bear out: whether the router keeps to the restored guides is only known after it.

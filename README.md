@@ -12,7 +12,7 @@ The picture shows the routed top (run `route-port-top`): the four mirrored slice
 
 The top's second pass blocks the edge rows under and over the slices, repairs the scan enable's slew on routed wires, keeps the update engine's registers in their RTL encoding, and drives the clock's port wire north on M7 over the south-east slice to a root at the pin's x, as planned, with stronger clock gate copies. Its global route (`route-port-top`) brings the top's registers within the insertion window (501 ps to 564 ps at SS), but the slices' shared clock branch has to turn the sensor crossing's corners, where the router's overflow passes send it round 824 um: the slices' pins see the clock about 295 ps late, and setup reads -2,973 ps after repair, with 21 regions over. The runs point to the crossing's corners, not the router's settings.
 
-The top's third pass (record `runs/third_pass.rst`) routes the clock alone before the data and gives a clock net that the overflow passes send round the guides of its own route, repairs slew and load on the global route's parasitics, repairs what still misses on the routed layout, taps the one edge row that runs the die's width in the vertical channel, and buffers the ring clock's far flops. Routed alone, the slices' clock branch takes 119 um in place of 824 um (`grt-clkfirst-probe`). The pass was run on a copy of the build, against the confirm's views from its first routed repair, which differ from the signed-off confirm only in a few cells' sizes and wires; it had not reached detailed routing when this was written, and its figures so far are in the record.
+The top's third pass (record `runs/third_pass.rst`) routes the clock alone before the data and gives a clock net that the overflow passes send round the guides of its own route, repairs slew and load on the global route's parasitics, repairs what still misses on the routed layout, taps the one edge row that runs the die's width in the vertical channel, and buffers the ring clock's far flops. Routed alone, the slices' clock branch takes 119 um in place of 824 um (`grt-clkfirst-probe`). The pass was run on a copy of the build, against the confirm's views from its first routed repair (the same LEF as the signed-off confirm, and a mean clock latency 0.3 ps apart). At global route (`route-cf-top`) the top's registers see 498 ps to 549 ps at SS on the placement's estimate, setup reads -2,103 ps and hold -5 ps at FF after repair, against -2,973 ps and -131 ps in `route-port-top`, and 11 regions are over against 21. Three clock nets that the overflow passes sent round, the slices' branch among them (699 um against 116 um alone), got their own guides back. Its detailed route was still running when this was written; the build's top is still the second pass's, and `make` rebuilds the top from the committed flow.
 
 Weaknesses found while checking, and not yet cured:
 
