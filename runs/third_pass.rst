@@ -117,3 +117,5 @@ Hold repair on the merged parasitics then left hold at -5 ps at the fast corner,
 ``clknet_branch_961`` is the slices' shared branch. Against ``route-port-top`` at the same point, setup is -2,103 ps against -2,973 ps, hold at the fast corner -5 ps against -131 ps, and 11 regions are over against 21. The stage took 84 minutes, against 27: the first global route's overflow passes took about 45 minutes alongside other runs, and the reroute after slew repair about 25. The clock figures are the placement's estimate, which the detailed route has yet to bear out: whether the router keeps to the restored guides is only known after it.
 
 The confirm's layout picture, ``runs/pictures/sav_confirm.png``, is of ``route-leaves-confirm``, drawn by ``scripts/layout_picture.sh`` from its final database.
+
+The detailed route of ``route-cf-top`` ran with twelve threads from the global route above. Its violations after each of its first six passes were 17,919, 5,336, 4,500, 1,580, 676 and 562, against 17,582 after the first pass in ``route-port-top``. Before its flavour swaps, the copy's partition views were replaced by the signed-off confirm's and the slice's (the LEFs were already identical), so that the routed repair and any sign-off of this layout time it against them.
