@@ -119,3 +119,59 @@ Hold repair on the merged parasitics then left hold at -5 ps at the fast corner,
 The confirm's layout picture, ``runs/pictures/sav_confirm.png``, is of ``route-leaves-confirm``, drawn by ``scripts/layout_picture.sh`` from its final database.
 
 The detailed route of ``route-cf-top`` ran with twelve threads from the global route above. Its violations after each of its first six passes were 17,919, 5,336, 4,500, 1,580, 676 and 562, against 17,582 after the first pass in ``route-port-top``. Before its flavour swaps, the copy's partition views were replaced by the signed-off confirm's and the slice's (the LEFs were already identical), so that the routed repair and any sign-off of this layout time it against them.
+
+Routed and signed off without the routed repair (runs ``route-cf-top``, ``signoff-top-3``)
+------------------------------------------------------------------------------------------
+
+The detailed route ended after its twelve passes with 86 violations, against 300 in ``route-port-top``: 69 of them where the west strip opens into the horizontal channel (x 40 um to 60 um, y 80 um to 120 um), and 6 by the broadcast registers north of the crossing, where ``route-port-top`` had 192. It took 59 minutes. The flavour swaps then made 2,904 swaps, and the extracted layout read:
+
+::
+
+   SUMMARY sav_top routed setup wns -2183 ps tns -325020 ps, hold fast -21 ps slow -7 ps
+   SUMMARY sav_top eco setup wns -1962 ps tns -270602 ps, hold fast -21 ps slow -19 ps
+   SUMMARY sav_top routed before repair: 1056 slew and 41 capacitance violations, setup -1962 ps, hold fast -21 ps slow -19 ps
+   SUMMARY sav_top routed repair: 110 cells added, moved or resized, 5212 cells within 2 um, 6688 nets unrouted
+
+Its routed repair began from 24,130 violations after the detailed router's first pass over the 6,688 unrouted nets, which would have taken about as long as the whole detailed route. With the session's end near, it was stopped there, and the flavour-swapped routed layout went on to fill and GDS instead, so that the pass has a sign-off run. The slew that the routed repair was to fix therefore stands in this layout.
+
+After extraction the top's registers see the clock at 464 ps to 538 ps at SS (skew 74 ps among them), the routed arrivals that the placement's estimate had put at 498 ps to 549 ps. The worst setup path is again slew: a BUFx2 drives 173 fF at 681 ps of slew, and the AND3 behind it takes 1.81 ns. The global route's parasitics had not shown that load, so the detailed route sent this net further round than the global route did.
+
+``signoff run signoff/sav_top.toml -j 12 --record`` on this layout, in the copy with the signed-off partitions' views and GDS (run ``signoff-top-3``), ended ``SIGNOFF FAIL``. Against ``signoff-top-2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff-top-2``
+     - ``signoff-top-3``
+   * - setup at SS
+     - -2,841 ps, 717 endpoints
+     - -1,962 ps, 437 endpoints; output setup -688 ps at the slices' scan outputs
+   * - hold at FF
+     - -215 ps, 163 endpoints
+     - -21 ps, 13 endpoints; output hold -11.5 ps on 9 ring ports
+   * - clock-pin slew at TT
+     - 179 ps, 1 pin over
+     - passes
+   * - port-register skew at SS
+     - 51 ps, 16 of 127 over
+     - 49 ps, 16 of 129 over
+   * - slew, capacitance
+     - 5.85 ns on 1,329 pins, 88 pins over capacitance
+     - 4.20 ns on 1,037 pins, 40 pins over capacitance
+   * - static IR
+     - 1.55% on VDD
+     - 1.61% on VSS, at a wire buffer east of the crossing
+   * - route violations, DRC, LVS shorts
+     - 300, 54, 46
+     - 86, 7, 13
+   * - taps
+     - 14 cells up to 184 um from a tap
+     - passes
+   * - levels
+     - open, the confirm's run open
+     - passes
+
+The tap fix, the ring clock's buffers and the confirm's sign-off closed three items. The slices' clock came within its window: hold at their inputs, -215 ps before, no longer misses. Setup and slew are still bound by nets that the detailed route sends round the crossing, beyond what the global route showed. Those are what the stopped routed repair was for, and what the floorplan still has to relieve. The port-register skew comes from the verdict tag registers, which see the clock about 49 ps before the mean. ``signoff/pending`` now states each open item with this run's figures, and the rows for taps and levels are gone.
+
+The layout picture ``runs/pictures/sav_top.png`` is of ``route-cf-top``. The build's own top is still that of ``route-port-top``: the copy is not the build, and ``make`` rebuilds the top from the committed flow, against the signed-off confirm, with the routed repair.

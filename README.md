@@ -6,13 +6,13 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 ![sav_top](runs/pictures/sav_top.png)
 
-The picture shows the routed top (run `route-port-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
+The picture shows the routed top of the third pass (run `route-cf-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
 
-**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-3` and, on the same layout with its GDS now written without dates, `signoff-slice-4`); the current flow rebuilds that layout byte for byte. The confirm now signs off with every check passing too (`SIGNOFF PASS`, run `signoff-confirm-5`, recorded): its clock leaf buffers are kept within 30 um of their flops, and a new routed-repair stage fixed its last slew, hold and setup misses on the routed layout. The top's latest layout and GDS in the build are still those of its second pass (`route-port-top`), and its sign-off run on them (`signoff-top-2`) failed on setup (-2,841 ps) and hold (-215 ps), 300 route violations with their DRC and LVS misses, slew on routed wires, 1.55% of IR drop on VDD, one clock pin's slew, port-register skew and the tap check. The top's third pass (below) was not finished in this session. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
+**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-3` and, on the same layout with its GDS now written without dates, `signoff-slice-4`); the current flow rebuilds that layout byte for byte. The confirm now signs off with every check passing too (`SIGNOFF PASS`, run `signoff-confirm-5`, recorded): its clock leaf buffers are kept within 30 um of their flops, and a new routed-repair stage fixed its last slew, hold and setup misses on the routed layout. The top's third pass (below) was routed and signed off in a copy of the build, without its routed repair (`signoff-top-3`, `SIGNOFF FAIL`): setup -1,962 ps and hold -21 ps at FF, slew on 1,037 routed pins, port-register skew 49 ps, 1.61% of IR drop on VSS, and 86 route violations with 7 DRC violations and 13 LVS shorts. Clock-pin slew, taps and the levels check now pass. The build's own top is still the second pass's (`route-port-top`); `make` rebuilds it. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
 
 The top's second pass blocks the edge rows under and over the slices, repairs the scan enable's slew on routed wires, keeps the update engine's registers in their RTL encoding, and drives the clock's port wire north on M7 over the south-east slice to a root at the pin's x, as planned, with stronger clock gate copies. Its global route (`route-port-top`) brings the top's registers within the insertion window (501 ps to 564 ps at SS), but the slices' shared clock branch has to turn the sensor crossing's corners, where the router's overflow passes send it round 824 um: the slices' pins see the clock about 295 ps late, and setup reads -2,973 ps after repair, with 21 regions over. The runs point to the crossing's corners, not the router's settings.
 
-The top's third pass (record `runs/third_pass.rst`) routes the clock alone before the data and gives a clock net that the overflow passes send round the guides of its own route, repairs slew and load on the global route's parasitics, repairs what still misses on the routed layout, taps the one edge row that runs the die's width in the vertical channel, and buffers the ring clock's far flops. Routed alone, the slices' clock branch takes 119 um in place of 824 um (`grt-clkfirst-probe`). The pass was run on a copy of the build, against the confirm's views from its first routed repair (the same LEF as the signed-off confirm, and a mean clock latency 0.3 ps apart). At global route (`route-cf-top`) the top's registers see 498 ps to 549 ps at SS on the placement's estimate, setup reads -2,103 ps and hold -5 ps at FF after repair, against -2,973 ps and -131 ps in `route-port-top`, and 11 regions are over against 21. Three clock nets that the overflow passes sent round, the slices' branch among them (699 um against 116 um alone), got their own guides back. Its detailed route was still running when this was written; the build's top is still the second pass's, and `make` rebuilds the top from the committed flow.
+The top's third pass (record `runs/third_pass.rst`) routes the clock alone before the data and gives a clock net that the overflow passes send round the guides of its own route, repairs slew and load on the global route's parasitics, repairs what still misses on the routed layout, taps the one edge row that runs the die's width in the vertical channel, and buffers the ring clock's far flops. Routed alone, the slices' clock branch takes 119 um in place of 824 um (`grt-clkfirst-probe`). The pass was run on a copy of the build, against the confirm's views from its first routed repair (the same LEF as the signed-off confirm, and a mean clock latency 0.3 ps apart). At global route (`route-cf-top`) setup read -2,103 ps and hold -5 ps at FF after repair, against -2,973 ps and -131 ps in `route-port-top`, with 11 regions over against 21, and three clock nets that the overflow passes sent round, the slices' branch among them (699 um against 116 um alone), got their own guides back. After detailed routing (86 violations against 300) and extraction the top's registers see the clock at 464 ps to 538 ps at SS. Its routed repair had to rerun 6,688 nets and was stopped for time, so the signed-off layout has the flavour swaps alone, and its setup misses are still bound by slew on nets that the detailed route sent round the crossing.
 
 Weaknesses found while checking, and not yet cured:
 
@@ -42,13 +42,13 @@ Changes since the freeze:
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30, 19 of 20; slice 29 of 30; confirm 27 of 30, 20 of 20 | `function-4`, `function-slice-2`, `signoff-confirm-5` |
 | Coverage | 90% of lines and branches | 98.5% of lines, 99.2% of branches | `coverage-2`, CI |
-| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -2,841 ps after extraction | `signoff-slice-3`, `signoff-confirm-5`, `signoff-top-2` |
-| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top -215 ps | same |
+| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -1,962 ps after extraction | `signoff-slice-3`, `signoff-confirm-5`, `signoff-top-3` |
+| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top -21 ps | same |
 | Clock latency and skew in a partition | skew at most 100 ps | slice 266 ps, skew 33 ps (SS, sign-off); confirm 277 ps, skew 75 ps (SS, final stage of `route-leaves-confirm`) | same |
 | Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 461.2 to 901.9 ps at SS over 15,672 flops and SRAMs, skew 440.7 ps: the slices' registers see 819 to 902 ps (open) | `flat-port` (`clock_window.sh` on the final layouts) |
-| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top 179 ps on 1 pin (open) | same |
-| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.55% on VDD (open); sensor pins 0.166% (VDD) and 0.116% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` on `route-port-top` |
-| DRC, LVS | clean | slice and confirm clean; top: 300 route violations (192 by the broadcast registers north of the crossing), 54 DRC violations and 46 LVS shorts | same |
+| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top within the limit | same |
+| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.61% on VSS (open, `signoff-top-3`); sensor pins 0.166% (VDD) and 0.116% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` on `route-port-top` |
+| DRC, LVS | clean | slice and confirm clean; top: 86 route violations (69 where the west strip opens into the horizontal channel), 7 DRC violations and 13 LVS shorts | `signoff-top-3` |
 | Utilization, routed | slice 54%, confirm 53% | 53.2% and 49.6% | `floorplan_check.sh --final` on `route-c4w-slice`, `route-leaves-confirm` |
 | SLVT share | at most 28% of cells | slice 0.46%, confirm 6.91%, top 9.90% after the flavour swaps, block 3.33% | `slvt_share.sh` on `route-leaves-confirm` and `route-port-top` |
 | Channels | at most 12 um | 12 um channels, SRAM channels 11.95 um | floorplan check |
