@@ -175,3 +175,17 @@ After extraction the top's registers see the clock at 464 ps to 538 ps at SS (sk
 The tap fix, the ring clock's buffers and the confirm's sign-off closed three items. The slices' clock came within its window: hold at their inputs, -215 ps before, no longer misses. Setup and slew are still bound by nets that the detailed route sends round the crossing, beyond what the global route showed. Those are what the stopped routed repair was for, and what the floorplan still has to relieve. The port-register skew comes from the verdict tag registers, which see the clock about 49 ps before the mean. ``signoff/pending`` now states each open item with this run's figures, and the rows for taps and levels are gone.
 
 The layout picture ``runs/pictures/sav_top.png`` is of ``route-cf-top``. The build's own top is still that of ``route-port-top``: the copy is not the build, and ``make`` rebuilds the top from the committed flow, against the signed-off confirm, with the routed repair.
+
+Flat checks on the third pass (run ``flat-cf``)
+-----------------------------------------------
+
+``scripts/clock_window.sh`` and ``scripts/flat_timing.sh`` were run on the sign-off outputs of ``signoff-top-3``, ``signoff-slice-4`` and ``signoff-confirm-5``. Every flop and SRAM of the block now sees the clock within 87.1 ps at SS, against 440.7 ps in ``flat-port``, and the slices' registers see 470 ps to 510 ps, against 819 ps to 902 ps:
+
+::
+
+   SS     clk       top        flop      3762     463.7     512.6     538.0
+   SS     clk       u_confirm  flop      1905     464.0     481.2     527.1
+   SS     clk       u_slice0   flop      2487     470.1     482.0     502.6
+   Failed at SS: 9455 of 15672 arrivals outside 490 to 590 ps (450.9 to 538.0 ps)
+
+The window is missed at its low end: the tree aims the top's registers 30 ps below 540 ps for routed detours that the clock no longer takes, so the next tree can drop that allowance and move the whole block later by about 40 ps. Flat timing fails on setup (-1,962 ps at SS; top to slices -1,197 ps, slices to top -698 ps) and on hold by 19 ps to 21 ps, 14 ps of it from the slices to the top at FF, against -239 ps in ``flat-port``. The 56 top drivers without parasitics in the sign-off run's extraction are still not looked into.

@@ -45,7 +45,7 @@ Changes since the freeze:
 | Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -1,962 ps after extraction | `signoff-slice-3`, `signoff-confirm-5`, `signoff-top-3` |
 | Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top -21 ps | same |
 | Clock latency and skew in a partition | skew at most 100 ps | slice 266 ps, skew 33 ps (SS, sign-off); confirm 277 ps, skew 75 ps (SS, final stage of `route-leaves-confirm`) | same |
-| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 461.2 to 901.9 ps at SS over 15,672 flops and SRAMs, skew 440.7 ps: the slices' registers see 819 to 902 ps (open) | `flat-port` (`clock_window.sh` on the final layouts) |
+| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 450.9 to 538.0 ps at SS over 15,672 flops and SRAMs, skew 87.1 ps; 9,455 arrivals under 490 ps (open) | `flat-cf` (`clock_window.sh` on the third pass's sign-off outputs) |
 | Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top within the limit | same |
 | Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.61% on VSS (open, `signoff-top-3`); sensor pins 0.166% (VDD) and 0.116% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` on `route-port-top` |
 | DRC, LVS | clean | slice and confirm clean; top: 86 route violations (69 where the west strip opens into the horizontal channel), 7 DRC violations and 13 LVS shorts | `signoff-top-3` |
