@@ -132,7 +132,7 @@ The detailed route ended after its twelve passes with 86 violations, against 300
    SUMMARY sav_top routed before repair: 1056 slew and 41 capacitance violations, setup -1962 ps, hold fast -21 ps slow -19 ps
    SUMMARY sav_top routed repair: 110 cells added, moved or resized, 5212 cells within 2 um, 6688 nets unrouted
 
-Its routed repair began from 24,130 violations after the detailed router's first pass over the 6,688 unrouted nets, which would have taken about as long as the whole detailed route. With the session's end near, it was stopped there, and the flavour-swapped routed layout went on to fill and GDS instead, so that the pass has a sign-off run. The slew that the routed repair was to fix therefore stands in this layout.
+Its routed repair began from 24,130 violations after the detailed router's first pass over the 6,688 unrouted nets, which would have taken about as long as the whole detailed route. It was stopped there for time, and the flavour-swapped routed layout went on to fill and GDS instead, so that the pass has a sign-off run. The slew that the routed repair was to fix therefore stands in this layout.
 
 After extraction the top's registers see the clock at 464 ps to 538 ps at SS (skew 74 ps among them), the routed arrivals that the placement's estimate had put at 498 ps to 549 ps. The worst setup path is again slew: a BUFx2 drives 173 fF at 681 ps of slew, and the AND3 behind it takes 1.81 ns. The global route's parasitics had not shown that load, so the detailed route sent this net further round than the global route did.
 
