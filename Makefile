@@ -283,20 +283,24 @@ views: sav_top-final sav_top-abstract sav_top-models
 # that ends with a verdict lets them go on. Its exit status is kept in
 # build/signoff/LEVEL.status, and the signoff target fails at the end unless
 # every run passed.
+# The top's run comes alone, after the partitions', and takes more cores.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
 signoff_run = mkdir -p build/signoff; status=0; \
-  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) || status=$$?; \
+  signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) || status=$$?; \
   echo $$status > build/signoff/$(1).status; \
   test -f build/signoff/$(1)/report.json
 
 signoff-sav_slice: sav_slice-final
-	$(call signoff_run,sav_slice)
+	$(call signoff_run,sav_slice,$(SIGNOFF_JOBS))
 
 signoff-sav_confirm: sav_confirm-final
-	$(call signoff_run,sav_confirm)
+	$(call signoff_run,sav_confirm,$(SIGNOFF_JOBS))
 
 signoff-sav_top: sav_top-final signoff-sav_slice signoff-sav_confirm
-	$(call signoff_run,sav_top)
+	$(call signoff_run,sav_top,$(TOP_SIGNOFF_JOBS))
 
 
 final-scan-shift: $(addsuffix -final,$(LEVELS))

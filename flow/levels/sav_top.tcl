@@ -63,9 +63,16 @@ set enable_row_flops 6
 # each partition's pin gets the clock its measured latency earlier.
 set insertion_target 540
 
-# The tree is built against placement estimates of its wires, on M6. Routed
-# wires take detours along the channels, so the tree aims this much early.
-set clock_route_allowance 30
+# The tree is built against placement estimates of its wires, on M6, and
+# aims this much early for the routed wires. Since the clock is routed alone
+# first, its routed wires are shorter than the estimate, not longer: on the
+# third pass, which aimed 30 ps early, the top's registers saw the clock
+# 12 ps before the estimate on average and the partitions' registers 16 to
+# 21 ps before their pins' targets, so that the block's range of 450.9 to
+# 538.0 ps at the slow corner lay 59 ps below and 28 ps above the aim
+# (runs route-cf-top and flat-cf). Aiming 15 ps late puts that range at
+# about 496 to 583 ps, inside the window.
+set clock_route_allowance -15
 set partition_masters {sav_slice sav_confirm}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
