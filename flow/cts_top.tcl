@@ -466,12 +466,15 @@ estimate_parasitics -placement
 # first reading after the branches are laid came out up to 100 ps late, so
 # three rounds that aimed at the whole gap left three slices' pins 21 to 45 ps
 # late (run cts-port-top). Buffers can only be added, so each round takes half.
+# A last buffer goes in once 40% of a step is missing: with 75% the confirm's
+# pin stayed 11 ps short, and the confirm's SRAMs see the clock 13 ps before
+# its flops (first try of run route-late-top).
 foreach round {1 2 3 4 5 6} {
   foreach iterm $partition_clocks {
     set name [[$iterm getInst] getName]
     set short [expr {[dict get $pin_targets $name] - [pin_arrival $name/clk]}]
     set count [expr {int($short / $gate_delay_step / 2)}]
-    if {$count == 0 && $short > 0.75 * $gate_delay_step} {
+    if {$count == 0 && $short > 0.4 * $gate_delay_step} {
       set count 1
     }
     if {$count > 0} {

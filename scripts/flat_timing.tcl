@@ -110,7 +110,9 @@ if {$::env(EXTRA_SDC) ne ""} {
 set_propagated_clock [all_clocks]
 
 # Count each level's drivers without parasitics
-# A driver on no net (the tree's dummy loads) has none to annotate.
+# A driver on no net (the tree's dummy loads) has none to annotate, nor has
+# an input port that drives no pin (the top's 56 unused address bits, whose
+# nets the extraction leaves out). Such ports are counted apart.
 report_parasitic_annotation -report_unannotated > $work/$mode.$corner.annotation.txt
 set annotation [read [set file [open $work/$mode.$corner.annotation.txt]]]
 close $file
@@ -118,12 +120,23 @@ if {[regexp -all {Found \d+ } $annotation] != 2} {
   stop "cannot read the parasitic annotation report"
 }
 set unannotated {top 0 slice 0 confirm 0}
+set unloaded_ports 0
 foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> driver]} {
     continue
   }
   if {[string first / $driver] >= 0 && [get_nets -quiet -of_objects [get_pins $driver]] in {{} NULL}} {
     continue
+  }
+  if {[string first / $driver] < 0} {
+    set port [get_ports -quiet $driver]
+    if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+      set net [get_nets -quiet -of_objects $port]
+      if {$net in {{} NULL} || [llength [get_pins -quiet -of_objects $net]] == 0} {
+        incr unloaded_ports
+        continue
+      }
+    }
   }
   switch -glob $driver {
     u_slice* {dict incr unannotated slice}
@@ -134,7 +147,7 @@ foreach line [split $annotation \n] {
 dict for {level count} $unannotated {
   puts $results [join [list unannotated $level $count] "\t"]
 }
-puts "$prefix: $mode $corner drivers without parasitics: $unannotated"
+puts "$prefix: $mode $corner drivers without parasitics: $unannotated, and $unloaded_ports input ports that drive no pin"
 
 # End here for a check that needs only the loaded design
 if {$prefix ne "flat_timing"} {

@@ -99,6 +99,24 @@ sed 's/^/  /' "$work/delayed.log"
 run chain --top-netlist "$work/delayed.v"
 expect chain $? hold top_to_confirm -100000 -100 setup confirm_to_top -100000 -100
 
+# Load an unused input port with a buffer that the parasitics miss
+# The check lets through input ports that drive no pin, which the
+# extraction leaves out, so it must count this port once it drives one.
+echo "flat_timing_bad: case port, expecting the top's drivers without parasitics to fail it"
+if ! perl -0pe 's/(\nendmodule\s*)$/\n  wire bad_port_load;\n  BUFx2_ASAP7_75t_R bad_port_buffer (.A(pkt_src_addr[40]), .Y(bad_port_load));$1/ or die' \
+    < "$top_netlist" > "$work/port.v" 2> "$work/port_netlist.log"; then
+  echo "flat_timing_bad: FAIL: no netlist with a loaded port, see $work/port_netlist.log"
+  exit 1
+fi
+scripts/flat_timing.sh "${inputs[@]}" --top "$top" --top-netlist "$work/port.v" --modes func --corners SS --work "$work/port" \
+  > "$work/port.log" 2>&1
+status=$?
+grep -E 'drivers without parasitics' "$work/port.log" | head -3 | sed 's/^/  /'
+if [ $status -ne 1 ] || ! grep -qE '^flat_timing: func SS top has [0-9]+ drivers without parasitics' "$work/port.log"; then
+  echo "flat_timing_bad: case port did not fail on the top's drivers without parasitics (status $status), see $work/port.log"
+  failed=1
+fi
+
 if [ $failed -ne 0 ]; then
   echo "flat_timing_bad: FAIL"
   exit 1
