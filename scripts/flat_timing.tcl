@@ -129,9 +129,9 @@ foreach line [split $annotation \n] {
     continue
   }
   if {[string first / $driver] < 0} {
-    set port [get_ports -quiet $driver]
-    if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
-      set net [get_nets -quiet -of_objects $port]
+    # A top port's net bears the port's name.
+    if {[llength [get_ports -quiet $driver]] == 1} {
+      set net [get_nets -quiet $driver]
       if {$net in {{} NULL} || [llength [get_pins -quiet -of_objects $net]] == 0} {
         incr unloaded_ports
         continue
