@@ -6,13 +6,15 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 ![sav_top](runs/pictures/sav_top.png)
 
-The picture shows the routed top of the third pass (run `route-cf-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip.
+The picture shows the routed top of the fourth pass (run `route-late-top`): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip. At this width the channels' cells are below a pixel and do not show.
 
-**The block is not signed off.** The slice signs off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-3` and, on the same layout with its GDS now written without dates, `signoff-slice-4`); the current flow rebuilds that layout byte for byte. The confirm now signs off with every check passing too (`SIGNOFF PASS`, run `signoff-confirm-5`, recorded): its clock leaf buffers are kept within 30 um of their flops, and a new routed-repair stage fixed its last slew, hold and setup misses on the routed layout. The top's third pass (below) was routed and signed off in a copy of the build, without its routed repair (`signoff-top-3`, `SIGNOFF FAIL`): setup -1,962 ps and hold -21 ps at FF, slew on 1,037 routed pins, port-register skew 49 ps, 1.61% of IR drop on VSS, and 86 route violations with 7 DRC violations and 13 LVS shorts. Clock-pin slew, taps and the levels check now pass. The build's own top is still the second pass's (`route-port-top`); `make` rebuilds it. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
+**The block is not signed off.** Status as of commit `a59f24c`, on which `make signoff` was run from a clean clone (run `make-signoff-1`, record `runs/fourth_pass.rst`). The slice and the confirm sign off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-5` and `signoff-confirm-6` within it, with the figures of `signoff-slice-4` and `signoff-confirm-5` to the last digit). The top's fourth pass was built there from its floorplan, with its routed repair, and fails (`signoff-top-4`, `SIGNOFF FAIL`): setup -1,340 ps at SS and output setup -889 ps, slew on 669 routed pins, port-register skew 67.7 ps, and 473 route violations with 35 DRC violations and 46 LVS shorts, one of them between VDD and VSS. Hold (+1.3 ps at FF), static IR (1.03%), clock-pin slew, taps and the levels check pass. The flat clock window and flat timing fail; the other own checks pass. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
 
 The top's second pass blocks the edge rows under and over the slices, repairs the scan enable's slew on routed wires, keeps the update engine's registers in their RTL encoding, and drives the clock's port wire north on M7 over the south-east slice to a root at the pin's x, as planned, with stronger clock gate copies. Its global route (`route-port-top`) brings the top's registers within the insertion window (501 ps to 564 ps at SS), but the slices' shared clock branch has to turn the sensor crossing's corners, where the router's overflow passes send it round 824 um: the slices' pins see the clock about 295 ps late, and setup reads -2,973 ps after repair, with 21 regions over. The runs point to the crossing's corners, not the router's settings.
 
 The top's third pass (record `runs/third_pass.rst`) routes the clock alone before the data and gives a clock net that the overflow passes send round the guides of its own route, repairs slew and load on the global route's parasitics, repairs what still misses on the routed layout, taps the one edge row that runs the die's width in the vertical channel, and buffers the ring clock's far flops. Routed alone, the slices' clock branch takes 119 um in place of 824 um (`grt-clkfirst-probe`). The pass was run on a copy of the build, against the confirm's views from its first routed repair (the same LEF as the signed-off confirm, and a mean clock latency 0.3 ps apart). At global route (`route-cf-top`) setup read -2,103 ps and hold -5 ps at FF after repair, against -2,973 ps and -131 ps in `route-port-top`, with 11 regions over against 21, and three clock nets that the overflow passes sent round, the slices' branch among them (699 um against 116 um alone), got their own guides back. After detailed routing (86 violations against 300) and extraction the top's registers see the clock at 464 ps to 538 ps at SS. Its routed repair had to rerun 6,688 nets and was stopped for time, so the signed-off layout has the flavour swaps alone, and its setup misses are still bound by slew on nets that the detailed route sent round the crossing.
+
+The top's fourth pass (record `runs/fourth_pass.rst`, run `route-late-top`) aims the clock tree 15 ps after the window's middle in place of 30 ps before it, since the clock, routed alone first, comes out earlier than its placement estimate; and it tops a partition's branch up with a last buffer once 40% of a delay step is missing. No register of the block now sees the clock before 490 ps (against 9,455 in `flat-cf`), and the partitions' registers see 504 ps to 580 ps at SS, but the top's own registers spread over 107 ps once routed (503 ps to 610 ps, against 51 ps at the tree stage), so the skew is 106.5 ps and 1,433 arrivals come after 590 ps (`flat-late`). Its routed repair ran to its end: it closed hold and IR and took setup from -1,499 ps to -1,340 ps, but rerouting 9,181 nets in the crowded channels left 389 route violations where the first route had left 72.
 
 Weaknesses found while checking, and not yet cured:
 
@@ -21,8 +23,10 @@ Weaknesses found while checking, and not yet cured:
 - The global router does not use M7 over a partition when M7 is the top of its range: it blocks the highest layer of its range over a block whose layer below is obstructed. The top's global route therefore takes M8 into its range at no capacity and checks that no route uses it. Where a route comes off M7 over a slice beside the crossing, the slice's corner tiles then end one or two tracks over (run `grt-port-top`).
 - The direct path from the sensor's over-temperature level to `alarm` is listed as a crossing taken on its reason, which sign-off does not verify.
 - The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver, and cutting the edge rows out made the power grid check find the whole channel unconnected.
-- The routed repair unroutes every net within 2 um of a changed cell, because with less the detailed router stopped at a pin without an access point, and a second route in the same session did not converge (`ecoroute-confirm-1`). The confirm's repair of 47 cells thus rerouted 4,470 nets in about an hour.
-- A recorded clean `make signoff` has not been made. `make signoff` now runs every check even when a level's sign-off fails, and orders the flat checks after the runs under `make -j`, which it did not before.
+- The routed repair unroutes every net within 2 um of a changed cell, because with less the detailed router stopped at a pin without an access point, and a second route in the same session did not converge (`ecoroute-confirm-1`). The confirm's repair of 47 cells thus rerouted 4,470 nets in about an hour, and the top's repair of 211 cells rerouted 9,181 nets and multiplied its route violations by five (`route-late-top`).
+- The top's registers spread twice as far once routed as the tree stage estimates, and the verdict tag registers at the east edge see the clock 42 ps before that estimate (`flat-late`, `signoff-top-4`). The cause was not traced.
+- `make-signoff-1` was run in a clean clone against the build cache, as a later session finds it: the partitions' stages were current by content and were not rerun (but for the slice's routed repair, fill and GDS, which came out byte for byte as signed off). No `make signoff` has rebuilt every level from an empty build. Under plain `make`, a failing own check stops make from starting the rest: in `make-signoff-1` the clock window's bad case did not run and was run by hand afterwards. `make -k signoff` runs them all.
+- The input stage reads address bits 127 to 80 and 31 to 8 only, so 56 input ports drive nothing and have no parasitics; the flat checks count them apart.
 
 ## RTL freeze
 
@@ -42,15 +46,15 @@ Changes since the freeze:
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30, 19 of 20; slice 29 of 30; confirm 27 of 30, 20 of 20 | `function-4`, `function-slice-2`, `signoff-confirm-5` |
 | Coverage | 90% of lines and branches | 98.5% of lines, 99.2% of branches | `coverage-2`, CI |
-| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -1,962 ps after extraction | `signoff-slice-3`, `signoff-confirm-5`, `signoff-top-3` |
-| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top -21 ps | same |
+| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -1,340 ps after extraction | `signoff-slice-5`, `signoff-confirm-6`, `signoff-top-4` |
+| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top +1.3 ps; flat -12.6 ps (`flat-late`) | same |
 | Clock latency and skew in a partition | skew at most 100 ps | slice 266 ps, skew 33 ps (SS, sign-off); confirm 277 ps, skew 75 ps (SS, final stage of `route-leaves-confirm`) | same |
-| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 450.9 to 538.0 ps at SS over 15,672 flops and SRAMs, skew 87.1 ps; 9,455 arrivals under 490 ps (open) | `flat-cf` (`clock_window.sh` on the third pass's sign-off outputs) |
-| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top within the limit | same |
-| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.61% on VSS (open, `signoff-top-3`); sensor pins 0.166% (VDD) and 0.116% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` on `route-port-top` |
-| DRC, LVS | clean | slice and confirm clean; top: 86 route violations (69 where the west strip opens into the horizontal channel), 7 DRC violations and 13 LVS shorts | `signoff-top-3` |
+| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 503.3 to 609.8 ps at SS over 15,672 flops and SRAMs, skew 106.5 ps (101.3 at TT, 101.4 at FF); 1,433 arrivals over 590 ps (open) | `flat-late` (`clock_window.sh` in `make-signoff-1`) |
+| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top 37.8 ps | sign-off runs |
+| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.03% (`signoff-top-4`); sensor pins 0.168% (VDD) and 0.117% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` in `make-signoff-1` |
+| DRC, LVS | clean | slice and confirm clean; top: 473 route violations (most where the west strip opens into the horizontal channel, 216 M6 shorts by the vertical channel), 35 DRC violations and 46 LVS shorts | `signoff-top-4` |
 | Utilization, routed | slice 54%, confirm 53% | 53.2% and 49.6% | `floorplan_check.sh --final` on `route-c4w-slice`, `route-leaves-confirm` |
-| SLVT share | at most 28% of cells | slice 0.46%, confirm 6.91%, top 9.90% after the flavour swaps, block 3.33% | `slvt_share.sh` on `route-leaves-confirm` and `route-port-top` |
+| SLVT share | at most 28% of cells | slice 0.46%, confirm 6.91%, top 15.04% after the flavour swaps, block 4.33% | `slvt_share.sh` in `make-signoff-1` |
 | Channels | at most 12 um | 12 um channels, SRAM channels 11.95 um | floorplan check |
 | Outline | near 2.2:1, fixed at RTL freeze | 466.128 x 205.200 um, 2.27:1 | floorplan check |
 | Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505); the top now 20,721 after the encoding change | `synth-c4`, `synth-c4f` |
@@ -88,7 +92,7 @@ Make `build` a link to a folder outside the checkout (for example under `/var/ca
 | `make sav_slice-final`, `make sav_confirm-final` | a partition through scan, clock tree, routing, flavour swaps, routed repair, fill and GDS |
 | `make sav_top-final` | the partitions, their abstracts and per-corner timing models, and the top to GDS |
 | `make views` | the hand-off views: GDS, LEF and Liberty at SS, TT and FF of `sav_top`, with its netlist and parasitics |
-| `make signoff` | every level rebuilt to GDS, `signoff run` of each level, and the own checks below |
+| `make signoff` | every level rebuilt to GDS, `signoff run` of each level, and the own checks below; `SIGNOFF_ARGS=--record` records the runs' figures, `TOP_SIGNOFF_JOBS` (12) sets the top run's cores |
 | `make checks` | the own checks of the placed levels: four-state simulation, floorplan check and scan shift, each with its bad case |
 | `make pictures` | layout pictures of every level |
 
