@@ -123,6 +123,18 @@ The new aim moved the block into the window at its low end: no arrival is under 
 
 Flat timing fails on setup (-1,340 ps at SS, the engine's path above; slices to top -767 ps, confirm to top -526 ps) and on hold by 8.4 ps at SS and 12.6 ps at FF (the input port ``pkt_tag[2]`` to its register, and the slices to the top by 8.4 ps at FF), which sign-off's hold check, timing the top against the partitions' views, does not show.
 
-The bad case of the clock window did not run inside ``make-signoff-1``, since make stopped starting new jobs once the clock window failed; it was run afterwards by hand on the same outputs (see below). The other own checks ran and pass: scan shift through the 16 chains of the final netlists, the four-state simulation, the final floorplan check of every level, the SLVT share (top 15.04% after the flavour swaps, block 4.33%), and static IR at the sensor's pins (0.168% on VDD and 0.117% on VSS, with the kit's default activity, an estimate), each with its bad case.
+The bad case of the clock window did not run inside ``make-signoff-1``, since make stopped starting new jobs once the clock window failed; it was run afterwards by hand on the same outputs (``tests/cases/clock_window_bad/run.sh``) and passes: a chain of ten buffers ahead of the confirm's clock pin moves its flops' mean from 534.0 ps to 740.9 ps, and a source latency moves every arrival out of the window, and the check fails on both. The other own checks ran and pass: scan shift through the 16 chains of the final netlists, the four-state simulation, the final floorplan check of every level, the SLVT share (top 15.04% after the flavour swaps, block 4.33%), and static IR at the sensor's pins (0.168% on VDD and 0.117% on VSS, with the kit's default activity, an estimate), each with its bad case.
 
 ``make-signoff-1`` took 3 hours 45 minutes and ended with exit status 2. The layout picture ``runs/pictures/sav_top.png`` is now of ``route-late-top``. At this width it shows the outlines of the partitions, the sensor and the ring buffer; the channels' cells are below a pixel and do not show.
+
+Where the top's clock spread comes from
+---------------------------------------
+
+After the run, the top's clock arrivals were timed at SS on the routed layout before the routed repair (``5_route.odb`` with its extraction) and after it (``5_eco.odb``), by ``report_arrivals`` of ``flow/corners.tcl`` in a session of its own:
+
+::
+
+   SUMMARY sav_top 5_route clock slow, flop 3762 min 504 mean 561 max 597, ...
+   SUMMARY sav_top 5_eco clock slow, flop 3762 min 503 mean 571 max 610, ...
+
+The detailed route itself already brought the earliest registers 41 ps before the tree stage's estimate (545 ps), while the latest kept to it (597 ps against 596 ps). The routed repair then made 2,995 of the 3,768 clock pins more than 5 ps later (9.5 ps on average, up to 17 ps) and put the latest at 610 ps. No clock cell was among the flavour swaps. The repair's reroute takes the wires off every net of every cell within 2 um of a change, clock nets included (``unroute_around`` in ``flow/eco_route.tcl`` skips only special and supply nets), and routes them again without the guides of the clock's own route. The next step is to keep the clock nets' wires in the routed repair, or to give them their own guides back as the global-route stage does; neither was tried, and the first may bring back the router's stop at a pin without an access point.

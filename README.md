@@ -24,7 +24,7 @@ Weaknesses found while checking, and not yet cured:
 - The direct path from the sensor's over-temperature level to `alarm` is listed as a crossing taken on its reason, which sign-off does not verify.
 - The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver, and cutting the edge rows out made the power grid check find the whole channel unconnected.
 - The routed repair unroutes every net within 2 um of a changed cell, because with less the detailed router stopped at a pin without an access point, and a second route in the same session did not converge (`ecoroute-confirm-1`). The confirm's repair of 47 cells thus rerouted 4,470 nets in about an hour, and the top's repair of 211 cells rerouted 9,181 nets and multiplied its route violations by five (`route-late-top`).
-- The top's registers spread twice as far once routed as the tree stage estimates, and the verdict tag registers at the east edge see the clock 42 ps before that estimate (`flat-late`, `signoff-top-4`). The cause was not traced.
+- The top's registers spread twice as far once routed as the tree stage estimates. The detailed route brings the earliest, the verdict tag registers at the east edge, 41 ps before that estimate, for a cause not traced. The routed repair then makes most clock pins about 10 ps later, since it also unroutes and reroutes the clock nets of cells near a change, without the clock's own guides (`route-late-top`, record `runs/fourth_pass.rst`).
 - `make-signoff-1` was run in a clean clone against the build cache, as a later session finds it: the partitions' stages were current by content and were not rerun (but for the slice's routed repair, fill and GDS, which came out byte for byte as signed off). No `make signoff` has rebuilt every level from an empty build. Under plain `make`, a failing own check stops make from starting the rest: in `make-signoff-1` the clock window's bad case did not run and was run by hand afterwards. `make -k signoff` runs them all.
 - The input stage reads address bits 127 to 80 and 31 to 8 only, so 56 input ports drive nothing and have no parasitics; the flat checks count them apart.
 
