@@ -119,7 +119,7 @@ Both flat checks ran inside ``make-signoff-1`` on the outputs of ``signoff-top-4
    Failed at TT: skew 101.3 ps over 100 ps
    Failed at FF: skew 101.4 ps over 100 ps
 
-The new aim moved the block into the window at its low end: no arrival is under 490 ps, against 9,455 in ``flat-cf``, and the partitions' registers lie at 504 ps to 580 ps. But the top's own registers now spread over 107 ps (503 ps to 610 ps) against 51 ps at the tree stage, so the skew goes over 100 ps at every corner and 1,433 arrivals are over 590 ps. The earliest are the verdict tag registers at the east edge and the latest the input stage's address registers in the west strip; why the routed spread is twice the estimated one was not traced.
+The new aim moved the block into the window at its low end: no arrival is under 490 ps, against 9,455 in ``flat-cf``, and the partitions' registers lie at 504 ps to 580 ps. But the top's own registers now spread over 107 ps (503 ps to 610 ps) against 51 ps at the tree stage, so the skew goes over 100 ps at every corner and 1,433 arrivals are over 590 ps. The earliest at SS are the verdict tag registers at the east edge and the latest the update engine's sequencer registers (the input stage's address registers at TT); the section at the end of this record traces part of the spread.
 
 Flat timing fails on setup (-1,340 ps at SS, the engine's path above; slices to top -767 ps, confirm to top -526 ps) and on hold by 8.4 ps at SS and 12.6 ps at FF (the input port ``pkt_tag[2]`` to its register, and the slices to the top by 8.4 ps at FF), which sign-off's hold check, timing the top against the partitions' views, does not show.
 
