@@ -162,8 +162,16 @@ foreach net [$block getNets] {
 # cells within 2 um it routed clean. A second detailed route in the same
 # session after such a stop ended with 132 violations that 64 passes did not
 # clear (run ecoroute-confirm-1), so the stage routes once and fails on a stop.
+# At the top, the clock nets of the cells within reach keep their wires. They
+# were routed along the guides of the clock's own route, and rerouted without
+# those guides they made 2,995 of the top's 3,768 clock pins more than 5 ps
+# later, up to 17 ps, and spread its registers' arrivals from 504 to 597 ps
+# to 503 to 610 ps at SS (run route-late-top). A probe of the top's repair
+# that kept them (8,609 nets unrouted for 9,181) routed its first passes
+# without a stop and with as many violations as before. The clock nets of
+# the changed cells themselves are still unrouted.
 proc unroute_around {cells reach} {
-  global dirty
+  global dirty level
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach]
   set bin [ord::microns_to_dbu 5.0]
@@ -191,10 +199,15 @@ proc unroute_around {cells reach} {
       }
     }
   }
+  set own {}
+  foreach cell $cells {
+    dict set own [$cell getName] 1
+  }
   dict for {name inst} $near {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {$level eq "sav_top" && [$net getSigType] eq "CLOCK" && ![dict exists $own $name]} continue
       dict set dirty [$net getName] $net
     }
   }
