@@ -316,7 +316,7 @@ The top's own registers stand along 12 um channels, and the stock tree builder r
 2. Every sink (register, clock gate copy or the buffer's read clock) joins a tap buffer shared with at most 19 others of its kind in the same square.
 3. A spine of buffers runs from the root along the channel centre lines, with a buffer every 100 um. Each spine buffer drives only the next one and a branch buffer, and each branch buffer drives the taps that leave the spine there.
 4. Delay buffers are added ahead of every tap until all taps see the latest one's arrival. The register taps are then delayed to the mean of the gated registers, and each clock gate copy that is still early is delayed to the free registers' mean.
-5. A delay chain behind the root brings the middle of the top registers' range towards 555 ps, 15 ps after the window's middle. The tree's wires are estimated on M6. Since the clock is routed alone first, its routed wires come out shorter than that estimate: on the third pass, which aimed 30 ps early, the block's registers saw 450.9 ps to 538.0 ps at SS, 59 ps below and 28 ps above the aim (run ``flat-cf``). The trunk cannot make the range earlier than its latest tap allows.
+5. A delay chain behind the root brings the middle of the top registers' range towards 555 ps, 15 ps after the window's middle. The tree's wires are estimated on M6; the routed clock wires carry 55% to 70% of that load (run ``route-late-top``), so the spine's far end comes out earliest. Since the clock is routed alone first, its routed wires come out shorter than that estimate: on the third pass, which aimed 30 ps early, the block's registers saw 450.9 ps to 538.0 ps at SS, 59 ps below and 28 ps above the aim (run ``flat-cf``). The trunk cannot make the range earlier than its latest tap allows.
 6. Each partition's pin is reached by its own branch from the root, delayed until the pin sees the middle of the top registers' range less the middle of the partition's own latency range. Each round of delay adds half of what the branch still lacks, since a buffer delays a branch by more than its own delay, and a last buffer goes in once 40% of a 25 ps step is missing.
 7. The tree's buffers and gate copies are then held in place (status ``FIRM``), so that later legalization cannot move them.
 
@@ -373,6 +373,6 @@ all paths                         +15         +15
 Status
 ------
 
-Every level has a routed layout and GDS. The slice and the confirm sign off with every check passing (runs ``signoff-slice-4`` and ``signoff-confirm-5``): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. Both signed off again, with the same figures, in the first recorded ``make signoff`` (run ``make-signoff-1``), which rebuilt the top's fourth pass in the build. The top's sign-off fails (run ``signoff-top-4``): setup -1,340 ps at SS, routed slew, port-register skew and 473 route violations stay open, while hold and static IR pass. The flat clock window is missed by 1,433 late arrivals and 106.5 ps of skew (run ``flat-late``). The run records and the README give the figures.
+Every level has a routed layout and GDS. The slice and the confirm sign off with every check passing (runs ``signoff-slice-4`` and ``signoff-confirm-5``): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. Both signed off again, with the same figures, in the first recorded ``make signoff`` (run ``make-signoff-1``). The top's latest sign-off fails (run ``signoff-top-5``): setup -1,337 ps at SS, routed slew, port-register skew, output hold by 1.7 ps at FF and 556 route violations stay open, while static IR and clock-pin slew pass. Its setup misses lie behind 182 data nets that the global router sends round the die's edges, because the crossing cannot carry what the top's placement asks of it (run ``paths-late-top``). The run records and the README give the figures.
 
 The testbench catches 26 of 30 drawn mutants (87%) against a bar of 85%, and 19 of 20 in control logic.

@@ -49,11 +49,11 @@ sav_top,core_area_um2,95397.8
 sav_top,die_area_um2,95649.5
 sav_top,excepted_endpoints,320
 sav_top,exceptions,30
-sav_top,hold_slack_ns,0.001274
+sav_top,hold_slack_ns,-0.001718
 sav_top,max_delays_ns,5.8
 sav_top,period_ns,0.8
-sav_top,power_mw,315.091
-sav_top,setup_slack_ns,-1.33961
+sav_top,power_mw,315.081
+sav_top,setup_slack_ns,-1.33693
 sav_top,synth_cells,20721
 sav_top,timed_endpoints,17668
-sav_top,wire_length_um,329414
+sav_top,wire_length_um,329556
