@@ -204,4 +204,4 @@ Both flat checks ran by make (``make -k FLAT_SIGNOFF_RUNS= flat-timing flat-timi
 
 With the clock wires kept, the skew is within 100 ps at every corner (106.5 ps, 101.3 ps and 101.4 ps in ``flat-late``), and 162 arrivals are over 590 ps against 1,433. The check still fails on those 162.
 
-Flat timing fails on setup (-1,336.9 ps at SS, -1,073.8 ps at FF; slices to top -767.7 ps, confirm to top -529.7 ps, and top to confirm -261.0 ps on the partitions' reset, which was not listed in ``flat-late``) and on hold (-4.5 ps at SS at ``pkt_src_addr[85]``, -8.2 ps at FF at ``pkt_tag[2]``, and slices to top -5.4 ps at FF), against -12.6 ps of hold at FF in ``flat-late``. Every driver has parasitics, apart from the 56 unread input ports. The flat timing's bad case passes.
+Flat timing fails on setup (-1,336.9 ps at SS, -1,073.8 ps at FF; slices to top -767.7 ps, confirm to top -529.7 ps, and top to confirm -261.0 ps on the partitions' reset, which was not listed in ``flat-late``) and on hold (-4.5 ps at SS at ``pkt_src_addr[85]``, -8.2 ps at FF at ``pkt_tag[2]``, and slices to top -5.4 ps at FF), against -12.6 ps of hold at FF in ``flat-late``. Every driver has parasitics, apart from the 56 unread input ports. Both bad cases pass: the flat timing's, and the clock window's, whose chain of ten buffers ahead of the confirm's clock pin moves its flops' mean from 533.5 ps to 740.4 ps and whose source latency moves every arrival out of the window, failing the check both times. make ended with exit status 2, from the two failing checks.
