@@ -16,7 +16,7 @@ The top's third pass (record `runs/third_pass.rst`) routes the clock alone befor
 
 The top's fourth pass (record `runs/fourth_pass.rst`, run `route-late-top`) aims the clock tree 15 ps after the window's middle in place of 30 ps before it, since the clock, routed alone first, comes out earlier than its placement estimate; and it tops a partition's branch up with a last buffer once 40% of a delay step is missing. No register of the block now sees the clock before 490 ps (against 9,455 in `flat-cf`), and the partitions' registers see 504 ps to 580 ps at SS, but the top's own registers spread over 107 ps once routed (503 ps to 610 ps, against 51 ps at the tree stage), so the skew is 106.5 ps and 1,433 arrivals come after 590 ps (`flat-late`). Its routed repair ran to its end: it closed hold and IR and took setup from -1,499 ps to -1,340 ps, but rerouting 9,181 nets in the crowded channels left 389 route violations where the first route had left 72.
 
-The fifth pass (record `runs/fifth_pass.rst`) read where the top's setup misses come from. Of the 423 endpoints that missed at SS after the fourth pass's routed repair, 411 lie behind a pin over the slew limit, and the others miss by 19 ps at most (`paths-late-top`). The slew comes from 182 data nets that the global router sent round the die's edges, up to 709 um for pins 33 um apart; about 120 of them join the vertical channel's arms to the horizontal channel's east arm, which they can reach only through the crossing, where the sensor leaves about 250 east-west tracks against about 700 in the open channel. Routed alone, those nets took 13,082 um for 75,645 um, and setup read -739 ps at the start of detailed routing against -2,125 ps, but the detailed router could not fit them: 2,372 violations after eight passes against 546, and the run was stopped (`grt-detour-probe`); the step is not in the flow. The routed repair now keeps the top's clock wires near its changes, which holds the top's registers at 504 ps to 595 ps at SS (503 ps to 610 ps before), but left 469 route violations (389 before) and hold 2 ps short at FF on its own timing (`ecoroute-keep-top`). The verdict tag registers' early clock is traced to the tree stage's wire estimate: the routed clock wires carry 55% to 70% of the load that it assumes on M6.
+The fifth pass (record `runs/fifth_pass.rst`) read where the top's setup misses come from. Of the 423 endpoints that missed at SS after the fourth pass's routed repair, 411 lie behind a pin over the slew limit, and the others miss by 19 ps at most (`paths-late-top`). The slew comes from 182 data nets that the global router sent round the die's edges, up to 709 um for pins 33 um apart; about 120 of them join the vertical channel's arms to the horizontal channel's east arm, which they can reach only through the crossing, where the sensor leaves about 250 east-west tracks against about 700 in the open channel. Routed alone, those nets took 13,082 um for 75,645 um, and setup read -739 ps at the start of detailed routing against -2,125 ps, but the detailed router could not fit them: 2,372 violations after eight passes against 546, and the run was stopped (`grt-detour-probe`); the step is not in the flow. The routed repair now keeps the top's clock wires near its changes, which holds the top's registers at 504 ps to 595 ps at SS (503 ps to 610 ps before), but left 469 route violations (389 before) and hold 2 ps short at FF on its own timing (`ecoroute-keep-top`). On it the flat skew passes at every corner (91.3 ps at SS) and 162 arrivals stay over 590 ps, against 1,433 (`flat-keep`). The verdict tag registers' early clock is traced to the tree stage's wire estimate: the routed clock wires carry 55% to 70% of the load that it assumes on M6.
 
 Weaknesses found while checking, and not yet cured:
 
@@ -29,6 +29,7 @@ Weaknesses found while checking, and not yet cured:
 - The routed repair unroutes every net within 2 um of a changed cell, because with less the detailed router stopped at a pin without an access point, and a second route in the same session did not converge (`ecoroute-confirm-1`). The confirm's repair of 47 cells thus rerouted 4,470 nets in about an hour, and the top's repair of 211 cells rerouted 9,181 nets and multiplied its route violations by five (`route-late-top`). At the top it now keeps the clock wires of cells near a change, which rerouted 8,615 nets and left 469 violations (`ecoroute-keep-top`).
 - The top's registers spread further once routed than the tree stage estimates. The tree is built against clock wires estimated on M6, and the routed wires carry 55% to 70% of that load, so each stage of the spine comes out 4 ps to 8 ps faster and the verdict tag registers at its east end see the clock 55 ps before the estimate at SS (`route-late-top`, record `runs/fifth_pass.rst`). The routed repair of the fourth pass also made most clock pins about 10 ps later by rerouting clock nets; it now keeps them, and the top's registers lie at 504 ps to 595 ps at SS (`ecoroute-keep-top`).
 - `make-signoff-1` was run in a clean clone against the build cache, as a later session finds it: the partitions' stages were current by content and were not rerun (but for the slice's routed repair, fill and GDS, which came out byte for byte as signed off). No `make signoff` has rebuilt every level from an empty build. Under plain `make`, a failing own check stops make from starting the rest: in `make-signoff-1` the clock window's bad case did not run and was run by hand afterwards. `make -k signoff` runs them all.
+- `signoff-top-5` and `flat-keep` were not made by `make signoff`: the top's sign-off was run by hand on the GDS that make built, and the flat checks by make with `FLAT_SIGNOFF_RUNS` empty, on the partitions' sign-off outputs of `make-signoff-1`, whose layouts are unchanged.
 - The input stage reads address bits 127 to 80 and 31 to 8 only, so 56 input ports drive nothing and have no parasitics; the flat checks count them apart.
 
 ## RTL freeze
