@@ -13,7 +13,7 @@ Unit                        Function
 ``sav_iface_enable``        1,024 enable bits in 32 clock-gated groups, bit read at edge 2
 ``sav_broadcast``           one slot register for each slice (edge 3)
 ``sav_top_delay_line``      key, interface, tag and update fields from edge 3 to edge 9
-``sav_class_pick``          hit collection (edge 8), class pick and confirm request (edge 9)
+``sav_class_pick``          class lengths, hit collection (edge 8), class pick and confirm request (edge 9)
 ``sav_output_stage``        verdict register (edge 15), pass, drop and punt counters
 ``sav_top_answer``          answer registers at the center (edge 15) and the engine (edge 16)
 ``sav_update_engine``       requests, slot issue, hazard check, relocation, registers
@@ -29,7 +29,7 @@ The confirm contains the eight 256x128 SRAMs of the table in two halves of four,
 Sizing
 ~~~~~~
 
-``CLASSES_PER_SLICE`` in ``sav_pkg`` sets the classes and SRAMs of each slice (three banks a class) and the number of classes (four times it). It may be 2 to 4, and it takes the value whose first-synthesis total comes nearest 106,000 cells. The requirements' figures of 45 SRAMs and 106,000 cells assumed three classes a slice. The first synthesis gave 85,010 cells at 3 and about 94,900 at 4, so ``CLASSES_PER_SLICE`` is 4, which gives 16 classes and 57 SRAMs. The RTL is frozen at commit ``7718627`` with the outline of 466.128 x 205.200 um (2.27:1). A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the update engine's state register and decoded local class keep their binary codes in synthesis, since their one-hot re-encoding failed the sign-off's register comparison.
+``CLASSES_PER_SLICE`` in ``sav_pkg`` sets the classes and SRAMs of each slice (three banks a class) and the number of classes (four times it). It may be 2 to 4, and it takes the value whose first-synthesis total comes nearest 106,000 cells. The requirements' figures of 45 SRAMs and 106,000 cells assumed three classes a slice. The first synthesis gave 85,010 cells at 3 and about 94,900 at 4, so ``CLASSES_PER_SLICE`` is 4, which gives 16 classes and 57 SRAMs. The RTL is frozen at commit ``7718627`` with the outline of 466.128 x 205.200 um (2.27:1). A later RTL change needs a reason from a report, a review or a failing test. Two have been made since. The update engine's state register and decoded local class keep their binary codes in synthesis, since their one-hot re-encoding failed the sign-off's register comparison. The class pick keeps its own copy of the 16 class lengths, which it takes from the ``CONFIG`` slots as the slices take theirs, and no longer reads the update engine's registers. On the fourth pass's placement about 190 of the 324 top nets that cross the sensor's east edge at the crossing carried those registers' lengths, the masks made from them, or their writes, against about 250 tracks that run east and west there (run ``cross-late-top``). A ``CONFIG`` slot reaches the pick behind every lookup that the slices probed with the old length, and a class is configured only while it holds no entry, so no verdict changes; the bench's nine runs pass unchanged.
 
 At 4 the levels synthesize to 15,930 cells a slice, 11,708 in the confirm and about 20,500 in the top. The top's count is that of the synthesis after the update engine's class compare was fixed (First synthesis and the class count).
 
@@ -77,7 +77,7 @@ Operation       Slice (the selected one)                    Confirm
                 counter words, answers saturated            answers present, free, movable, damaged
 ``WRITE``       writes the held words back with the         inserts or deletes in the held words
                 counters raised or lowered                  and writes what changed
-``CONFIG``      target class stores family and length       nothing
+``CONFIG``      target class stores family and length       nothing (the class pick stores the length)
 ``MOVE_READ``   nothing                                     reads and holds the next path word,
                                                             answers free, movable
 ``MOVE_WRITE``  nothing                                     writes the next two path words

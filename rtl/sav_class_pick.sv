@@ -10,9 +10,6 @@ module sav_class_pick
   // Slice hits at edge 7
   input  logic [CLASSES-1:0]             slice_hit,
 
-  // Class lengths from the engine
-  input  logic [CLASSES-1:0][5:0]        class_length,
-
   // Slot at edge 8
   input  logic [2:0]                     op,
   input  logic [KEY_BITS-1:0]            key,
@@ -38,6 +35,7 @@ module sav_class_pick
   output logic                           request_corrupt
 );
 
+  logic [CLASSES-1:0][5:0] class_length;
   logic [CLASSES-1:0]    hits;
   logic [CLASSES-1:0]    picked;
   logic [CLASS_BITS-1:0] picked_class;
@@ -45,6 +43,22 @@ module sav_class_pick
   logic                  lookup;
   logic                  load;
   logic                  request_clk;
+
+  // Keep each class's length as the slices do
+  // A CONFIG slot carries its class in the class field and the length in the
+  // low bits of the key. It reaches the pick behind every lookup that the
+  // slices probed with the old length and ahead of every one probed with the
+  // new. Read from the update engine's registers instead, the lengths and the
+  // masks made from them took about 190 of the 324 nets that cross the
+  // sensor's east edge at the crossing, where too few tracks run east and
+  // west (run cross-late-top).
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      class_length <= '0;
+    end else if (op == SLOT_CONFIG) begin
+      class_length[class_index] <= key[5:0];
+    end
+  end
 
   // Collect the hits of all slices
   always_ff @(posedge clk) begin

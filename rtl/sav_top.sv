@@ -75,10 +75,12 @@ module sav_top
   logic                  issue_taken;
 
   // Engine configuration and counts
+  // The class pick keeps its own class lengths, taken from the CONFIG slots,
+  // so the engine's copy of the class configuration is not read here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CLASSES-1:0]      class_ipv6;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [CLASSES-1:0][5:0] class_length;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                    enable_write;
   logic [4:0]              enable_group;
   logic [31:0]             enable_data;
@@ -432,7 +434,6 @@ module sav_top
     .reset            (core_reset),
     .scan_en          (scan_en),
     .slice_hit        (slice_hit),
-    .class_length     (class_length),
     .op               (late_op),
     .key              (late_key),
     .iface            (late_iface),

@@ -34,7 +34,7 @@ Weaknesses found while checking, and not yet cured:
 
 ## RTL freeze
 
-The RTL is frozen at commit `7718627` (the last change to `rtl/` and `models/`), with the outline of 466.128 x 205.200 um (2.27:1). The slices are 159.840 x 95.040 um and the confirm 94.176 x 179.280 um. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit `7718627`, with the outline of 466.128 x 205.200 um (2.27:1). Two RTL changes have been made since, each with its reason in the specification (section Sizing): the update engine's binary state codes, and the class pick's own class lengths, taken from the `CONFIG` slots, which take about 190 nets off the crossing (run `cross-late-top`). The slices are 159.840 x 95.040 um and the confirm 94.176 x 179.280 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 Changes since the freeze:
 
