@@ -33,3 +33,26 @@ Synthesis gave 21,188 top cells with 4,065 flops. Placement was the top flow's, 
 - The engine's 96 class length registers all stand in the west arm of the horizontal channel. The pick's copy stands in the east arm (60) and in the channel by the confirm (36).
 - The vertical channel's arms hold 2,201 cells (336 um2), against 4,194 (648 um2).
 - Setup at placement: -64 ps (-44 ps in ``route-late-top``), on the ideal clock.
+
+The first global route (run ``grt-pick-top``, refused)
+------------------------------------------------------
+
+The global-route stage took 40 minutes. The clock, routed alone first, took 1,411 nets and 12,837 um. The first full route left 3 regions over (10 in ``route-late-top``), and the data nets that it sent more than three times their pins' span plus 50 um fell from 182 (75,645 um) to 43 (20,094 um), read from the stage's guides. The whole route's guides are 245,538 um long, against 319,946 um. But repair at the global route left 43 regions over, up to 4 tracks, and the detailed-route stage refused to start (it takes at most 25). Setup read -1,562 ps before repair and -1,650 ps after it (-2,045 and -2,114 ps in ``route-late-top``), hold +3 ps at FF.
+
+Every overflowing region lies along the sensor's west edge (x 177.8 to 180.1 um, y 93.5 to 115.1 um). The crossing's load had moved from its east edge to its west edge. Counted on the placement, 338 data nets now had pins on both sides of the sensor's west edge, against 220 before. The largest groups were the update engine's entry counters (68 nets to its status and 23 to its response data) and the engine's writes of the input stage's key. The placer had put 132 of the engine's 208 entry counter flops, and 202 named engine cells in all, east of that edge, in the vertical channel's arms, where the crossing is near. Each 20 um of the horizontal channel's west arm held 92 to 104 um2 of cells in its 240 um2, and the engine overflowed into the nearest free room, which the placement density of 0.55 leaves by the crossing.
+
+Placement density (runs ``place-d62-top`` and ``place-d70-top``)
+----------------------------------------------------------------
+
+The top's placement was made again from the same floorplan at densities of 0.62 and 0.70, each in a scratch folder, and the nets with pins on both sides of each of the sensor's edges were counted:
+
+=====================  ==========  ==========  ======================================
+Placement              West edge   East edge   Named engine cells east of west edge
+=====================  ==========  ==========  ======================================
+``route-late-top``     220         324         331
+``place-pick-top``     338         163         202
+``place-d62-top``      171         136         38
+``place-d70-top``      132         124         0
+=====================  ==========  ==========  ======================================
+
+Setup at placement, on the ideal clock, was -79 ps at 0.62 and -65 ps at 0.70 (-64 ps at 0.55). Both were taken on through scan, the tree and global route side by side, 0.62 in the build and 0.70 in its scratch folder, to be judged at global route.

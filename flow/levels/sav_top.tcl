@@ -52,7 +52,12 @@ set m7_strap_pitch 10.8
 # Placement
 # The interface enables take 171 rows of six flops in the west strip, south
 # of the horizontal channel and clear of the key ports' buffers.
-set place_density 0.55
+# At a density of 0.55 the update engine did not fit west of the crossing and
+# spilled into the vertical channel's arms, so that 338 nets crossed the
+# sensor's west edge, against about 250 tracks there, and the global route
+# left 43 regions over (run grt-pick-top). At 0.62 the engine stays west and
+# 171 nets cross that edge (run place-d62-top).
+set place_density 0.62
 set enable_south 44.0
 set enable_west 1.2
 set enable_row_flops 6
