@@ -56,3 +56,34 @@ Placement              West edge   East edge   Named engine cells east of west e
 =====================  ==========  ==========  ======================================
 
 Setup at placement, on the ideal clock, was -79 ps at 0.62 and -65 ps at 0.70 (-64 ps at 0.55). Both were taken on through scan, the tree and global route side by side, 0.62 in the build and 0.70 in its scratch folder, to be judged at global route.
+
+Global route at both densities (runs ``route-pick-top`` and ``grt-d70-top``)
+----------------------------------------------------------------------------
+
+===================================  ==================  ==================  ===================
+Global route                         ``grt-pick-top``    ``route-pick-top``  ``grt-d70-top``
+===================================  ==================  ==================  ===================
+placement density                    0.55                0.62                0.70
+clock alone                          1,411 nets          1,315 nets          1,532 nets
+regions over, first full route       3                   0                   0
+regions over after repair            43                  0                   0
+detoured data nets                   43 (20,094 um)      0                   0
+all guides                           245,538 um          201,207 um          187,605 um
+setup before repair (SS)             -1,562 ps           -175 ps             -236 ps
+setup after repair (SS), TNS         -1,650 ps, -388 ns  -175 ps, -0.5 ns    -221 ps, -1.0 ns
+hold after repair (FF)               +5 ps               +8 ps               +8 ps
+===================================  ==================  ==================  ===================
+
+In ``route-late-top`` the same stage left 12 regions over and 182 detoured data nets, with guides of 319,946 um, and setup at -2,114 ps. No clock net needed its own route's guides back at either new density. The stage took 12 minutes at 0.62, against 55 minutes in ``route-late-top``. The 0.62 placement gave the better setup, and it was taken on to detailed routing in the build.
+
+The worst path at 0.62 is the verdict valid register's output (-175 ps). The register stands at x 200 um, beside the crossing, between the confirm's response pins on the confirm's east edge and the pass, drop and punt counters in the horizontal channel's west arm. Its wire to the port runs round the confirm to the east edge: the last buffer, at x 361 um, drives 300 ps of wire. The plan puts the output registers in the east strip, by the confirm's response pins and the ports. This pass leaves them to the placer.
+
+Detailed route and flavour swaps (run ``route-pick-top``)
+---------------------------------------------------------
+
+The detailed route took 25 minutes at 12 threads, against about 60 in the fourth pass. Its violations fell 14,591, 3,058, 2,394, 134, 35 and 6 in its first six passes and stayed at 6, where the router stopped (72 in ``route-late-top``). Timed on the extracted wires, setup read -89 ps at SS (TNS -2.0 ns), and -19 ps after the 383 flavour swaps, on one path from the input stage's interface register to the interface enable bit; hold read -2 ps at FF and -6 ps at SS. The routed repair was then started as before, without setup repair. It found 35 pins over the slew limit, the setup and hold misses above, and 14 cells to add, move or resize, with 1,305 nets to route again. It was stopped there, and the top's setup is now repaired in the routed repair as in the partitions: the miss is small enough to mend.
+
+Output registers in the east strip (run ``grt-outreg-top``, rejected)
+---------------------------------------------------------------------
+
+Because the verdict valid register's port path was the worst at global route, a trial placed all 19 output registers in the east strip, by the confirm's response pins, before global placement (fixed, each in a slot twice its width), in a scratch folder from the same floorplan at density 0.62. At placement the verdict ports' worst slack rose from 62 ps to 269 ps on the ideal clock. At global route, setup read -267 ps after repair with a TNS of -17.7 ns (-175 ps and -0.5 ns without the trial). The worst path now runs from the verdict valid register in the east strip to the pass counter in the west arm: the counters read the verdict registers in the same cycle, so one end or the other of that register has to cross the die round the confirm. The trial is not in the flow. Moving the registers would need the counters to take the verdict a cycle later, through a register of their own, which is an RTL change that this pass does not make.
