@@ -119,12 +119,6 @@ set route_hold_margin 5
 # pass has a routed database and GDS to sign off, however dirty.
 set route_worst_slack -5000
 
-# The routed repair repairs setup here too, as in the partitions. Until the
-# sixth pass the top's routed setup missed by more than a nanosecond, which
-# repair could not mend; with the crossing relieved it read -19 ps after the
-# flavour swaps, on one interface enable path (run route-pick-top).
-set eco_setup_repair 1
-
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
