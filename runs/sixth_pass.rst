@@ -81,7 +81,7 @@ The worst path at 0.62 is the verdict valid register's output (-175 ps). The reg
 Detailed route and flavour swaps (run ``route-pick-top``)
 ---------------------------------------------------------
 
-The detailed route took 25 minutes at 12 threads, against about 60 in the fourth pass. Its violations fell 14,591, 3,058, 2,394, 134, 35 and 6 in its first six passes and stayed at 6, where the router stopped (72 in ``route-late-top``). Timed on the extracted wires, setup read -89 ps at SS (TNS -2.0 ns), and -19 ps after the 383 flavour swaps, on one path from the input stage's interface register to the interface enable bit; hold read -2 ps at FF and -6 ps at SS. The routed repair was then started as before, without setup repair. It found 35 pins over the slew limit, the setup and hold misses above, and 14 cells to add, move or resize, with 1,305 nets to route again. It was stopped there, and the top's setup is now repaired in the routed repair as in the partitions: the miss is small enough to mend.
+The detailed route took 25 minutes at 12 threads, against about 60 in the fourth pass. Its violations fell 14,591, 3,058, 2,394, 134, 35 and 6 in its first six passes and stayed at 6, where the router stopped (72 in ``route-late-top``). Timed on the extracted wires, setup read -89 ps at SS (TNS -2.0 ns), and -19 ps after the 383 flavour swaps, on one path from the input stage's interface register to the interface enable bit; hold read -2 ps at FF and -6 ps at SS. The routed repair was then started as before, without setup repair. It found 35 pins over the slew limit, the setup and hold misses above, and 14 cells to add, move or resize, with 1,305 nets to route again. It was stopped there, to repair the top's setup in the routed repair as in the partitions, since the miss is now small. With setup repair (run ``ecoroute-setup-top``) the stage changed 153 cells, which put 8,086 cells within its 2 um reach and unrouted 9,315 nets; setup repair could not meet its 20 ps margin everywhere, and the reroute stopped in its first pass on a pin without an access point (DRT-1231, the scan enable of one of the engine's entry counter flops), the failure that set the stage's reach. The top's routed repair was put back to slew, load and hold only, and run again from the same routed database.
 
 Output registers in the east strip (run ``grt-outreg-top``, rejected)
 ---------------------------------------------------------------------
