@@ -162,16 +162,16 @@ foreach net [$block getNets] {
 # cells within 2 um it routed clean. A second detailed route in the same
 # session after such a stop ended with 132 violations that 64 passes did not
 # clear (run ecoroute-confirm-1), so the stage routes once and fails on a stop.
-# At the top, the clock nets of the cells within reach keep their wires. They
-# were routed along the guides of the clock's own route, and rerouted without
-# those guides they made 2,995 of the top's 3,768 clock pins more than 5 ps
-# later, up to 17 ps, and spread its registers' arrivals from 504 to 597 ps
-# to 503 to 610 ps at SS (run route-late-top). A probe of the top's repair
-# that kept them (8,609 nets unrouted for 9,181) routed its first passes
-# without a stop and with as many violations as before. The clock nets of
-# the changed cells themselves are still unrouted.
+# The top once kept the clock wires of the cells within reach, because
+# rerouted without the clock's own guides they made 2,995 of its 3,768 clock
+# pins more than 5 ps later after a repair of 211 cells (run route-late-top).
+# On the sixth pass's layout that repair stopped on an untouched flop's scan
+# enable pin without an access point (DRT-1231), with 14 cells changed (run
+# ecoroute-pick-top). Which standing wire blocked the pin was not found; the
+# top's earlier repairs, which unrouted the clock nets too, never stopped so,
+# and every level unroutes them again.
 proc unroute_around {cells reach} {
-  global dirty level
+  global dirty
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach]
   set bin [ord::microns_to_dbu 5.0]
@@ -199,15 +199,10 @@ proc unroute_around {cells reach} {
       }
     }
   }
-  set own {}
-  foreach cell $cells {
-    dict set own [$cell getName] 1
-  }
   dict for {name inst} $near {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      if {$level eq "sav_top" && [$net getSigType] eq "CLOCK" && ![dict exists $own $name]} continue
       dict set dirty [$net getName] $net
     }
   }
