@@ -32,6 +32,10 @@ if {$level eq "sav_top"} {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 5
 }
+# Reach of the unrouting round each changed cell (below)
+if {![info exists eco_reach]} {
+  set eco_reach 2.0
+}
 # Setup is repaired here in the partitions, whose misses are a few ps, with
 # 20 ps in hand: the confirm's routed repair met a 0 ps target and read 0 ps
 # after the reroute (run eco-confirm-probe), and with 10 ps in hand it reached
@@ -216,8 +220,8 @@ proc unroute_around {cells reach} {
   }
   return [list [dict size $near] $destroyed]
 }
-lassign [unroute_around $changed 2.0] near destroyed
-puts "SUMMARY $level routed repair: [llength $changed] cells added, moved or resized, $near cells within 2 um, $destroyed nets unrouted"
+lassign [unroute_around $changed $eco_reach] near destroyed
+puts "SUMMARY $level routed repair: [llength $changed] cells added, moved or resized, $near cells within $eco_reach um, $destroyed nets unrouted"
 
 # Route the changed nets
 set congestion $level_dir/eco_congestion.rpt

@@ -87,3 +87,8 @@ Output registers in the east strip (run ``grt-outreg-top``, rejected)
 ---------------------------------------------------------------------
 
 Because the verdict valid register's port path was the worst at global route, a trial placed all 19 output registers in the east strip, by the confirm's response pins, before global placement (fixed, each in a slot twice its width), in a scratch folder from the same floorplan at density 0.62. At placement the verdict ports' worst slack rose from 62 ps to 269 ps on the ideal clock. At global route, setup read -267 ps after repair with a TNS of -17.7 ns (-175 ps and -0.5 ns without the trial). The worst path now runs from the verdict valid register in the east strip to the pass counter in the west arm: the counters read the verdict registers in the same cycle, so one end or the other of that register has to cross the die round the confirm. The trial is not in the flow. Moving the registers would need the counters to take the verdict a cycle later, through a register of their own, which is an RTL change that this pass does not make.
+
+Routed repair (run ``ecoroute-pick-top``)
+-----------------------------------------
+
+Without setup repair, the top's routed repair found 35 pins over the slew limit at SS and four hold misses, inserted nine buffers for slew and four for hold and resized one cell: 14 cells added, moved or resized, 881 cells within 2 um of them, 1,305 nets unrouted. Its reroute stopped in the first pass on the same pin as with setup repair, the scan enable of the engine's entry counter flop ``class_entries[8]`` in the horizontal channel's west arm (x 154.4 um, y 100.4 um), which no change touched. Which standing wire blocked the pin was not found. The top's repairs of the earlier passes unrouted the clock nets of the cells near a change too, and never stopped so; since the fifth pass the top had kept them. The routed repair now unroutes them again at every level (the partitions never kept them, so their path is unchanged), and the top's repair was run again from the same routed database.

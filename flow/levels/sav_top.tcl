@@ -119,6 +119,12 @@ set route_hold_margin 5
 # pass has a routed database and GDS to sign off, however dirty.
 set route_worst_slack -5000
 
+# The routed repair unroutes the nets of every cell this far from a change.
+# At 2 um, the sixth pass's repair of 14 cells stopped twice on the scan
+# enable pin of an untouched flop 7 um from a new buffer, whose wires all
+# stood (DRT-1231, run ecoroute-pick-top).
+set eco_reach 10.0
+
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
