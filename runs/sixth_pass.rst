@@ -92,3 +92,6 @@ Routed repair (run ``ecoroute-pick-top``)
 -----------------------------------------
 
 Without setup repair, the top's routed repair found 35 pins over the slew limit at SS and four hold misses, inserted nine buffers for slew and four for hold and resized one cell: 14 cells added, moved or resized, 881 cells within 2 um of them, 1,305 nets unrouted. Its reroute stopped in the first pass on the same pin as with setup repair, the scan enable of the engine's entry counter flop ``class_entries[8]`` in the horizontal channel's west arm (x 154.4 um, y 100.4 um), which no change touched. Which standing wire blocked the pin was not found. The top's repairs of the earlier passes unrouted the clock nets of the cells near a change too, and never stopped so; since the fifth pass the top had kept them. The routed repair now unroutes them again at every level (the partitions never kept them, so their path is unchanged), and the top's repair was run again from the same routed database.
+
+With the top's reach at 10 um (a level setting, 2 um by default, so the partitions' repair is unchanged), the same 14 changes put 9,970 cells within reach and unrouted 10,776 nets. The reroute took 45 minutes at 12 threads and did not stop: its violations fell 13,443, 1,307, 821, 183, 136, 95, 95, 51, 51, 42, 42, 39 and 39 over its passes, and 39 remain. On its own extraction the repaired top reads 12 pins over the slew limit at SS, setup -19 ps at SS (the interface enable path above) and hold +4 ps at FF and +7 ps at SS. Fill and GDS followed (run ``route-pick-top``). The layout picture ``runs/pictures/sav_top.png`` is now of this run; at this width it shows the same outlines as before.
+
