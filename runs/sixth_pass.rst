@@ -95,3 +95,40 @@ Without setup repair, the top's routed repair found 35 pins over the slew limit 
 
 With the top's reach at 10 um (a level setting, 2 um by default, so the partitions' repair is unchanged), the same 14 changes put 9,970 cells within reach and unrouted 10,776 nets. The reroute took 45 minutes at 12 threads and did not stop: its violations fell 13,443, 1,307, 821, 183, 136, 95, 95, 51, 51, 42, 42, 39 and 39 over its passes, and 39 remain. On its own extraction the repaired top reads 12 pins over the slew limit at SS, setup -19 ps at SS (the interface enable path above) and hold +4 ps at FF and +7 ps at SS. Fill and GDS followed (run ``route-pick-top``). The layout picture ``runs/pictures/sav_top.png`` is now of this run; at this width it shows the same outlines as before.
 
+
+Sign-off of the top (run ``signoff-top-6``)
+-------------------------------------------
+
+``signoff run signoff/sav_top.toml -j 12 --record`` was run by hand on the GDS that make built (``route-pick-top``), and took 38 minutes. It ended ``SIGNOFF FAIL``, for one check outside the pending list, ``levels``: the partitions' reports of ``make-signoff-1`` were made before the RTL change, whose files their bench reads, so the check takes them as stale. Everything else that failed is on the pending list (``OPEN``):
+
+========================  ==========================  =====================================================
+Item                      ``signoff-top-5``           ``signoff-top-6``
+========================  ==========================  =====================================================
+setup at SS               -1,337 ps, 431 endpoints    -13.3 ps, 7 endpoints (-42 ps in all)
+output setup at SS        -893 ps (verdict_valid)     -18.6 ps (verdict_code[1])
+hold (FF)                 +0.9 ps, output -1.7 ps     +0.5 ps, outputs pass
+slew                      698 pins, up to 3.32 ns     12 pins, up to 0.657 ns
+capacitance               12 pins                     passes
+port-register skew (SS)   57.2 ps                     54.5 ps (44.9 at TT, 45.8 at FF)
+clock-pin slew (TT)       37.5 ps                     106.2 ps on one ring clock synchronizer pin
+route violations          556, 118 shorts             53 (52 M6 shorts, one V6 spacing), 6 shorts
+DRC                       42                          9 (M6 bends and one V6 spacing at x 363.7 um)
+LVS                       40 shorts, one VDD to VSS   2 shorts, none VDD to VSS
+static IR                 1.03%                       1.04% (VDD), passes
+========================  ==========================  =====================================================
+
+Lock, size, structure, design, crossings, placement, equivalence, grid, parasitics, corners, bench, constraints, exceptions, SDC, macros, gate-level simulation, coverage, power (313 mW at TT on the workload, with the partitions' own runs), RTL comparison, IR, mutants (27 of 30 and 19 of 20) and goals pass. The worst setup path runs from the input stage's interface register, whose clock arrives at 615.8 ps, to the interface enable bit, whose clock arrives about 110 ps earlier. The verdict code's port path spends 287 ps in the wire from its last buffer, round the confirm to the east edge. The route violations and the two shorts lie on M6 where the slices' east edges and the confirm's west edge meet the confirm channel (x 351 to 411 um): nets of the routed repair's new buffers in the east strip cross the partitions' supply straps there.
+
+Flat checks and own checks (runs ``flat-pick`` and ``final-checks-6``)
+----------------------------------------------------------------------
+
+``make -k FLAT_SIGNOFF_RUNS= flat-timing flat-timing-bad clock-window clock-window-bad`` ran on ``signoff-top-6``'s outputs and the partitions' outputs of ``make-signoff-1``, whose layouts are unchanged. Flat timing fails, and its bad case passes:
+
+- Every crossing between the levels now meets setup, at both corners and in both modes: slices to top +364.6 ps at SS (-767.7 ps in ``flat-keep``), confirm to top +71.3 ps (-529.7 ps), top to confirm +193.1 ps (-261.0 ps).
+- Setup over all paths is -59.8 ps at SS in func (8 endpoints), the worst at ``verdict_code[1]``; +36.3 ps at FF.
+- Hold is -25.0 ps at SS (``scan_in[13]`` to an engine register) and -30.9 ps at FF over 76 endpoints, mostly input ports to the input registers; slices to top -8.0 ps at FF.
+- Three top buffers from placement repair (``place3198``, ``place3207``, ``place3267``) drive nets with no load, which the sign-off extraction leaves out, so the check counts three top drivers without parasitics at every corner and fails on that too.
+
+The clock window fails, and its bad case passes: skew 121.5 ps at SS, 103.9 ps at TT and 93.4 ps at FF (91.3, 88.0 and 88.7 ps in ``flat-keep``), and 864 arrivals outside 490 to 590 ps at SS (162 before), 492.8 to 614.3 ps. The partitions' registers see 505 to 573 ps and their SRAMs 493 to 546 ps; the top's registers see 512.6 to 614.3 ps, the latest the interface enable registers in the west strip, the earliest the verdict tag registers at the east edge. The tree stage had estimated them at 544 to 605 ps.
+
+``make -k FLAT_SIGNOFF_RUNS= final-scan-shift scan-bad final-fourstate fourstate-bad floorplan-final floorplan-final-bad slvt-share slvt-bad sensor-ir sensor-ir-bad`` passed, each bad case failing as it should (``final-checks-6``): the 16 chains shift a pattern through the final netlists; no control output is unknown after reset; the final floorplan check passes at every level (top utilization 26.5%, channels 12.00 um); the SLVT share is 2.60% at the top and 1.73% over the block; the sensor pins' static IR is 0.170% (VDD) and 0.118% (VSS), an estimate with the kit's default activity.
