@@ -373,6 +373,6 @@ all paths                         +15         +15
 Status
 ------
 
-Every level has a routed layout and GDS. The slice and the confirm sign off with every check passing (runs ``signoff-slice-4`` and ``signoff-confirm-5``): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. Both signed off again, with the same figures, in the first recorded ``make signoff`` (run ``make-signoff-1``). The top's latest sign-off fails (run ``signoff-top-5``): setup -1,337 ps at SS, routed slew, port-register skew, output hold by 1.7 ps at FF and 556 route violations stay open, while static IR and clock-pin slew pass. Its setup misses lie behind 182 data nets that the global router sends round the die's edges, because the crossing cannot carry what the top's placement asks of it (run ``paths-late-top``). The run records and the README give the figures.
+Every level has a routed layout and GDS. The slice and the confirm sign off with every check passing (runs ``signoff-slice-6`` and ``signoff-confirm-7``, made again after the class pick's RTL change): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. The top's latest sign-off fails (run ``signoff-top-6``): its ``levels`` check read the partitions' reports from before the RTL change, and setup -13.3 ps and output setup -18.6 ps at SS, slew on 12 routed pins, port-register skew, clock-pin slew on one ring clock pin and 53 route violations stay open, while hold, capacitance and static IR pass. With the class lengths kept in the class pick and the placement density at 0.62, no net is sent round the die's edges any more (run ``route-pick-top``); the remaining misses follow the top's clock arrivals, which spread from 512.6 to 614.3 ps at SS (run ``flat-pick``). The run records and the README give the figures.
 
 The testbench catches 26 of 30 drawn mutants (87%) against a bar of 85%, and 19 of 20 in control logic.

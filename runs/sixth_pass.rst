@@ -132,3 +132,8 @@ Flat checks and own checks (runs ``flat-pick`` and ``final-checks-6``)
 The clock window fails, and its bad case passes: skew 121.5 ps at SS, 103.9 ps at TT and 93.4 ps at FF (91.3, 88.0 and 88.7 ps in ``flat-keep``), and 864 arrivals outside 490 to 590 ps at SS (162 before), 492.8 to 614.3 ps. The partitions' registers see 505 to 573 ps and their SRAMs 493 to 546 ps; the top's registers see 512.6 to 614.3 ps, the latest the interface enable registers in the west strip, the earliest the verdict tag registers at the east edge. The tree stage had estimated them at 544 to 605 ps.
 
 ``make -k FLAT_SIGNOFF_RUNS= final-scan-shift scan-bad final-fourstate fourstate-bad floorplan-final floorplan-final-bad slvt-share slvt-bad sensor-ir sensor-ir-bad`` passed, each bad case failing as it should (``final-checks-6``): the 16 chains shift a pattern through the final netlists; no control output is unknown after reset; the final floorplan check passes at every level (top utilization 26.5%, channels 12.00 um); the SLVT share is 2.60% at the top and 1.73% over the block; the sensor pins' static IR is 0.170% (VDD) and 0.118% (VSS), an estimate with the kit's default activity.
+
+The partitions signed off again (runs ``signoff-slice-6`` and ``signoff-confirm-7``)
+------------------------------------------------------------------------------------
+
+Their layouts are those of ``make-signoff-1``: their stages were current by content. The slice's routed repair, fill, GDS, abstract and views were made again by make after the routed repair's script changed, and came out byte for byte as in ``signoff-slice-5`` (the GDS, database, LEF and Liberty hashes that the sign-off reports list). ``make -j2 signoff-sav_slice signoff-sav_confirm SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` then ran both with every check: ``SIGNOFF PASS`` for each, with the same figures as before (slice setup +14.9 ps, hold +1.8 ps, IR 0.97%, clock-pin slew 27.1 ps; confirm setup +3.1 ps, hold +5.4 ps, IR 0.78%, clock-pin slew 30.2 ps). Afterwards the top's ``levels`` check alone (``signoff run signoff/sav_top.toml --only levels``, its own output folder, run ``levels-top-6``) passes. The top's full sign-off was not run again.

@@ -6,9 +6,9 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 ![sav_top](runs/pictures/sav_top.png)
 
-The picture shows the routed top of run `ecoroute-keep-top` (the fourth pass's layout with its routed repair made again): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip. At this width the channels' cells are below a pixel and do not show, and the picture is the same as that of `route-late-top`.
+The picture shows the routed top of run `route-pick-top` (the sixth pass): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip. At this width the channels' cells are below a pixel and do not show.
 
-**The block is not signed off.** Status as of commit `1355a23`. The slice and the confirm sign off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-5` and `signoff-confirm-6`, within `make-signoff-1` on commit `a59f24c`); their routed repair was rerun under the current script and gave the same layouts byte for byte. The top's latest sign-off is `signoff-top-5` (`SIGNOFF OPEN`: every miss stands in `signoff/pending`), on the fourth pass's layout with its routed repair made again with the clock wires kept (run `ecoroute-keep-top`, record `runs/fifth_pass.rst`): setup -1,337 ps at SS and output setup -893 ps, output hold -1.7 ps at FF on two ring outputs, slew on 698 routed pins, port-register skew 57.2 ps, and 556 route violations with 42 DRC violations and 40 LVS shorts, one of them between VDD and VSS. Static IR, clock-pin slew, taps and the levels check pass. Every open item stands in `signoff/pending`. Every figure below names the run that made it.
+**The block is not signed off.** Status as of the sixth pass (record `runs/sixth_pass.rst`). The slice and the confirm sign off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-6` and `signoff-confirm-7`, made again after the class pick's RTL change, whose files their bench reads; their layouts are those of `make-signoff-1`). The top's latest sign-off is `signoff-top-6` (`SIGNOFF FAIL`, on the sixth pass's layout `route-pick-top`): it failed the `levels` check because the partitions' reports then predated the RTL change (that check alone passes since, run `levels-top-6`), and every other miss stands in `signoff/pending`: setup -13.3 ps at SS on seven endpoints and output setup -18.6 ps at `verdict_code[1]`, slew on 12 routed pins, port-register skew 54.5 ps, clock-pin slew 106.2 ps on one ring clock synchronizer pin, and 53 route violations (52 of them M6 shorts where the confirm channel meets the partitions' edges) with 9 DRC violations and 2 LVS shorts, none of them between VDD and VSS. Hold, capacitance, static IR, taps, the bench, mutants, coverage, equivalence and the RTL comparison pass. Every figure below names the run that made it.
 
 The top's second pass blocks the edge rows under and over the slices, repairs the scan enable's slew on routed wires, keeps the update engine's registers in their RTL encoding, and drives the clock's port wire north on M7 over the south-east slice to a root at the pin's x, as planned, with stronger clock gate copies. Its global route (`route-port-top`) brings the top's registers within the insertion window (501 ps to 564 ps at SS), but the slices' shared clock branch has to turn the sensor crossing's corners, where the router's overflow passes send it round 824 um: the slices' pins see the clock about 295 ps late, and setup reads -2,973 ps after repair, with 21 regions over. The runs point to the crossing's corners, not the router's settings.
 
@@ -18,18 +18,22 @@ The top's fourth pass (record `runs/fourth_pass.rst`, run `route-late-top`) aims
 
 The fifth pass (record `runs/fifth_pass.rst`) read where the top's setup misses come from. Of the 423 endpoints that missed at SS after the fourth pass's routed repair, 411 lie behind a pin over the slew limit, and the others miss by 19 ps at most (`paths-late-top`). The slew comes from 182 data nets that the global router sent round the die's edges, up to 709 um for pins 33 um apart; about 120 of them join the vertical channel's arms to the horizontal channel's east arm, which they can reach only through the crossing, where the sensor leaves about 250 east-west tracks against about 700 in the open channel. Routed alone, those nets took 13,082 um for 75,645 um, and setup read -739 ps at the start of detailed routing against -2,125 ps, but the detailed router could not fit them: 2,372 violations after eight passes against 546, and the run was stopped (`grt-detour-probe`); the step is not in the flow. The routed repair now keeps the top's clock wires near its changes, which holds the top's registers at 504 ps to 595 ps at SS (503 ps to 610 ps before), but left 469 route violations (389 before) and hold 2 ps short at FF on its own timing (`ecoroute-keep-top`). On it the flat skew passes at every corner (91.3 ps at SS) and 162 arrivals stay over 590 ps, against 1,433 (`flat-keep`). The verdict tag registers' early clock is traced to the tree stage's wire estimate: the routed clock wires carry 55% to 70% of the load that it assumes on M6.
 
+The sixth pass (record `runs/sixth_pass.rst`) took the demand off the crossing. A trace of the 324 top nets that crossed the sensor's east edge on the fourth pass's placement found about 190 of them carrying the update engine's class lengths to the class pick, the masks made from them, or their writes (`cross-late-top`). The class pick now keeps its own copy of the lengths, which it takes from the `CONFIG` slots as the slices do (an RTL change after the freeze, with its reason in the specification); the bench's figures are unchanged and a hand-made mutant of the copy fails all nine bench runs (`function-5`, `pick-length-mutant`). The placement density went from 0.55 to 0.62, since at 0.55 the engine spilled into the vertical channel's arms and moved the overload to the sensor's west edge (`grt-pick-top`, 43 regions over). At 0.62, 171 and 136 nets cross the sensor's two edges, the global route has no region over and no detoured net (182 before), its guides are 201,207 um against 319,946 um, and setup reads -175 ps after repair against -2,114 ps (`route-pick-top`). The detailed route took 25 minutes and left 6 violations. The routed repair now reaches 10 um round each change at the top, because at 2 um it stopped twice on a pin without an access point (DRT-1231); it rerouted 10,776 nets and left 39 violations. Flat timing now meets setup on every crossing between the levels (slices to top +364.6 ps at SS), but the clock window's skew grew to 121.5 ps at SS, the top's own registers spreading from 512.6 to 614.3 ps (`flat-pick`). A trial that placed the output registers in the east strip made setup worse, since the counters read them in the same cycle (`grt-outreg-top`, not in the flow).
+
 Weaknesses found while checking, and not yet cured:
 
 - The top's east-west wiring has only the 12 um horizontal and south channels and the sensor's crossing, where only M6 runs east and west. Every wire between two arms of the channels turns round the sensor's corners, through 1 um passages or over the sensor on M6. The global router's overflow passes send the top's wires round the partitions, and with them the slices' clock branch (runs `grt-edge-top`, `grt-it5-top`, `route-port-top`). Neither a wider clearance round the crossing (`grt-clear9-top`) nor a branch for each slice (`grt-branch4-top`) cured it.
-- The top's placement puts cells that talk to the horizontal channel's east arm in the vertical channel's arms: 321 data nets join those arms to the east side of the crossing, more than its tracks take, and 182 are routed round the die's edges, which sets the top's setup and slew misses (`paths-late-top`). Routing them straight overloads the crossing (`grt-detour-probe`). The cure has to lower that demand in the placement.
-- The update engine's registers stand beside their readers across the die (class configuration at the class pick, counters at the output stage) while its address decode stands in the west strip, so single-cycle paths span the die's width.
+- The crossing is still the top's narrowest place. On the sixth pass's placement 171 nets cross the sensor's west edge and 136 its east edge, against about 250 tracks each (`place-d62-top`); at a density of 0.55 the update engine spilled towards it and the global route overflowed there (`grt-pick-top`). A larger top or more logic in the channels' arms would bring the overload back.
+- The pass, drop and punt counters read the verdict registers in the same cycle, so those registers stand between the confirm's response pins at the east edge and the counters in the west arm, and the verdict ports' wires run round the confirm (`signoff-top-6`: output setup -18.6 ps). Placing the registers in the east strip moved the miss to the counters (`grt-outreg-top`); a register stage in front of the counters would need an RTL change.
 - The global router does not use M7 over a partition when M7 is the top of its range: it blocks the highest layer of its range over a block whose layer below is obstructed. The top's global route therefore takes M8 into its range at no capacity and checks that no route uses it. Where a route comes off M7 over a slice beside the crossing, the slice's corner tiles then end one or two tracks over (run `grt-port-top`).
 - The direct path from the sensor's over-temperature level to `alarm` is listed as a crossing taken on its reason, which sign-off does not verify.
 - The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver, and cutting the edge rows out made the power grid check find the whole channel unconnected.
-- The routed repair unroutes every net within 2 um of a changed cell, because with less the detailed router stopped at a pin without an access point, and a second route in the same session did not converge (`ecoroute-confirm-1`). The confirm's repair of 47 cells thus rerouted 4,470 nets in about an hour, and the top's repair of 211 cells rerouted 9,181 nets and multiplied its route violations by five (`route-late-top`). At the top it now keeps the clock wires of cells near a change, which rerouted 8,615 nets and left 469 violations (`ecoroute-keep-top`).
-- The top's registers spread further once routed than the tree stage estimates. The tree is built against clock wires estimated on M6, and the routed wires carry 55% to 70% of that load, so each stage of the spine comes out 4 ps to 8 ps faster and the verdict tag registers at its east end see the clock 55 ps before the estimate at SS (`route-late-top`, record `runs/fifth_pass.rst`). The routed repair of the fourth pass also made most clock pins about 10 ps later by rerouting clock nets; it now keeps them, and the top's registers lie at 504 ps to 595 ps at SS (`ecoroute-keep-top`).
+- The routed repair unroutes every net within reach of a changed cell, 2 um in the partitions and 10 um at the top, because with less the detailed router stopped at a pin without an access point (DRT-1231), and a second route in the same session did not converge (`ecoroute-confirm-1`). At the top, 2 um stopped twice on the sixth pass on a flop 7 um from the nearest change, with all its wires standing (`ecoroute-pick-top`); 10 um rerouted 10,776 nets for 14 changes and left 39 violations. With setup repair the top's repair changed 153 cells (`ecoroute-setup-top`), so the top's setup is not repaired after routing.
+- The top's registers spread further once routed than the tree stage estimates. The tree is built against clock wires estimated on M6, and the routed wires carry 55% to 70% of that load, so each stage of the spine comes out 4 ps to 8 ps faster (record `runs/fifth_pass.rst`). On the sixth pass the top's registers see 512.6 to 614.3 ps at SS, against 544 to 605 ps at the tree stage: the verdict tag registers at the east end early, the interface enable registers in the west strip late (`flat-pick`). This sets the clock window's skew, the port-register skew and the remaining setup misses.
 - `make-signoff-1` was run in a clean clone against the build cache, as a later session finds it: the partitions' stages were current by content and were not rerun (but for the slice's routed repair, fill and GDS, which came out byte for byte as signed off). No `make signoff` has rebuilt every level from an empty build. Under plain `make`, a failing own check stops make from starting the rest: in `make-signoff-1` the clock window's bad case did not run and was run by hand afterwards. `make -k signoff` runs them all.
-- `signoff-top-5` and `flat-keep` were not made by `make signoff`: the top's sign-off was run by hand on the GDS that make built, and the flat checks by make with `FLAT_SIGNOFF_RUNS` empty, on the partitions' sign-off outputs of `make-signoff-1`, whose layouts are unchanged.
+- `signoff-top-6` and `flat-pick` were not made by `make signoff`: the top's sign-off was run by hand on the GDS that make built, and the flat checks by make with `FLAT_SIGNOFF_RUNS` empty, on the partitions' sign-off outputs of `make-signoff-1`, whose layouts are unchanged. The partitions' runs `signoff-slice-6` and `signoff-confirm-7` were made afterwards by `make signoff-sav_slice signoff-sav_confirm`, so the top's `levels` check failed in `signoff-top-6`. The top's sign-off has not been run again since.
+- Three top buffers from placement repair (`place3198`, `place3207`, `place3267`) drive nets with no load on the sixth pass; the extraction leaves those nets out, and the flat checks count them as drivers without parasitics.
+- The top's routed repair leaves M6 wires of nets from its new buffers in the east strip across the partitions' supply straps where the confirm channel meets the slices' east edges and the confirm's west edge, which makes the remaining route violations and both LVS shorts (`signoff-top-6`).
 - The input stage reads address bits 127 to 80 and 31 to 8 only, so 56 input ports drive nothing and have no parasitics; the flat checks count them apart.
 
 ## RTL freeze
@@ -48,17 +52,17 @@ Changes since the freeze:
 | Verdict latency | at most 20 cycles | 15 cycles, fixed | bench `+test=workload` |
 | Update interval | at most 64 cycles | 44.1 mean (42 without moves, up to 54 with grouped idle slots at half fill) | bench `+test=workload` |
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30, 19 of 20; slice 29 of 30; confirm 27 of 30, 20 of 20 | `function-4`, `function-slice-2`, `signoff-confirm-5` |
-| Coverage | 90% of lines and branches | 98.5% of lines, 99.2% of branches | `coverage-2`, CI |
-| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -1,337 ps after extraction | `signoff-slice-5`, `signoff-confirm-6`, `signoff-top-5` |
-| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top +0.9 ps inside and -1.7 ps at two ring outputs; flat -8.2 ps (`flat-keep`) | same |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30, 19 of 20; slice 29 of 30; confirm 27 of 30, 20 of 20 | `function-5`, `function-slice-2`, `signoff-confirm-5` |
+| Coverage | 90% of lines and branches | 98.5% of lines, 99.2% of branches | `coverage-3`, CI |
+| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -13.3 ps inside and -18.6 ps at `verdict_code[1]` after extraction; flat -59.8 ps | `signoff-slice-6`, `signoff-confirm-7`, `signoff-top-6`, `flat-pick` |
+| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top +0.5 ps; flat -30.9 ps at FF, mostly input ports (`flat-pick`) | same |
 | Clock latency and skew in a partition | skew at most 100 ps | slice 266 ps, skew 33 ps (SS, sign-off); confirm 277 ps, skew 75 ps (SS, final stage of `route-leaves-confirm`) | same |
-| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 504.0 to 595.3 ps at SS over 15,672 flops and SRAMs, skew 91.3 ps (88.0 at TT, 88.7 at FF); 162 arrivals over 590 ps (open) | `flat-keep` (`clock_window.sh` on `signoff-top-5`) |
-| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top 37.5 ps | sign-off runs |
-| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.03% (`signoff-top-5`); sensor pins 0.168% (VDD) and 0.117% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` in `make-signoff-1` |
-| DRC, LVS | clean | slice and confirm clean; top: 556 route violations (most where the west strip opens into the horizontal channel, 220 M6 shorts by the vertical channel), 42 DRC violations and 40 LVS shorts | `signoff-top-5` |
+| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 492.8 to 614.3 ps at SS over 15,768 flops and SRAMs, skew 121.5 ps (103.9 at TT, 93.4 at FF); 864 arrivals outside the window (open) | `flat-pick` (`clock_window.sh` on `signoff-top-6`) |
+| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top 106.2 ps on one ring clock synchronizer pin (open) | sign-off runs |
+| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.04% (`signoff-top-6`); sensor pins 0.170% (VDD) and 0.118% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` in `final-checks-6` |
+| DRC, LVS | clean | slice and confirm clean; top: 53 route violations (52 M6 shorts where the confirm channel meets the partitions' edges), 9 DRC violations and 2 LVS shorts, none between VDD and VSS | `signoff-top-6` |
 | Utilization, routed | slice 54%, confirm 53% | 53.2% and 49.6% | `floorplan_check.sh --final` on `route-c4w-slice`, `route-leaves-confirm` |
-| SLVT share | at most 28% of cells | slice 0.46%, confirm 6.91%, top 15.04% after the flavour swaps, block 4.33% | `slvt_share.sh` in `make-signoff-1` |
+| SLVT share | at most 28% of cells | slice 0.46%, confirm 6.91%, top 2.60%, block 1.73% | `slvt_share.sh` in `final-checks-6` |
 | Channels | at most 12 um | 12 um channels, SRAM channels 11.95 um | floorplan check |
 | Outline | near 2.2:1, fixed at RTL freeze | 466.128 x 205.200 um, 2.27:1 | floorplan check |
 | Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505); the top now 20,721 after the encoding change | `synth-c4`, `synth-c4f` |
