@@ -375,4 +375,4 @@ Status
 
 Every level has a routed layout and GDS. The slice and the confirm sign off with every check passing (runs ``signoff-slice-6`` and ``signoff-confirm-7``, made again after the class pick's RTL change): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. The top's latest sign-off fails (run ``signoff-top-6``): its ``levels`` check read the partitions' reports from before the RTL change, and setup -13.3 ps and output setup -18.6 ps at SS, slew on 12 routed pins, port-register skew, clock-pin slew on one ring clock pin and 53 route violations stay open, while hold, capacitance and static IR pass. With the class lengths kept in the class pick and the placement density at 0.62, no net is sent round the die's edges any more (run ``route-pick-top``); the remaining misses follow the top's clock arrivals, which spread from 512.6 to 614.3 ps at SS (run ``flat-pick``). The run records and the README give the figures.
 
-The testbench catches 26 of 30 drawn mutants (87%) against a bar of 85%, and 19 of 20 in control logic.
+The testbench catches 27 of 30 drawn mutants (90%) against a bar of 85%, and 19 of 20 in control logic (run ``function-5``).
