@@ -254,14 +254,33 @@ detailed_placement -max_displacement {2000 400}
 # its clock pin saw 106 ps of slew at TT (run signoff-top-6).
 set ring_reach [ord::microns_to_dbu 30]
 set ring_added 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match *ring_clk* [$net getName]]} continue
+# The ring clock's nets are found by walking its tree from the port through
+# its buffers: repair's long-wire buffer that drove the synchronizer's net
+# (net4285) had no ring_clk in its name, and a test by name passed it over.
+set ring_nets {}
+set pending [list [[$block findBTerm ring_clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend ring_nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} continue
+    set next [[output_of [$iterm getInst]] getNet]
+    if {$next ne "NULL"} {
+      lappend pending $next
+    }
+  }
+}
+foreach net $ring_nets {
   set driver [driver_of $net]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   lassign [[output_of $driver] getAvgXY] found driver_x driver_y
   set branching 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+    # A net branches if it drives the tree's buffers; the builder's dummy
+    # loads (clkload*) do not count.
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
       set branching 1
     }
   }

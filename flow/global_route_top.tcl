@@ -18,6 +18,7 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$route_guard_layer -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment $route_guard_layer 1.0
+puts "SUMMARY $level global_route [block_partition_edges] M7 obstructions along the partitions' east and west edges"
 
 # Read the constraints against the placed tree
 # The router takes its clock nets from the timer, which puts them on M4 to M6.

@@ -147,6 +147,33 @@ global_placement -skip_io -density $place_density
 constrain_top_pins
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Put the interface enable's read register by its multiplexer
+# The placer put the register that takes the key's enable bit (key_enable)
+# by its one load, the delay line's first stage in the horizontal channel,
+# 230 um east of the multiplexer in the west strip that feeds it. The wire
+# then sat between the multiplexer's ten gates and the register,
+# and that path missed setup by 29.1 ps, the top's worst (run
+# signoff-top-7). By the multiplexer's last gate, the long wire runs from
+# the register to the delay line, a path with no logic.
+set moved_registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_enable\.key_enable} [$inst getName]]} continue
+  set driver ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "no driver for [$inst getName]"
+  }
+  $inst setLocation {*}[$driver getLocation]
+  incr moved_registers
+}
+if {$moved_registers != 1} {
+  error "found $moved_registers interface enable read registers, not 1"
+}
 estimate_parasitics -placement
 report_slack global_place
 

@@ -272,3 +272,61 @@ proc move_round_partitions {old_names} {
   }
   return $moved
 }
+
+# Keep M7 off the partitions' east and west edges
+# Over a partition only M7 is free, and the detailed route ran M7 wires along
+# a slice's edge on the tracks 48 nm inside it. Each such wire came down to
+# M6 in the channel through a via whose M6 enclosure and wire end lay over
+# the slice's edge, against the slice's M6 supply strap (net5942 at
+# u_slice0's east edge and partition_reset_n at u_slice3's west edge, run
+# signoff-top-7). A via on an M7 track needs its track 59 nm or more outside
+# the edge (27 nm of enclosure and 32 nm of M6 spacing), so an obstruction
+# on M7 from 75 nm inside each east and west edge to 75 nm outside it leaves
+# only tracks whose vias clear the edge. It takes two or three M7 tracks at
+# each edge, of about 120 over a slice's width. The north and south edges
+# keep theirs, since M7 runs across them.
+proc block_partition_edges {} {
+  global partition_masters
+  set block [ord::get_db_block]
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set reach [ord::microns_to_dbu 0.075]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_masters} continue
+    set box [$inst getBBox]
+    foreach edge [list [$box xMin] [$box xMax]] {
+      odb::dbObstruction_create $block $m7 [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]
+      incr strips
+    }
+  }
+  return $strips
+}
+
+# Time the core input ports' hold with an allowance
+# The core inputs' minimum delay of 0 refers to the register nearest the mean
+# arrival of the level's own registers. Timed flat, the block's mean takes in
+# the partitions' registers too and lies earlier, so the same ports missed
+# hold by up to 12.7 ps at FF while the top's own sign-off passed them by
+# 0.6 ps (scan_in[12] to the drop counter's scan input, runs flat-move and
+# signoff-top-7). Every stage of the top reads the constraints through this
+# procedure, so that its hold repairs and reports take those ports' minimum
+# delay the level's allowance below 0, against the same reference register.
+# The constraints file itself is unchanged.
+proc widen_port_hold {allowance} {
+  set ports [get_ports pkt_*]
+  for {set chain 0} {$chain < 15} {incr chain} {
+    lappend ports [get_ports "scan_in\[$chain\]"]
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$allowance}] $ports
+  puts "Hold allowance: [llength $ports] core input ports timed $allowance ps early for hold"
+}
+if {[info procs read_level_constraints] eq ""} {
+  rename read_constraints read_level_constraints
+  proc read_constraints {} {
+    global port_hold_allowance
+    read_level_constraints
+    if {[info exists port_hold_allowance]} {
+      widen_port_hold $port_hold_allowance
+    }
+  }
+}

@@ -104,6 +104,9 @@ set chain_spacing 100.0
 set gate_delay_step 25
 set cts_setup_margin 20
 set cts_hold_margin 10
+# The top's hold repairs take the core input ports this many ps early, since
+# flat timing refers them to the block's mean arrival, not the top's own.
+set port_hold_allowance 20
 set hold_buffers {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # Routing
