@@ -152,23 +152,47 @@ global_placement -timing_driven -routability_driven -density $place_density
 # The placer put the register that takes the key's enable bit (key_enable)
 # by its one load, the delay line's first stage in the horizontal channel,
 # 230 um east of the multiplexer in the west strip that feeds it. The wire
-# then sat between the multiplexer's ten gates and the register,
-# and that path missed setup by 29.1 ps, the top's worst (run
-# signoff-top-7). By the multiplexer's last gate, the long wire runs from
-# the register to the delay line, a path with no logic.
+# then sat between the multiplexer's ten gates and the register, and that
+# path missed setup by 29.1 ps, the top's worst (run signoff-top-7). Timing-
+# driven placement had already buffered that wire, so the buffers between
+# the multiplexer's last gate and the register are taken out, and the
+# register stands by that gate. Repair then buffers the long wire from the
+# register to the delay line, a path with no logic.
+proc single_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no driver on [$net getName]"
+}
 set moved_registers 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_enable\.key_enable} [$inst getName]]} continue
-  set driver ""
-  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  set data [$inst findITerm D]
+  set driver [single_driver [$data getNet]]
+  set removed 0
+  while {[regexp {^BUF} [[$driver getMaster] getName]]} {
+    set output_net [[$driver findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
     }
-  }
-  if {$driver eq ""} {
-    error "no driver for [$inst getName]"
+    if {$loads != 1} {
+      error "buffer [$driver getName] before [$inst getName] drives $loads pins"
+    }
+    set input_net [[$driver findITerm A] getNet]
+    $data disconnect
+    $data connect $input_net
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output_net
+    incr removed
+    set driver [single_driver $input_net]
   }
   $inst setLocation {*}[$driver getLocation]
+  puts [format "SUMMARY %s place %s by %s, %d buffers taken out" $level [$inst getName] [$driver getName] $removed]
   incr moved_registers
 }
 if {$moved_registers != 1} {
