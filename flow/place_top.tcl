@@ -144,60 +144,45 @@ foreach inst [$block getInsts] {
   dict set old_names [$inst getName] 1
 }
 global_placement -skip_io -density $place_density
-constrain_top_pins
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-global_placement -timing_driven -routability_driven -density $place_density
 
-# Put the interface enable's read register by its multiplexer
+# Hold the interface enable's read register by its multiplexer
 # The placer put the register that takes the key's enable bit (key_enable)
 # by its one load, the delay line's first stage in the horizontal channel,
 # 230 um east of the multiplexer in the west strip that feeds it. The wire
 # then sat between the multiplexer's ten gates and the register, and that
-# path missed setup by 29.1 ps, the top's worst (run signoff-top-7). Timing-
-# driven placement had already buffered that wire, so the buffers between
-# the multiplexer's last gate and the register are taken out, and the
-# register stands by that gate. Repair then buffers the long wire from the
-# register to the delay line, a path with no logic.
-proc single_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "no driver on [$net getName]"
-}
-set moved_registers 0
+# path missed setup by 29.1 ps, the top's worst (run signoff-top-7). The
+# register is held by the multiplexer's last gate through the timing-driven
+# placement, which then buffers the long wire from the register to the delay
+# line, a path with no logic. Taking out that placement's buffers afterwards
+# stopped repair on a stale pin (ORD-2018).
+set held_registers {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_enable\.key_enable} [$inst getName]]} continue
-  set data [$inst findITerm D]
-  set driver [single_driver [$data getNet]]
-  set removed 0
-  while {[regexp {^BUF} [[$driver getMaster] getName]]} {
-    set output_net [[$driver findITerm Y] getNet]
-    set loads 0
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
+  set driver ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
-    if {$loads != 1} {
-      error "buffer [$driver getName] before [$inst getName] drives $loads pins"
-    }
-    set input_net [[$driver findITerm A] getNet]
-    $data disconnect
-    $data connect $input_net
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $output_net
-    incr removed
-    set driver [single_driver $input_net]
+  }
+  if {$driver eq ""} {
+    error "no driver for [$inst getName]"
   }
   $inst setLocation {*}[$driver getLocation]
-  puts [format "SUMMARY %s place %s by %s, %d buffers taken out" $level [$inst getName] [$driver getName] $removed]
-  incr moved_registers
+  $inst setPlacementStatus FIRM
+  lappend held_registers $inst
+  puts "SUMMARY $level place [$inst getName] held by [$driver getName]"
 }
-if {$moved_registers != 1} {
-  error "found $moved_registers interface enable read registers, not 1"
+if {[llength $held_registers] != 1} {
+  error "found [llength $held_registers] interface enable read registers, not 1"
 }
+
+constrain_top_pins
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
+
 estimate_parasitics -placement
 report_slack global_place
 
