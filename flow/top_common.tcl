@@ -330,3 +330,39 @@ if {[info procs read_level_constraints] eq ""} {
     }
   }
 }
+
+# Route again past a pin without an access point
+# The detailed router's first pass reworks every tile, standing wires too.
+# In the routed repair it stopped on a pin without an access point
+# (DRT-1231): the sixth pass's on a flop 7 um from the nearest change
+# (run ecoroute-pick-top), this pass's on the scan enable pin of
+# u_pick.class_length[75], more than 20 um from any change, with every net
+# of that flop standing (run ecoroute-dbg-top). With that pin's net unrouted
+# as well, the router went past it. So when the router stops so, the pin's
+# net is unrouted and the route starts again, up to ten times; a pin whose
+# net has no wire left to take, or any other error, stops the stage.
+if {[info commands detailed_route_once] eq ""} {
+  rename detailed_route detailed_route_once
+  proc detailed_route {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+      set status [catch {tee -variable output {detailed_route_once {*}$args}} message options]
+      if {!$status} {
+        return
+      }
+      if {$attempt >= 10 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+        return -options $options $message
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        return -options $options $message
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return -options $options $message
+      }
+      odb::dbWire_destroy [$net getWire]
+      puts "SUMMARY detail_route: $inst_name/$pin_name without an access point, its net [$net getName] unrouted, route started again"
+    }
+  }
+}
