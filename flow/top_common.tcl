@@ -346,7 +346,7 @@ if {[info commands detailed_route_once] eq ""} {
   proc detailed_route {args} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-      set status [catch {tee -variable output {detailed_route_once {*}$args}} message options]
+      set status [catch {tee -variable output [list detailed_route_once {*}$args]} message options]
       if {!$status} {
         return
       }
