@@ -224,8 +224,8 @@ sav_top-eco: sav_top-route
 	  $(sav_top_ENV) $(OPENROAD) flow/eco.tcl
 
 sav_top-ecoroute: sav_top-eco
-	@$(STAGE) sav_top ecoroute eco 5_eco.odb $(sav_top_LATE) flow/eco_route.tcl -- \
-	  $(sav_top_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=$(TOP_ROUTE_PASSES) $(OPENROAD) flow/eco_route.tcl
+	@$(STAGE) sav_top ecoroute eco 5_eco.odb $(sav_top_LATE) flow/eco_route.tcl flow/route_again.sh -- \
+	  $(sav_top_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=$(TOP_ROUTE_PASSES) flow/route_again.sh $(OPENROAD) flow/eco_route.tcl
 
 sav_top-fill: sav_top-ecoroute
 	@$(STAGE) sav_top fill ecoroute 6_final.odb $(sav_top_LATE) flow/finish.tcl -- \
