@@ -373,6 +373,6 @@ all paths                         +15         +15
 Status
 ------
 
-Every level has a routed layout and GDS. The slice and the confirm sign off with every check passing (runs ``signoff-slice-6`` and ``signoff-confirm-7``, made again after the class pick's RTL change): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. The top's latest sign-off fails (run ``signoff-top-7``): setup -29.1 ps at SS on six endpoints, clock-pin slew on one ring clock pin, and two M6 shorts where top wires end inside a slice's edge stay open, while output setup, hold, slew, capacitance, port-register skew, DRC and static IR pass; its electrical and DRC checks failed only on pending rows left without a miss, and pass with them taken out (run ``rows-top-7``). The tree is now built against clock wires estimated from an extraction of the routed tree, and repair buffers whose wires would run round a partition stand halfway round it (run ``route-move-top``). Flat, every crossing between the levels meets setup and hold, and the block sees the clock at 496.6 to 590.5 ps at SS with 93.9 ps of skew (run ``flat-move``). The run records and the README give the figures.
+Every level has a routed layout and GDS, and ``make signoff`` was run on all of them from a clean clone (run ``make-signoff-2``). The slice and the confirm sign off with every check passing (runs ``signoff-slice-7`` and ``signoff-confirm-8``): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. The top's sign-off fails (run ``signoff-top-8``): setup -13.7 ps at SS on six endpoints from address input ports, and one M6 short where a top wire comes down from M7 inside a slice's edge, which also makes two DRC markers and one LVS short, stay open; hold, the clock check, slew, capacitance and static IR pass. Flat, every path meets setup and hold at both corners in both modes (run ``flat-key``), but the top's routed registers see the clock up to 603.9 ps, so the block's skew is 104.0 ps at SS and 556 arrivals lie after the insertion window. The run records and the README give the figures.
 
 The testbench catches 27 of 30 drawn mutants (90%) against a bar of 85%, and 19 of 20 in control logic (run ``function-5``).

@@ -118,5 +118,19 @@ Each row is one run of a level to the stage named. Timing is at the slow corner 
    "flat-move", "all", "GDS, flat checks on signoff-top-7", "-29.1", "-45", "-12.7", "", "", "", "seventh_pass.rst"
    "final-checks-7", "all", "scan shift, four-state, floorplan, SLVT share and sensor IR on the final layouts", "", "", "", "", "", "", "seventh_pass.rst"
    "edge-trial-top", "sav_top", "trial: ring leaf rule on the walked tree, M6 keep-out at the partitions' edges; stopped after the flavour swaps", "-23", "", "-6", "0", "12", "", "seventh_pass.rst"
+   "place-key-top", "sav_top", "placement, key_enable held by its multiplexer", "-141", "-642", "", "", "", "3,399", "eighth_pass.rst"
+   "grt-key-top", "sav_top", "global route, M7 strips along the partitions' east and west edges", "-34", "-1,691", "+5", "0", "", "3,674", "eighth_pass.rst"
+   "ecoroute-pin-probe", "sav_top", "routed repair stopped on DRT-1231, read in a scratch session", "", "", "", "", "", "", "eighth_pass.rst"
+   "ecoroute-again-probe", "sav_top", "routed repair's route retried in the same session, discarded", "-9", "", "+3", "", "3,251", "", "eighth_pass.rst"
+   "route-key-top", "sav_top", "GDS, with its routed repair run again past a pin without an access point", "-11", "-36", "+4", "0", "2", "3,682", "eighth_pass.rst"
+   "clocks-top-8", "sav_top", "sign-off, clock check alone", "", "", "", "", "", "", "eighth_pass.rst"
+   "strip-trial-top", "sav_top", "trial: M7 strips 1.5 um into the partitions, from grt-key-top's tree; detailed route at four threads", "", "", "", "0", "0", "", "eighth_pass.rst"
+   "signoff-slice-7", "sav_slice", "sign-off, in make-signoff-2", "+14.9", "0", "+1.8", "0", "0", "2,863", "eighth_pass.rst"
+   "signoff-confirm-8", "sav_confirm", "sign-off, in make-signoff-2", "+3.1", "0", "+5.4", "", "0", "2,125", "eighth_pass.rst"
+   "signoff-top-8", "sav_top", "sign-off, in make-signoff-2", "-13.7", "-50", "+4.3", "0", "2", "3,682", "eighth_pass.rst"
+   "flat-key", "all", "GDS, flat checks in make-signoff-2", "+2.7", "0", "+1.8", "", "", "", "eighth_pass.rst"
+   "final-checks-8", "all", "scan shift, four-state, floorplan, SLVT share and sensor IR on the final layouts, in make-signoff-2", "", "", "", "", "", "", "eighth_pass.rst"
+   "make-signoff-2", "all", "make signoff from a clean clone", "", "", "", "", "", "", "eighth_pass.rst"
+   "signoff-slice-8", "sav_slice", "sign-off by hand, on the layout of signoff-slice-7, to restore its outputs", "+14.9", "0", "+1.8", "0", "0", "2,863", "eighth_pass.rst"
 
 Runs ``function-3`` (bench and mutants, 26 of 30 and 19 of 20 caught) and ``coverage-1`` (98.5% of lines, 99.2% of branches) were made on the engine with its gated class configuration. Runs ``place-c3-*`` were made at three classes per slice, the others at four. ``place-c4-wide`` is the first top placement, with the slice 90.72 um high. Runs ``*-c4b-*`` have the balanced partition trees, ``*-c4w-*`` the slice widened to 159.840 um, and ``*-c4c-*`` the confirm with slew repaired at global route with 20% to spare. ``route-c4e-top`` has the interface enables placed in the west strip and the clock root moved off the slice; its overflow is the count of regions after repair, which ``route-c4w-top`` could not count. Runs ``grt-*-top`` belong to the top's second pass (``top_second_pass.rst``): each was stopped at or after global route, and none reached detailed routing, so the top's routed figures are still those of ``route-c4e-top``. Runs ``signoff-slice-4`` and ``signoff-confirm-4`` signed the unchanged partitions off again on GDS written without dates. Runs ``function-slice-*``, ``function-4`` and ``coverage-2`` measured the slice's own mutant draw before and after the counter checks (23 and 29 of 30), the top's draw (27 of 30) and coverage (98.5% of lines, 99.2% of branches). Runs of the third pass (``third_pass.rst``): ``route-leaves-confirm`` is the confirm's layout with its clock leaves near their flops and its routed repair (``ecoroute-confirm-2`` in the record), and the ``*-trial`` and ``*-probe`` runs of the top were made on the tree of ``route-port-top`` and stopped where their rows say.

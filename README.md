@@ -6,9 +6,9 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 ![sav_top](runs/pictures/sav_top.png)
 
-The picture shows the routed top of run `route-move-top` (the seventh pass): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip. At this width the channels' cells are below a pixel and do not show.
+The picture shows the routed top of run `route-key-top` (the eighth pass): the four mirrored slices, the confirm in the east column, the sensor at the crossing of the channels and the ring buffer at the north end of the west strip. At this width the channels' cells are below a pixel and do not show.
 
-**The block is not signed off.** Status as of the seventh pass (record `runs/seventh_pass.rst`). The slice and the confirm sign off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-6` and `signoff-confirm-7`; their layouts are those of `make-signoff-1`, and came out byte for byte again when make reran their routed repair, fill, GDS and views after the repair's script changed). The top's latest sign-off is `signoff-top-7` (`SIGNOFF FAIL`, on the seventh pass's layout `route-move-top`): its electrical and DRC checks failed only because their pending rows had no miss left to cover, and with those rows taken out both pass (`rows-top-7`). Every other miss stands in `signoff/pending`: setup -29.1 ps at SS on six endpoints, clock-pin slew 102.3 ps on one ring clock synchronizer pin, and two M6 shorts where top wires end 75 nm inside a slice's edge (4 route violations and 2 LVS shorts, none between VDD and VSS). Output setup, hold (+5.9 ps at FF), slew, capacitance, port-register skew (38.9 ps), DRC, static IR, taps, the bench, mutants, coverage, equivalence, levels and the RTL comparison pass. Every figure below names the run that made it.
+**The block is not signed off.** Status as of the eighth pass (record `runs/eighth_pass.rst`), from `make-signoff-2`: `make -j3 signoff SIGNOFF_ARGS=--record` in a clean clone of commit `6318f75`, against the build cache, where every stage was current by content. The slice and the confirm sign off with every check passing (`SIGNOFF PASS`, runs `signoff-slice-7` and `signoff-confirm-8`, the same figures as `signoff-slice-6` and `signoff-confirm-7`). The top's sign-off `signoff-top-8` (on the eighth pass's layout `route-key-top`) gives `SIGNOFF FAIL`: its DRC check found two markers of 'M6 may not bend' at the one remaining short, which had no pending row; a row now covers them. Every miss stands in `signoff/pending`: setup -13.7 ps at SS on six endpoints, input ports to the input stage's registers; one M6 short where a top wire comes down from M7 176 nm inside a slice's edge (2 route violations, 1 LVS short, not between VDD and VSS, and the 2 DRC markers); and the clock window (skew 104.0 ps at SS, 556 late arrivals, `flat-key`). Hold (+4.3 ps at FF), the clock check (clock-pin slew 32.3 ps, port-register skew 39.2 ps), slew, capacitance, static IR (1.04%), taps, the bench, mutants, coverage, equivalence, levels and the RTL comparison pass, and flat timing now passes setup and hold. Every figure below names the run that made it.
 
 The top's second pass blocks the edge rows under and over the slices, repairs the scan enable's slew on routed wires, keeps the update engine's registers in their RTL encoding, and drives the clock's port wire north on M7 over the south-east slice to a root at the pin's x, as planned, with stronger clock gate copies. Its global route (`route-port-top`) brings the top's registers within the insertion window (501 ps to 564 ps at SS), but the slices' shared clock branch has to turn the sensor crossing's corners, where the router's overflow passes send it round 824 um: the slices' pins see the clock about 295 ps late, and setup reads -2,973 ps after repair, with 21 regions over. The runs point to the crossing's corners, not the router's settings.
 
@@ -22,6 +22,8 @@ The sixth pass (record `runs/sixth_pass.rst`) took the demand off the crossing. 
 
 The seventh pass (record `runs/seventh_pass.rst`) estimates the top's clock wires from an extraction and keeps repair's wires off the partitions. Read against the sixth pass's routed tree, the tree stage's M6 estimate put its taps 1 to 44 ps after their extracted arrivals, the west arm's slow and the middle's and the east strip's fast; horizontal and vertical values read from that extraction, with an allowance for the open channels, bring the registers' error to a standard deviation of 7.0 ps, from 18.4 (`clock-rc-top`). A spacing rule for the tree's long nets stopped the detailed router on pins without access points (`clock-ndr-probe`). Repair buffers whose nets would run round a partition now move to the middle of the way round, in the placement, the global route and the routed repair: repair had strung the verdict ports' drivers straight across the confirm, and the incremental route of the sixth pass's repair had drawn three such nets over it on M6 (`ecoroute-move-probe`, `grt-rc-top`). The tree stage also removes buffers that scan stitching left without a load. On `route-move-top` the global route reads -42 ps after repair (-175 ps on the sixth pass), the detailed route and the routed repair each leave 4 violations (6 and 39), and the routed repair finds 4 pins over the slew limit (35). Sign-off: setup -29.1 ps (-13.3 ps), output setup passes (-18.6 ps), no pin over the slew limit (12), port-register skew 38.9 ps (54.5), no DRC violation (9), 4 route violations (53). Flat, every crossing between the levels meets setup and hold at both corners, and the block sees the clock at 496.6 to 590.5 ps at SS with 93.9 ps of skew (121.5 ps), 9 arrivals 0.1 to 0.5 ps over the window (864) (`flat-move`).
 
+The eighth pass (record `runs/eighth_pass.rst`) read the seventh's misses on its layout. Neither short lay at a partition pin: both nets ran on M7 over a slice's outermost track and came down to M6 there, over the slice's edge; the top now keeps M7 off a strip from 75 nm inside to 75 nm outside each partition's east and west edges. The interface enable's read register (`key_enable`) stood 230 um east of the multiplexer that feeds it; it is now held by the multiplexer's last gate through placement. The ring clock's leaf rule walks the tree from the port. The top's stages read the constraints with the core input ports' minimum delay 20 ps below 0, for hold repair, since flat timing refers those ports to the block's earlier mean arrival. Placement reads -141 ps (-197 ps), the global route -34 ps after repair (-42 ps), and the detailed route leaves one short, 176 nm inside the strip's reach (`route-key-top`). The routed repair stopped on a pin without an access point (DRT-1231) at a flop more than 20 um from any change, with all its nets standing; with that pin's net unrouted the router went past it (`ecoroute-pin-probe`), but a second route in the same session kept 3,251 violations (`ecoroute-again-probe`), so the stage now runs again in a new session with the listed nets unrouted first (`flow/route_again.sh`). Sign-off (`signoff-top-8`): setup -13.7 ps (-29.1 ps), now on input ports that hold repair gave 114 ps cells, the path into `key_enable` met; clock-pin slew 32.3 ps (102.3 ps), 1 short (2). Flat timing passes (`flat-key`), but the top's routed registers spread over 78 ps against 44 ps estimated, and the clock window fails. Strips reaching 1.5 um into the partitions gave a detailed route with no violation in a trial (`strip-trial-top`), not yet in the flow.
+
 Weaknesses found while checking, and not yet cured:
 
 - The top's east-west wiring has only the 12 um horizontal and south channels and the sensor's crossing, where only M6 runs east and west. Every wire between two arms of the channels turns round the sensor's corners, through 1 um passages or over the sensor on M6. The global router's overflow passes send the top's wires round the partitions, and with them the slices' clock branch (runs `grt-edge-top`, `grt-it5-top`, `route-port-top`). Neither a wider clearance round the crossing (`grt-clear9-top`) nor a branch for each slice (`grt-branch4-top`) cured it.
@@ -30,12 +32,12 @@ Weaknesses found while checking, and not yet cured:
 - The global router does not use M7 over a partition when M7 is the top of its range: it blocks the highest layer of its range over a block whose layer below is obstructed. The top's global route therefore takes M8 into its range at no capacity and checks that no route uses it. Where a route comes off M7 over a slice beside the crossing, the slice's corner tiles then end one or two tracks over (run `grt-port-top`).
 - The direct path from the sensor's over-temperature level to `alarm` is listed as a crossing taken on its reason, which sign-off does not verify.
 - The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver, and cutting the edge rows out made the power grid check find the whole channel unconnected.
-- The routed repair unroutes every net within reach of a changed cell, 2 um in the partitions and 10 um at the top, because with less the detailed router stopped at a pin without an access point (DRT-1231), and a second route in the same session did not converge (`ecoroute-confirm-1`). At the top, 2 um stopped twice on the sixth pass on a flop 7 um from the nearest change, with all its wires standing (`ecoroute-pick-top`); 10 um rerouted 10,776 nets for 14 changes and left 39 violations there, and 6,871 nets for 32 changes with 4 violations left on the seventh pass (`route-move-top`). With setup repair the top's repair changed 153 cells (`ecoroute-setup-top`), so the top's setup is not repaired after routing.
-- The tree stage estimates the top's clock wires with values read from one pass's extraction (`clock-rc-top`). On the seventh pass the registers' error was 17.5 ps on average with a standard deviation of 7.5 ps; the west arm's two spine stages still read 74 ps each once routed, and the worst setup path (-29.1 ps) runs from a register behind them to one whose clock comes 75 ps earlier through the horizontal channel's middle branch. Nine interface enable flops in the west strip see the clock 0.1 to 0.5 ps after the window (`flat-move`). The delay steps that balance the taps are 25 ps, and the estimate spreads the top's registers over 61 ps before routing.
-- `make-signoff-1` was run in a clean clone against the build cache, as a later session finds it: the partitions' stages were current by content and were not rerun (but for the slice's routed repair, fill and GDS, which came out byte for byte as signed off). No `make signoff` has rebuilt every level from an empty build. Under plain `make`, a failing own check stops make from starting the rest: in `make-signoff-1` the clock window's bad case did not run and was run by hand afterwards. `make -k signoff` runs them all.
-- `signoff-top-7` and `flat-move` were not made by `make signoff`: the top's stages from placement to fill ran in the build with make's own commands while make ran the partitions' changed stages beside them, make then found every top stage current and wrote the GDS, and the top's sign-off was run by hand on it. The flat checks and the own checks ran by make with `FLAT_SIGNOFF_RUNS` empty, on the partitions' sign-off outputs of `make-signoff-1`, whose layouts are unchanged.
-- Two top wires in the vertical channel end 75 nm inside a slice's edge on M6, over the end of the slice's M6 supply strap, near the slices' pins that they reach, which makes the 4 route violations and both LVS shorts (`signoff-top-7`). The detailed route left them itself. A 0.2 um M6 keep-out along the partitions' edges made it worse, 12 violations, since it takes pin access away (`edge-trial-top`); the cure lies in the partitions' pin or strap placement.
-- The tree stage gives a leaf buffer to a ring flop on a net that also drives buffers, but it picks the ring clock's nets by name. The ring clock's response write synchronizer hangs on a net that repair made (`net4285`) and keeps 102.3 ps of clock-pin slew at TT, while the rule added 10 buffers on leaf nets that carry the builder's dummy loads (`signoff-top-7`). Walking the tree from the port caught it in a trial (`edge-trial-top`), not yet in the flow.
+- The routed repair unroutes every net within reach of a changed cell, 2 um in the partitions and 10 um at the top, because with less the detailed router stopped at a pin without an access point (DRT-1231), and a second route in the same session did not converge (`ecoroute-confirm-1`). At the top, 2 um stopped twice on the sixth pass on a flop 7 um from the nearest change, with all its wires standing (`ecoroute-pick-top`); 10 um rerouted 10,776 nets for 14 changes and left 39 violations there, and 6,871 nets for 32 changes with 4 violations left on the seventh pass (`route-move-top`). With setup repair the top's repair changed 153 cells (`ecoroute-setup-top`), so the top's setup is not repaired after routing. On the eighth pass the router stopped again, at 10 um, on a flop more than 20 um from any change whose nets all stood (`ecoroute-pin-probe`); the stage now runs again in a new session with that pin's net unrouted first (`flow/route_again.sh`), which routed to its end (`route-key-top`). Why the router stops on such pins was not found.
+- The tree stage estimates the top's clock wires with values read from one pass's extraction (`clock-rc-top`). On the eighth pass it put the top's registers at 549 to 593 ps at SS, and once routed they see 525.8 to 603.9 ps: the west strip's interface enable flops come last, and the block's skew is 104.0 ps at SS with 556 arrivals after 590 ps (`flat-key`). The delay steps that balance the taps are 25 ps.
+- `make-signoff-1` and `make-signoff-2` were run in clean clones against the build cache, as a later session finds it: every stage was current by content, and `make-signoff-2` ran only the sign-offs and the own checks. No `make signoff` has rebuilt every level from an empty build. Under plain `make`, a failing own check stops make from starting the rest: in both runs the clock window's bad case did not run and was run afterwards. `make -k signoff` runs them all.
+- The eighth pass's top stages ran in the build by make. The router's retry (`flow/top_common.tcl`, `flow/route_again.sh`) was added after the stages up to the flavour swaps had run; it acts only when a detailed route stops on a pin without an access point, which those stages' route did not, so their keys were brought up to date by hand without running them again. After `make-signoff-2`, `make clock-window-bad` in the same clone started the slice's sign-off again, as a prerequisite, and emptied its output folder before it was stopped; the slice's sign-off was then run by hand on the same layout (`signoff-slice-8`) to restore the outputs that the bad case reads.
+- One top wire, `net5867`, runs north on M7 176 nm inside `u_slice0`'s east edge and comes down to M6 there, over the slice's edge and the end of its M6 supply strap: 2 route violations, 1 LVS short and 2 DRC markers (`signoff-top-8`). The M7 strip along the edges reaches 75 nm inside; the router went past it. Strips reaching 1.5 um inside routed clean in a trial (`strip-trial-top`), not yet in the flow. A 0.2 um M6 keep-out outside the edges had made routing worse (`edge-trial-top`).
+- The top's stages take the core input ports' minimum delay 20 ps below 0 for hold repair, so that flat timing, which refers the ports to the block's earlier mean arrival, passes hold. Hold repair met it with two or three `HB4xp67` cells of about 114 ps on some address inputs, and those paths now miss setup at the top by up to 13.7 ps (`signoff-top-8`).
 - The input stage reads address bits 127 to 80 and 31 to 8 only, so 56 input ports drive nothing and have no parasitics; the flat checks count them apart.
 
 ## RTL freeze
@@ -56,15 +58,15 @@ Changes since the freeze:
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` |
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30, 19 of 20; slice 29 of 30; confirm 27 of 30, 20 of 20 | `function-5`, `function-slice-2`, `signoff-confirm-5` |
 | Coverage | 90% of lines and branches | 98.5% of lines, 99.2% of branches | `coverage-3`, CI |
-| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -29.1 ps on six endpoints after extraction (ports pass); flat -29.1 ps, every crossing met | `signoff-slice-6`, `signoff-confirm-7`, `signoff-top-7`, `flat-move` |
-| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top +5.9 ps; flat -12.7 ps at FF on 14 endpoints from `scan_in[12]`, every crossing met (`flat-move`) | same |
+| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top -13.7 ps on six endpoints after extraction, from address input ports (open); flat +2.7 ps, every crossing met | `signoff-slice-7`, `signoff-confirm-8`, `signoff-top-8`, `flat-key` |
+| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top +4.3 ps; flat +1.8 ps, every crossing met | same |
 | Clock latency and skew in a partition | skew at most 100 ps | slice 266 ps, skew 33 ps (SS, sign-off); confirm 277 ps, skew 75 ps (SS, final stage of `route-leaves-confirm`) | same |
-| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 496.6 to 590.5 ps at SS over 15,768 flops and SRAMs, skew 93.9 ps (77.1 at TT, 76.1 at FF); 9 arrivals 0.1 to 0.5 ps after the window (open) | `flat-move` (`clock_window.sh` on `signoff-top-7`) |
-| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top 102.3 ps on one ring clock synchronizer pin (open) | sign-off runs |
-| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.04% (`signoff-top-7`); sensor pins 0.170% (VDD) and 0.118% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` in `final-checks-7` |
-| DRC, LVS | clean | slice and confirm clean; top: no DRC violation, 4 route violations (two M6 shorts where top wires end inside a slice's edge) and 2 LVS shorts, none between VDD and VSS | `signoff-top-7`, `rows-top-7` |
+| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 499.9 to 603.9 ps at SS over 15,768 flops and SRAMs, skew 104.0 ps (86.8 at TT, 79.0 at FF); 556 arrivals after the window, all at the top's registers (open) | `flat-key` (`clock_window.sh` on `signoff-top-8`) |
+| Clock-pin slew | 60 ps at TT (sign-off) | slice 27 ps; confirm 30.2 ps; top 32.3 ps | sign-off runs, `signoff-top-8` |
+| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78% (VSS); top 1.04% (`signoff-top-8`); sensor pins 0.171% (VDD) and 0.119% (VSS) with the kit's default activity, an estimate | sign-off runs; `sensor_ir.sh` in `final-checks-8` |
+| DRC, LVS | clean | slice and confirm clean; top: one M6 short where a top wire comes down from M7 inside a slice's edge, which makes 2 route violations, 2 DRC markers and 1 LVS short, not between VDD and VSS (open) | `signoff-top-8` |
 | Utilization, routed | slice 54%, confirm 53% | 53.2% and 49.6% | `floorplan_check.sh --final` on `route-c4w-slice`, `route-leaves-confirm` |
-| SLVT share | at most 28% of cells | slice 0.46%, confirm 6.91%, top 1.78%, block 1.55% | `slvt_share.sh` in `final-checks-7` |
+| SLVT share | at most 28% of cells | slice 0.46%, confirm 6.91%, top 1.31%, block 1.46% | `slvt_share.sh` in `final-checks-8` |
 | Channels | at most 12 um | 12 um channels, SRAM channels 11.95 um | floorplan check |
 | Outline | near 2.2:1, fixed at RTL freeze | 466.128 x 205.200 um, 2.27:1 | floorplan check |
 | Cells | about 106,000 | 95,900 synthesized (4 x 15,930 + 11,708 + 20,505); the top now 20,721 after the encoding change | `synth-c4`, `synth-c4f` |
