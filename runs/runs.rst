@@ -124,7 +124,7 @@ Each row is one run of a level to the stage named. Timing is at the slow corner 
    "ecoroute-again-probe", "sav_top", "routed repair's route retried in the same session, discarded", "-9", "", "+3", "", "3,251", "", "eighth_pass.rst"
    "route-key-top", "sav_top", "GDS, with its routed repair run again past a pin without an access point", "-11", "-36", "+4", "0", "2", "3,682", "eighth_pass.rst"
    "clocks-top-8", "sav_top", "sign-off, clock check alone", "", "", "", "", "", "", "eighth_pass.rst"
-   "strip-trial-top", "sav_top", "trial: M7 strips 1.5 um into the partitions, from grt-key-top's tree; detailed route at four threads", "", "", "", "0", "0", "", "eighth_pass.rst"
+   "strip-trial-top", "sav_top", "trial: M7 strips 1.5 um into the partitions, from grt-key-top's tree, routed and repaired at four threads; 37 slew pins left", "-9", "", "+3", "0", "0", "", "eighth_pass.rst"
    "signoff-slice-7", "sav_slice", "sign-off, in make-signoff-2", "+14.9", "0", "+1.8", "0", "0", "2,863", "eighth_pass.rst"
    "signoff-confirm-8", "sav_confirm", "sign-off, in make-signoff-2", "+3.1", "0", "+5.4", "", "0", "2,125", "eighth_pass.rst"
    "signoff-top-8", "sav_top", "sign-off, in make-signoff-2", "-13.7", "-50", "+4.3", "0", "2", "3,682", "eighth_pass.rst"

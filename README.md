@@ -22,7 +22,7 @@ The sixth pass (record `runs/sixth_pass.rst`) took the demand off the crossing. 
 
 The seventh pass (record `runs/seventh_pass.rst`) estimates the top's clock wires from an extraction and keeps repair's wires off the partitions. Read against the sixth pass's routed tree, the tree stage's M6 estimate put its taps 1 to 44 ps after their extracted arrivals, the west arm's slow and the middle's and the east strip's fast; horizontal and vertical values read from that extraction, with an allowance for the open channels, bring the registers' error to a standard deviation of 7.0 ps, from 18.4 (`clock-rc-top`). A spacing rule for the tree's long nets stopped the detailed router on pins without access points (`clock-ndr-probe`). Repair buffers whose nets would run round a partition now move to the middle of the way round, in the placement, the global route and the routed repair: repair had strung the verdict ports' drivers straight across the confirm, and the incremental route of the sixth pass's repair had drawn three such nets over it on M6 (`ecoroute-move-probe`, `grt-rc-top`). The tree stage also removes buffers that scan stitching left without a load. On `route-move-top` the global route reads -42 ps after repair (-175 ps on the sixth pass), the detailed route and the routed repair each leave 4 violations (6 and 39), and the routed repair finds 4 pins over the slew limit (35). Sign-off: setup -29.1 ps (-13.3 ps), output setup passes (-18.6 ps), no pin over the slew limit (12), port-register skew 38.9 ps (54.5), no DRC violation (9), 4 route violations (53). Flat, every crossing between the levels meets setup and hold at both corners, and the block sees the clock at 496.6 to 590.5 ps at SS with 93.9 ps of skew (121.5 ps), 9 arrivals 0.1 to 0.5 ps over the window (864) (`flat-move`).
 
-The eighth pass (record `runs/eighth_pass.rst`) read the seventh's misses on its layout. Neither short lay at a partition pin: both nets ran on M7 over a slice's outermost track and came down to M6 there, over the slice's edge; the top now keeps M7 off a strip from 75 nm inside to 75 nm outside each partition's east and west edges. The interface enable's read register (`key_enable`) stood 230 um east of the multiplexer that feeds it; it is now held by the multiplexer's last gate through placement. The ring clock's leaf rule walks the tree from the port. The top's stages read the constraints with the core input ports' minimum delay 20 ps below 0, for hold repair, since flat timing refers those ports to the block's earlier mean arrival. Placement reads -141 ps (-197 ps), the global route -34 ps after repair (-42 ps), and the detailed route leaves one short, 176 nm inside the strip's reach (`route-key-top`). The routed repair stopped on a pin without an access point (DRT-1231) at a flop more than 20 um from any change, with all its nets standing; with that pin's net unrouted the router went past it (`ecoroute-pin-probe`), but a second route in the same session kept 3,251 violations (`ecoroute-again-probe`), so the stage now runs again in a new session with the listed nets unrouted first (`flow/route_again.sh`). Sign-off (`signoff-top-8`): setup -13.7 ps (-29.1 ps), now on input ports that hold repair gave 114 ps cells, the path into `key_enable` met; clock-pin slew 32.3 ps (102.3 ps), 1 short (2). Flat timing passes (`flat-key`), but the top's routed registers spread over 78 ps against 44 ps estimated, and the clock window fails. Strips reaching 1.5 um into the partitions gave a detailed route with no violation in a trial (`strip-trial-top`), not yet in the flow.
+The eighth pass (record `runs/eighth_pass.rst`) read the seventh's misses on its layout. Neither short lay at a partition pin: both nets ran on M7 over a slice's outermost track and came down to M6 there, over the slice's edge; the top now keeps M7 off a strip from 75 nm inside to 75 nm outside each partition's east and west edges. The interface enable's read register (`key_enable`) stood 230 um east of the multiplexer that feeds it; it is now held by the multiplexer's last gate through placement. The ring clock's leaf rule walks the tree from the port. The top's stages read the constraints with the core input ports' minimum delay 20 ps below 0, for hold repair, since flat timing refers those ports to the block's earlier mean arrival. Placement reads -141 ps (-197 ps), the global route -34 ps after repair (-42 ps), and the detailed route leaves one short, 176 nm inside the strip's reach (`route-key-top`). The routed repair stopped on a pin without an access point (DRT-1231) at a flop more than 20 um from any change, with all its nets standing; with that pin's net unrouted the router went past it (`ecoroute-pin-probe`), but a second route in the same session kept 3,251 violations (`ecoroute-again-probe`), so the stage now runs again in a new session with the listed nets unrouted first (`flow/route_again.sh`). Sign-off (`signoff-top-8`): setup -13.7 ps (-29.1 ps), now on input ports that hold repair gave 114 ps cells, the path into `key_enable` met; clock-pin slew 32.3 ps (102.3 ps), 1 short (2). Flat timing passes (`flat-key`), but the top's routed registers spread over 78 ps against 44 ps estimated, and the clock window fails. Strips reaching 1.5 um into the partitions gave a route with no violation in a trial (`strip-trial-top`), but 37 pins over the slew limit after its routed repair; they are not yet in the flow.
 
 Weaknesses found while checking, and not yet cured:
 
@@ -36,7 +36,7 @@ Weaknesses found while checking, and not yet cured:
 - The tree stage estimates the top's clock wires with values read from one pass's extraction (`clock-rc-top`). On the eighth pass it put the top's registers at 549 to 593 ps at SS, and once routed they see 525.8 to 603.9 ps: the west strip's interface enable flops come last, and the block's skew is 104.0 ps at SS with 556 arrivals after 590 ps (`flat-key`). The delay steps that balance the taps are 25 ps.
 - `make-signoff-1` and `make-signoff-2` were run in clean clones against the build cache, as a later session finds it: every stage was current by content, and `make-signoff-2` ran only the sign-offs and the own checks. No `make signoff` has rebuilt every level from an empty build. Under plain `make`, a failing own check stops make from starting the rest: in both runs the clock window's bad case did not run and was run afterwards. `make -k signoff` runs them all.
 - The eighth pass's top stages ran in the build by make. The router's retry (`flow/top_common.tcl`, `flow/route_again.sh`) was added after the stages up to the flavour swaps had run; it acts only when a detailed route stops on a pin without an access point, which those stages' route did not, so their keys were brought up to date by hand without running them again. After `make-signoff-2`, `make clock-window-bad` in the same clone started the slice's sign-off again, as a prerequisite, and emptied its output folder before it was stopped; the slice's sign-off was then run by hand on the same layout (`signoff-slice-8`) to restore the outputs that the bad case reads.
-- One top wire, `net5867`, runs north on M7 176 nm inside `u_slice0`'s east edge and comes down to M6 there, over the slice's edge and the end of its M6 supply strap: 2 route violations, 1 LVS short and 2 DRC markers (`signoff-top-8`). The M7 strip along the edges reaches 75 nm inside; the router went past it. Strips reaching 1.5 um inside routed clean in a trial (`strip-trial-top`), not yet in the flow. A 0.2 um M6 keep-out outside the edges had made routing worse (`edge-trial-top`).
+- One top wire, `net5867`, runs north on M7 176 nm inside `u_slice0`'s east edge and comes down to M6 there, over the slice's edge and the end of its M6 supply strap: 2 route violations, 1 LVS short and 2 DRC markers (`signoff-top-8`). The M7 strip along the edges reaches 75 nm inside; the router went past it. Strips reaching 1.5 um inside routed with no violation in a trial (`strip-trial-top`), through its routed repair, but left 37 pins over the slew limit; not yet in the flow. A 0.2 um M6 keep-out outside the edges had made routing worse (`edge-trial-top`).
 - The top's stages take the core input ports' minimum delay 20 ps below 0 for hold repair, so that flat timing, which refers the ports to the block's earlier mean arrival, passes hold. Hold repair met it with two or three `HB4xp67` cells of about 114 ps on some address inputs, and those paths now miss setup at the top by up to 13.7 ps (`signoff-top-8`).
 - The input stage reads address bits 127 to 80 and 31 to 8 only, so 56 input ports drive nothing and have no parasitics; the flat checks count them apart.
 
