@@ -54,7 +54,7 @@ The tree on the routed layout (run ``clocks-top-8``)
 The edge strips reaching into the partitions (run ``strip-trial-top``, not in the flow)
 ---------------------------------------------------------------------------------------
 
-In a scratch copy of the flow, the M7 strips were made to reach 1.5 um into each partition from its east and west edges (still 75 nm outside), about 23 tracks of the roughly 2,500 over a slice, and the global and detailed routes were run from this pass's tree. The global route had no region over, and setup read -35 ps after repair (-34 ps in ``grt-key-top``). The detailed route, at four threads in place of the flow's twelve since it ran beside the flow's routed repair, ended with no violation: 13,923, 3,004, 2,395, 255, 79, 63, 63 and 0 over eight passes, in 44 minutes. Its flavour swaps (93) and routed repair then ran at four threads in the same copy. The repair read 148 pins over the slew limit (72 in ``route-key-top``), changed 46 cells and unrouted 11,242 nets, and its route ended with no violation (11,373, 1,412, 707, 42, 17, 17 and 0) without stopping on a pin. On its own extraction 37 pins stayed over the slew limit (none in ``route-key-top``), with setup -9 ps at SS and hold +3 ps at FF with the ports' allowance. The trial's layout was not written to GDS or signed off.
+In a scratch copy of the flow, the M7 strips were made to reach 1.5 um into each partition from its east and west edges (still 75 nm outside), about 23 tracks of the roughly 2,500 over a slice, and the global and detailed routes were run from this pass's tree. The global route had no region over, and setup read -35 ps after repair (-34 ps in ``grt-key-top``). The detailed route, at four threads in place of the flow's twelve since it ran beside the flow's routed repair, ended with no violation: 13,923, 3,004, 2,395, 255, 79, 63, 63 and 0 over eight passes, in 44 minutes. Its flavour swaps (93) and routed repair then ran at four threads in the same copy. The repair read 148 pins over the slew limit (72 in ``route-key-top``), changed 46 cells and unrouted 11,242 nets, and its route ended with no violation (11,373, 1,412, 707, 42, 17, 17 and 0) without stopping on a pin. On its own extraction 37 pins stayed over the slew limit (none in ``route-key-top``), with setup -9 ps at SS and hold +3 ps at FF with the ports' allowance. Read on the trial's repaired layout, 36 of those pins are loads of one net, ``net5818``, a select line of the interface enables' multiplexer in the west strip (64 pins, driven by the long-wire buffer ``wire5818``); the other is a placement buffer in the horizontal channel. The trial's layout was not written to GDS or signed off.
 
 Sign-off of every level (run ``make-signoff-2``)
 ------------------------------------------------
@@ -94,7 +94,7 @@ Make stopped starting jobs once the clock window failed, so its bad case did not
 What is next
 ------------
 
-1. Take the M7 strips 1.5 um into the partitions, which routed without a violation in ``strip-trial-top``, into the flow, and run the top again from its global route, for the routing, LVS and DRC items. First find where the trial's 37 pins over the slew limit lie after its routed repair, since the strips take M7 tracks from wires that run north and south along the partitions' edges.
+1. Take the M7 strips 1.5 um into the partitions, which routed without a violation in ``strip-trial-top``, into the flow, and run the top again from its global route, for the routing, LVS and DRC items. The trial's 37 pins over the slew limit after its routed repair lie, but for one, on a single 64-pin select net of the enable multiplexer in the west strip, which repair should buffer there.
 2. Repair the core input ports' hold with smaller hold cells, or with an allowance nearer the 13 ps that flat timing asked for, so that the ports' setup holds: two or three ``HB4xp67`` cells of about 114 ps each now stand on paths that need 20 ps.
 3. Bring the top's routed clock spread back within the window: the west strip's interface enable flops come 11 ps after the tree stage's latest estimate, and the routed spread is 78 ps against 44 ps estimated. Their gate copies could be balanced on the routed extraction, or the tree aimed a few ps earlier.
 4. A register stage in front of the counters, so that the verdict registers can stand by their ports (an RTL change).
