@@ -22,7 +22,7 @@ The sixth pass (record `runs/sixth_pass.rst`) took the demand off the crossing. 
 
 The seventh pass (record `runs/seventh_pass.rst`) estimates the top's clock wires from an extraction and keeps repair's wires off the partitions. Read against the sixth pass's routed tree, the tree stage's M6 estimate put its taps 1 to 44 ps after their extracted arrivals, the west arm's slow and the middle's and the east strip's fast; horizontal and vertical values read from that extraction, with an allowance for the open channels, bring the registers' error to a standard deviation of 7.0 ps, from 18.4 (`clock-rc-top`). A spacing rule for the tree's long nets stopped the detailed router on pins without access points (`clock-ndr-probe`). Repair buffers whose nets would run round a partition now move to the middle of the way round, in the placement, the global route and the routed repair: repair had strung the verdict ports' drivers straight across the confirm, and the incremental route of the sixth pass's repair had drawn three such nets over it on M6 (`ecoroute-move-probe`, `grt-rc-top`). The tree stage also removes buffers that scan stitching left without a load. On `route-move-top` the global route reads -42 ps after repair (-175 ps on the sixth pass), the detailed route and the routed repair each leave 4 violations (6 and 39), and the routed repair finds 4 pins over the slew limit (35). Sign-off: setup -29.1 ps (-13.3 ps), output setup passes (-18.6 ps), no pin over the slew limit (12), port-register skew 38.9 ps (54.5), no DRC violation (9), 4 route violations (53). Flat, every crossing between the levels meets setup and hold at both corners, and the block sees the clock at 496.6 to 590.5 ps at SS with 93.9 ps of skew (121.5 ps), 9 arrivals 0.1 to 0.5 ps over the window (864) (`flat-move`).
 
-The eighth pass (record `runs/eighth_pass.rst`) read the seventh's misses on its layout. Neither short lay at a partition pin: both nets ran on M7 over a slice's outermost track and came down to M6 there, over the slice's edge; the top now keeps M7 off a strip from 75 nm inside to 75 nm outside each partition's east and west edges. The interface enable's read register (`key_enable`) stood 230 um east of the multiplexer that feeds it; it is now held by the multiplexer's last gate through placement. The ring clock's leaf rule walks the tree from the port. The top's stages read the constraints with the core input ports' minimum delay 20 ps below 0, for hold repair, since flat timing refers those ports to the block's earlier mean arrival. Placement reads -141 ps (-197 ps), the global route -34 ps after repair (-42 ps), and the detailed route leaves one short, 176 nm inside the strip's reach (`route-key-top`). The routed repair stopped on a pin without an access point (DRT-1231) at a flop more than 20 um from any change, with all its nets standing; with that pin's net unrouted the router went past it (`ecoroute-pin-probe`), but a second route in the same session kept 3,251 violations (`ecoroute-again-probe`), so the stage now runs again in a new session with the listed nets unrouted first (`flow/route_again.sh`). Sign-off (`signoff-top-8`): setup -13.7 ps (-29.1 ps), now on input ports that hold repair gave 114 ps cells, the path into `key_enable` met; clock-pin slew 32.3 ps (102.3 ps), 1 short (2). Flat timing passes (`flat-key`), but the top's routed registers spread over 78 ps against 44 ps estimated, and the clock window fails. Strips reaching 1.5 um into the partitions gave a route with no violation in a trial (`strip-trial-top`), but 37 pins over the slew limit after its routed repair; they are not yet in the flow.
+The eighth pass (record `runs/eighth_pass.rst`) read the seventh's misses on its layout. Neither short lay at a partition pin: both nets ran on M7 over a slice's outermost track and came down to M6 there, over the slice's edge; the top now keeps M7 off a strip from 75 nm inside to 75 nm outside each partition's east and west edges. The interface enable's read register (`key_enable`) stood 230 um east of the multiplexer that feeds it; it is now held by the multiplexer's last gate through placement. The ring clock's leaf rule walks the tree from the port. The top's stages read the constraints with the core input ports' minimum delay 20 ps below 0, for hold repair, since flat timing refers those ports to the block's earlier mean arrival. Placement reads -141 ps (-197 ps), the global route -34 ps after repair (-42 ps), and the detailed route leaves one short, where a wire came down from M7 176 nm inside a slice, beyond the strip (`route-key-top`). The routed repair stopped on a pin without an access point (DRT-1231) at a flop more than 20 um from any change, with all its nets standing; with that pin's net unrouted the router went past it (`ecoroute-pin-probe`), but a second route in the same session kept 3,251 violations (`ecoroute-again-probe`), so the stage now runs again in a new session with the listed nets unrouted first (`flow/route_again.sh`). Sign-off (`signoff-top-8`): setup -13.7 ps (-29.1 ps), now on input ports that hold repair gave 114 ps cells, the path into `key_enable` met; clock-pin slew 32.3 ps (102.3 ps), 1 short (2). Flat timing passes (`flat-key`), but the top's routed registers spread over 78 ps against 44 ps estimated, and the clock window fails. Strips reaching 1.5 um into the partitions gave a route with no violation in a trial (`strip-trial-top`), but 37 pins over the slew limit after its routed repair; they are not yet in the flow.
 
 Weaknesses found while checking, and not yet cured:
 
