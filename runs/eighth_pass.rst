@@ -6,7 +6,7 @@ This record covers the flow changes read from the seventh pass's sign-off (``sig
 What the seventh pass's misses came from
 ----------------------------------------
 
-- **The shorts.** Read on the routed database, neither short lies at a partition pin: ``net5942`` joins two top buffers, and both nets ran north or south on M7 over the slice's outermost tracks, 48 nm inside its edge, and came down to M6 there. The via's M6 enclosure (27 nm each side) and the M6 wire from it to the channel lay over the slice's edge, where the slice's abstract obstructs M6 and its supply strap ends. The record of ``edge-trial-top`` put the cure in the partitions' pins or straps; that reading was wrong, since no pin is involved.
+- **The shorts.** Read on the routed database, neither short lies at a partition pin: ``net5942`` joins two top buffers, and both nets ran north or south on M7 over the slice's outermost tracks, 48 nm inside its edge, and came down to M6 there. The via's M6 enclosure (27 nm each side) and the M6 wire from it to the channel lay over the slice's edge, where the slice's abstract obstructs M6 and its supply strap ends. The record of ``edge-trial-top`` put the cure in the partitions' pins or straps; that reading was wrong: ``partition_reset_n`` does reach ``u_slice3``'s reset pin, but its short lies 2.4 um from it, and ``net5942`` reaches no partition.
 - **The setup path.** The interface enable's read register (``key_enable``) stood at x 239.7 um, by its only load, the delay line's first stage, while the multiplexer that feeds it stands in the west strip at x 10 um. Of the path's 724 ps, about 160 ps were the three buffers that carried its last net 230 um east; the launch clock through the west arm arrived 88 ps after the capture's.
 - **The flat hold misses.** All 14 endpoints that missed hold at FF in ``flat-move`` start at core input ports (``scan_in[12]``, ``pkt_iface[8]``, ``pkt_iface[3]``, ``pkt_src_addr[86]`` and ``[88]``, ...). The constraints refer their minimum delay of 0 to the register nearest the mean clock arrival. Timed flat, that mean takes in the partitions' registers and lies earlier: at FF the reference register's clock came 18.6 ps earlier than in the top's own sign-off, where the same path passed by 0.6 ps.
 
@@ -21,7 +21,7 @@ Changes to the top's flow
 Placement, tree and global route (runs ``place-key-top`` and ``grt-key-top``)
 -----------------------------------------------------------------------------
 
-The top was run from its floorplan by make; the floorplan, macros, pins and supply grid came out as before.
+The top was run from its floorplan by make, since ``flow/top_common.tcl``, which every top stage reads, had changed; its floorplan, macros, pins and supply grid stages report the same partition places, pin count and clock pin as before.
 
 - Placement: the first try set ``key_enable`` by the driver of its data pin after the timing-driven placement, which was already the placer's last buffer beside the register, so nothing moved (stopped at the tree stage); the second took the buffers out and stopped on ORD-2018. With the register held by the multiplexer's last gate, ``_35760_``, setup reads -77 ps after the timing-driven placement and -141 ps (TNS -642 ps) after repair, against -197 ps (-1,102 ps) in ``place-move-top``; the worst placed path is now the confirm's response to the answer stage. 22 repair buffers moved round a partition.
 - Tree: no unloaded buffer, 2 ring leaf buffers for far flops (13 on the seventh pass, 10 of them on dummy-loaded nets), 303 clock gate copies, 144 taps. The estimate puts the top's registers at 549 to 593 ps at SS (532 to 593 ps) and every partition pin within 1 ps of its target; setup reads -17 ps after the stage's repair (-46 ps).
@@ -62,7 +62,7 @@ Sign-off of every level (run ``make-signoff-2``)
 ``make -j3 signoff SIGNOFF_ARGS=--record`` was run in a clean clone of commit ``6318f75``, with ``build`` linked to the build cache. Every stage of every level was current by its inputs' content, so make ran the three sign-offs, the flat checks and the own checks. It took 40 minutes and ended with exit status 2, since the clock window failed.
 
 - The slice and the confirm give ``SIGNOFF PASS`` again, with the figures of ``signoff-slice-6`` and ``signoff-confirm-7`` to the last digit (``signoff-slice-7``, ``signoff-confirm-8``).
-- The top (``signoff-top-8``) gives ``SIGNOFF FAIL``: DRC failed outside the pending list, on two markers of ``M6.AUX.3`` (M6 may not bend) at the remaining short; a pending row now covers them. Slack, routing and LVS are open on their rows; every other check passes, the clock check among them.
+- The top (``signoff-top-8``) gives ``SIGNOFF FAIL``: DRC failed outside the pending list, on two markers of ``M6.AUX.3`` (M6 may not bend) at the remaining short; a pending row now covers them. Slack, routing and LVS are open on their rows; every other check passes, the clock check among them, or has nothing to judge (frozen, antenna, rebuilt, faults, and record, which a recording run skips).
 
 =============================  ================================  =========================================
 item                           ``signoff-top-7``                 ``signoff-top-8``
