@@ -83,7 +83,7 @@ Flat checks and own checks (runs ``flat-key`` and ``final-checks-8``)
 ---------------------------------------------------------------------
 
 - Flat timing passes, and its bad case fails as it should: setup +2.7 ps at SS and hold +1.8 ps at FF over all paths in func, every crossing between the levels met in both modes at both corners (slices to top +12.4 ps and confirm to top +12.1 ps in hold at FF, the tightest). No driver is without parasitics. The top's own input setup misses do not show flat, where the ports' budget refers to the block's earlier mean arrival.
-- The clock window fails. The top's registers see clk at 525.8 to 603.9 ps at SS (509.7 to 590.5 ps in ``flat-move``), against 549 to 593 ps on the tree stage's estimate; the partitions' see 499.9 to 575.1 ps. Skew is 104.0 ps at SS (93.9 ps), 86.8 ps at TT and 79.0 ps at FF, and 556 arrivals lie after 590 ps (9), the latest at the west strip's interface enable flops. The tree's estimate missed the routed spread by 34 ps this time.
+- The clock window fails. The top's registers see clk at 525.8 to 603.9 ps at SS (509.7 to 590.5 ps in ``flat-move``), against 549 to 593 ps on the tree stage's estimate; the partitions' see 499.9 to 575.1 ps. Skew is 104.0 ps at SS (93.9 ps), 86.8 ps at TT and 79.0 ps at FF, and 556 arrivals lie after 590 ps (9), every one of them an interface enable flop in the west strip (556 of the 1,024). The tree's estimate missed the routed spread by 34 ps this time.
 - Scan shift through the 16 chains of the final netlists, the four-state simulation, the final floorplan check of every level, the SLVT share (top 1.31%, block 1.46%) and static IR at the sensor's pins (0.171% on VDD and 0.119% on VSS, with the kit's default activity, an estimate) pass, each with its bad case failing as it should.
 
 The clock window's bad case and the slice's outputs (run ``signoff-slice-8``)

@@ -33,7 +33,7 @@ Weaknesses found while checking, and not yet cured:
 - The direct path from the sensor's over-temperature level to `alarm` is listed as a crossing taken on its reason, which sign-off does not verify.
 - The vertical channel's cells hang on a single M7 strap of each net. Taking those two straps out of the sources made the channel's VSS collapse in the solver, and cutting the edge rows out made the power grid check find the whole channel unconnected.
 - The routed repair unroutes every net within reach of a changed cell, 2 um in the partitions and 10 um at the top, because with less the detailed router stopped at a pin without an access point (DRT-1231), and a second route in the same session did not converge (`ecoroute-confirm-1`). At the top, 2 um stopped twice on the sixth pass on a flop 7 um from the nearest change, with all its wires standing (`ecoroute-pick-top`); 10 um rerouted 10,776 nets for 14 changes and left 39 violations there, and 6,871 nets for 32 changes with 4 violations left on the seventh pass (`route-move-top`). With setup repair the top's repair changed 153 cells (`ecoroute-setup-top`), so the top's setup is not repaired after routing. On the eighth pass the router stopped again, at 10 um, on a flop more than 20 um from any change whose nets all stood (`ecoroute-pin-probe`); the stage now runs again in a new session with that pin's net unrouted first (`flow/route_again.sh`), which routed to its end (`route-key-top`). Why the router stops on such pins was not found.
-- The tree stage estimates the top's clock wires with values read from one pass's extraction (`clock-rc-top`). On the eighth pass it put the top's registers at 549 to 593 ps at SS, and once routed they see 525.8 to 603.9 ps: the west strip's interface enable flops come last, and the block's skew is 104.0 ps at SS with 556 arrivals after 590 ps (`flat-key`). The delay steps that balance the taps are 25 ps.
+- The tree stage estimates the top's clock wires with values read from one pass's extraction (`clock-rc-top`). On the eighth pass it put the top's registers at 549 to 593 ps at SS, and once routed they see 525.8 to 603.9 ps: the west strip's interface enable flops come last, and the block's skew is 104.0 ps at SS with 556 arrivals after 590 ps, all of them interface enable flops (`flat-key`). The delay steps that balance the taps are 25 ps.
 - `make-signoff-1` and `make-signoff-2` were run in clean clones against the build cache, as a later session finds it: every stage was current by content, and `make-signoff-2` ran only the sign-offs and the own checks. No `make signoff` has rebuilt every level from an empty build. Under plain `make`, a failing own check stops make from starting the rest: in both runs the clock window's bad case did not run and was run afterwards. `make -k signoff` runs them all.
 - The eighth pass's top stages ran in the build by make. The router's retry (`flow/top_common.tcl`, `flow/route_again.sh`) was added after the stages up to the flavour swaps had run; it acts only when a detailed route stops on a pin without an access point, which those stages' route did not, so their keys were brought up to date by hand without running them again. After `make-signoff-2`, `make clock-window-bad` in the same clone started the slice's sign-off again, as a prerequisite, and emptied its output folder before it was stopped; the slice's sign-off was then run by hand on the same layout (`signoff-slice-8`) to restore the outputs that the bad case reads.
 - One top wire, `net5867`, runs north on M7 176 nm inside `u_slice0`'s east edge and comes down to M6 there, over the slice's edge and the end of its M6 supply strap: 2 route violations, 1 LVS short and 2 DRC markers (`signoff-top-8`). The M7 strip along the edges reaches 75 nm inside; the router went past it. Strips reaching 1.5 um inside routed with no violation in a trial (`strip-trial-top`), through its routed repair, but left 37 pins over the slew limit; not yet in the flow. A 0.2 um M6 keep-out outside the edges had made routing worse (`edge-trial-top`).
