@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.024]
+
+# Outline fixed at RTL freeze: 94.176 x 179.280 um
+[[goal]]
+figure = "die_area_um2"
+max = 16884

@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.024]
+
+# Outline fixed at RTL freeze: 159.840 x 95.040 um
+[[goal]]
+figure = "die_area_um2"
+max = 15192

@@ -69,3 +69,8 @@ max = 20
 [[goal]]
 figure = "bench_update_interval_cycles"
 max = 64
+
+# Outline fixed at RTL freeze: 466.128 x 205.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 95650
