@@ -19,10 +19,6 @@ STAGES := synth floorplan macros pins pdn place scan
 LATE_STAGES := cts grt route eco ecoroute fill final
 MODEL_CORNERS := ss tt ff
 
-# The sign-off runs that the flat checks read. Set before the checks' rules
-# are read, whose prerequisites are expanded there.
-FLAT_SIGNOFF_RUNS = signoff-sav_slice signoff-sav_confirm signoff-sav_top
-
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 include $(wildcard mk/*.mk)
 
@@ -309,14 +305,26 @@ final-scan-shift: $(addsuffix -final,$(LEVELS))
 final-fourstate: $(addsuffix -final,$(LEVELS))
 	scripts/fourstate.sh --mode netlist --netlist 6_final.v --work build/checks/fourstate-final
 
-signoff: $(FLAT_SIGNOFF_RUNS) flat-timing flat-timing-bad clock-window clock-window-bad \
-  final-scan-shift scan-bad final-fourstate fourstate-bad floorplan-final floorplan-final-bad \
-  slvt-share slvt-bad sensor-ir sensor-ir-bad
-	@failed=0; for level in $(LEVELS); do \
+# The own checks of the final layouts, each followed by its bad case
+# They run one by one after the sign-off runs, and every one runs to its end
+# whatever the others gave. The flat checks read the sign-off runs' folders
+# and never start a sign-off run themselves.
+SIGNOFF_CHECKS := flat-timing flat-timing-bad clock-window clock-window-bad final-scan-shift scan-bad \
+  final-fourstate fourstate-bad floorplan-final floorplan-final-bad slvt-share slvt-bad sensor-ir sensor-ir-bad
+
+signoff: signoff-sav_slice signoff-sav_confirm signoff-sav_top
+	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	  echo "own check $$check: started $$(date +%T)"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "own check $$check: passed"; \
+	  else echo "own check $$check: FAILED"; failed="$$failed $$check"; fi; \
+	done; \
+	for level in $(LEVELS); do \
 	  status=$$(cat build/signoff/$$level.status); \
 	  echo "signoff run $$level: exit status $$status"; \
-	  [ "$$status" = 0 ] || failed=1; \
-	done; exit $$failed
+	  [ "$$status" = 0 ] || failed="$$failed signoff-$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every sign-off run and own check passed"
 
 # Layout pictures of every level
 pictures: $(addsuffix -place,$(LEVELS))
