@@ -509,6 +509,30 @@ puts [format "SUMMARY %s cts gated mean %.0f ps, free mean %.0f ps, %d buffers o
 # A copy with few registers switches faster than one with many.
 balance_gates clk
 
+# Branch to each partition's clock pin
+# A partition's own tree takes its measured latency from the pin, so the pin
+# gets the clock ahead of the top's registers by the middle of that
+# latency's range. The branches are laid along the channels before the trunk
+# is delayed, since their wires load the root: laid afterwards, they made the
+# top's registers 15 ps later than the trunk had centred them, and the
+# partitions, aimed at the earlier centre, saw the clock that much early
+# (run enable-clock-top).
+set partition_middles {}
+foreach iterm $partition_clocks {
+  set inst [$iterm getInst]
+  set file [open build/[[$inst getMaster] getName]/latency_ss.txt]
+  set arrivals [string trim [read $file]]
+  close $file
+  if {![regexp {^mean [\d.]+ min ([\d.]+) max ([\d.]+)$} $arrivals -> low high]} {
+    error "cannot read the partition latency '$arrivals'"
+  }
+  dict set partition_middles [$inst getName] [expr {($low + $high) / 2}]
+  lassign [$iterm getAvgXY] found x y
+  $iterm connect [lay_chain $root_net $root_x $root_y $x $y]
+}
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+
 # Delay the trunk to put the registers' range round the insertion target
 set values [concat {*}[dict values [gate_arrivals clk]]]
 set top_mean [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
@@ -520,32 +544,22 @@ detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 puts [format "SUMMARY %s cts top registers centred at %.0f ps before the trunk delay, %d buffers" $level $top_mean $count]
 
-# Centre the partitions on the top's registers
+# Aim the partitions' pins at the top's registers as they lie
 # The trunk cannot bring the top's registers earlier than its latest tap, so
-# the partitions follow where the top's range actually lies.
-set values [concat {*}[dict values [gate_arrivals clk]]]
-set top_centre [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+# the partitions follow where the top's range actually lies, read again in
+# every round below.
+proc aim_partitions {} {
+  global partition_middles pin_targets branch_route_allowance
+  set values [concat {*}[dict values [gate_arrivals clk]]]
+  set centre [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  dict for {name middle} $partition_middles {
+    dict set pin_targets $name [expr {$centre - $middle - $branch_route_allowance}]
+  }
+  return $centre
+}
+set top_centre [aim_partitions]
 puts [format "SUMMARY %s cts top registers centred at %.0f ps, target %.0f ps" $level $top_centre $tree_target]
 
-# Branch to each partition's clock pin
-# A partition's own tree takes its measured latency from the pin, so the pin
-# gets the clock ahead of the insertion target by the middle of that
-# latency's range. The branch is laid along the channels and then topped up
-# from the measured arrival.
-foreach iterm $partition_clocks {
-  set inst [$iterm getInst]
-  set file [open build/[[$inst getMaster] getName]/latency_ss.txt]
-  set arrivals [string trim [read $file]]
-  close $file
-  if {![regexp {^mean [\d.]+ min ([\d.]+) max ([\d.]+)$} $arrivals -> low high]} {
-    error "cannot read the partition latency '$arrivals'"
-  }
-  dict set pin_targets [$inst getName] [expr {$top_centre - ($low + $high) / 2}]
-  lassign [$iterm getAvgXY] found x y
-  $iterm connect [lay_chain $root_net $root_x $root_y $x $y]
-}
-detailed_placement -max_displacement {2000 400}
-estimate_parasitics -placement
 # Top up each branch by half of what it lacks, round by round
 # A buffer added to a branch delays it by more than its own delay, and the
 # first reading after the branches are laid came out up to 100 ps late, so
@@ -555,6 +569,7 @@ estimate_parasitics -placement
 # pin stayed 11 ps short, and the confirm's SRAMs see the clock 13 ps before
 # its flops (first try of run route-late-top).
 foreach round {1 2 3 4 5 6} {
+  set top_centre [aim_partitions]
   foreach iterm $partition_clocks {
     set name [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found x y

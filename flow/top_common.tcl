@@ -280,24 +280,27 @@ proc move_round_partitions {old_names} {
 # the slice's edge, against the slice's M6 supply strap (net5942 at
 # u_slice0's east edge and partition_reset_n at u_slice3's west edge, run
 # signoff-top-7). A via on an M7 track needs its track 59 nm or more outside
-# the edge (27 nm of enclosure and 32 nm of M6 spacing), so an obstruction
-# on M7 from 75 nm inside each east and west edge to 75 nm outside it leaves
-# only tracks whose vias clear the edge. It takes two or three M7 tracks at
-# each edge, of about 120 over a slice's width. The north and south edges
-# keep theirs, since M7 runs across them.
+# the edge (27 nm of enclosure and 32 nm of M6 spacing). An obstruction from
+# 75 nm inside each edge still let the router run net5867 on M7 176 nm
+# inside u_slice0 and come down to M6 there (run signoff-top-8), so the
+# obstruction now reaches 1.5 um inside, about 23 of the roughly 2,500 M7
+# tracks over a slice, which routed with no violation (run strip-trial-top).
+# The north and south edges keep their tracks, since M7 runs across them.
 proc block_partition_edges {} {
   global partition_masters
   set block [ord::get_db_block]
   set m7 [[[ord::get_db] getTech] findLayer M7]
-  set reach [ord::microns_to_dbu 0.075]
+  set inside [ord::microns_to_dbu 1.5]
+  set outside [ord::microns_to_dbu 0.075]
   set strips 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $partition_masters} continue
     set box [$inst getBBox]
-    foreach edge [list [$box xMin] [$box xMax]] {
-      odb::dbObstruction_create $block $m7 [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]
-      incr strips
-    }
+    odb::dbObstruction_create $block $m7 [expr {[$box xMin] - $outside}] [$box yMin] \
+      [expr {[$box xMin] + $inside}] [$box yMax]
+    odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $inside}] [$box yMin] \
+      [expr {[$box xMax] + $outside}] [$box yMax]
+    incr strips 2
   }
   return $strips
 }
@@ -323,10 +326,13 @@ proc widen_port_hold {allowance} {
 if {[info procs read_level_constraints] eq ""} {
   rename read_constraints read_level_constraints
   proc read_constraints {} {
-    global port_hold_allowance
+    global port_hold_allowance top_max_fanout
     read_level_constraints
     if {[info exists port_hold_allowance]} {
       widen_port_hold $port_hold_allowance
+    }
+    if {[info exists top_max_fanout]} {
+      set_max_fanout $top_max_fanout [current_design]
     }
   }
 }

@@ -69,15 +69,17 @@ set enable_row_flops 6
 set insertion_target 540
 
 # The tree is built against placement estimates of its wires (below), and
-# aims this much early for the routed wires. Since the clock is routed alone
-# first, its routed wires are shorter than the estimate, not longer: on the
-# third pass, which aimed 30 ps early, the top's registers saw the clock
-# 12 ps before the estimate on average and the partitions' registers 16 to
-# 21 ps before their pins' targets, so that the block's range of 450.9 to
-# 538.0 ps at the slow corner lay 59 ps below and 28 ps above the aim
-# (runs route-cf-top and flat-cf). Aiming 15 ps late puts that range at
-# about 496 to 583 ps, inside the window.
-set clock_route_allowance -15
+# aims this much early for the routed wires. Once the estimate took its
+# values from an extraction, the top's registers saw the clock on average
+# 8 ps before the estimate once routed (573 ps estimated, run
+# enable-clock-top on the layout of route-key-top), so the tree aims 8 ps
+# late.
+set clock_route_allowance -8
+
+# The partitions' branches, long buffered chains along the channels, reached
+# the pins 17 to 27 ps before the estimate once routed (run
+# enable-clock-top), so each pin is aimed 20 ps late.
+set branch_route_allowance -20
 
 # The tree's wires are estimated with these values in kilohm and fF a micron,
 # horizontal and vertical, read from the extraction of the sixth pass's
@@ -91,6 +93,11 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set gate_delay_buffer BUFx4_ASAP7_75t_L
 set tap_grid 25.0
 set tap_size 20
+# Clock gate taps drive fewer loads. The west strip's gate taps, 20 gate
+# copies each, saw their loads 12 to 16 ps later on the routed extraction
+# than on the estimate, and the interface enable flops behind them came last
+# in the block (run enable-clock-top).
+set gate_tap_size 10
 set tap_buffer BUFx8_ASAP7_75t_L
 # Each copy of a clock gate drives at most this many registers. ICGx2 copies
 # with 16 each left 1,683 register clock pins over 60 ps of slew at SS on the
@@ -106,8 +113,21 @@ set cts_setup_margin 20
 set cts_hold_margin 10
 # The top's hold repairs take the core input ports this many ps early, since
 # flat timing refers them to the block's mean arrival, not the top's own.
-set port_hold_allowance 20
-set hold_buffers {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+# With the partitions' pins aimed at the top's registers as built, the two
+# means lie closer than the 18.6 ps at FF of run flat-move.
+set port_hold_allowance 10
+
+# Hold repair takes the two smallest delay cells alone. With every size free
+# it put two or three HB4xp67 cells of about 114 ps at SS on address inputs
+# that needed about 20 ps at FF, and those paths missed setup by up to
+# 13.7 ps (run signoff-top-8).
+set hold_buffers {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
+
+# Repair splits every net of more than this many loads. After the routed
+# repair of run strip-trial-top, 36 pins over the slew limit hung on one
+# 64-load select net of the interface enables' multiplexer, driven by a
+# single long-wire buffer in the west strip.
+set top_max_fanout 32
 
 # Routing
 # The top's wires run along 12 um channels, and over the partitions only M7,
