@@ -544,18 +544,20 @@ detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 puts [format "SUMMARY %s cts top registers centred at %.0f ps before the trunk delay, %d buffers" $level $top_mean $count]
 
-# Aim the partitions' pins at the top's registers as they lie
-# The trunk cannot bring the top's registers earlier than its latest tap, so
-# the partitions follow where the top's range actually lies, read again in
-# every round below.
+# Aim the partitions' pins at the insertion target
+# A partition's registers spread over its own latency's range, the confirm's
+# over 76 ps, wider than the top's registers. Each pin is therefore aimed so
+# that its partition's range lies round the insertion target itself, and the
+# top's registers, which the trunk can centre only to within half a delay
+# step, lie inside those ranges. Aimed at the top's centre instead, the
+# partitions took its error too (run enable-clock-top).
 proc aim_partitions {} {
-  global partition_middles pin_targets branch_route_allowance
+  global partition_middles pin_targets branch_route_allowance insertion_target
   set values [concat {*}[dict values [gate_arrivals clk]]]
-  set centre [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
   dict for {name middle} $partition_middles {
-    dict set pin_targets $name [expr {$centre - $middle - $branch_route_allowance}]
+    dict set pin_targets $name [expr {$insertion_target - $middle - $branch_route_allowance}]
   }
-  return $centre
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
 }
 set top_centre [aim_partitions]
 puts [format "SUMMARY %s cts top registers centred at %.0f ps, target %.0f ps" $level $top_centre $tree_target]
