@@ -274,6 +274,16 @@ Each slice has its pins on the edge that faces the vertical channel, within 31 u
 
 The confirm keeps each half of the table as two mirrored columns of two SRAMs round one channel of 11.95 um, which holds that half's compares. Half 0 stands flush with the west edge and half 1 with the east edge. The request, clock, reset and scan pins are on the west edge in the gap between the SRAM rows, which faces the horizontal channel, and the response pins are on the east edge at the same height, so the request and response wires run through that gap.
 
+The same outline can be read from the SRAMs. A ``fakeram_256x128`` is 16.72 x 84 um in the platform LEF, so two of them a column, on the M4 tracks, leave a request gap of 10.70 um in the core height of 178.74 um. Across, the four columns take 66.88 um and the two compare channels, at their limit of 12 um, 11.95 um each on the site grid. The other 3.37 um stand between the halves, where two halos would do, so the SRAMs and the channels alone fix a width of 92.88 um on the width grid. The strip between the halves is 1.37 um wide between the halos, too narrow for a tapped row, and holds no cells. The sizing counted every halo whole, but 484 um\ :sup:`2` of halo lies outside the core at its edges, so the outline has 4,437 um\ :sup:`2` of free area where the sizing counted 3,954 um\ :sup:`2`. The table gives the utilization that results on the layout of run ``route-leaves-confirm``, whose cells grew by 30% from synthesis in place of 22%. The 53% target is therefore missed because of the halo count, not because of the SRAMs or the channels, and the final floorplan check reports the confirm below its target.
+
+=======================================  ====================  ===================  ===========
+Confirm cells                            Cells (um\ :sup:`2`)  Free (um\ :sup:`2`)  Utilization
+=======================================  ====================  ===================  ===========
+sizing, 1,699 um\ :sup:`2` grown by 22%  2,073                 4,437                46.7%
+routed, ``route-leaves-confirm``         2,202                 4,437                49.6%
+routed, at a width of 92.88 um           2,202                 4,206                52.4%
+=======================================  ====================  ===================  ===========
+
 Pins are placed as follows: ``pkt_*`` on the west edge below the register file, ``verdict_*`` on the east edge, ``ring_*`` on the north edge above the west strip, ``alarm`` on the north edge at the vertical channel, ``clk`` alone on M7 at x 233 on the south edge (the middle, under S3), and ``rst_n`` and the scan pins on the south edge at the vertical channel.
 
 The partitions route signals and clocks on M1 to M6 and the top on M1 to M7. Over a partition the top has only M7, which runs north and south, so east-west top wiring stays in the channels. The global router blocks the highest layer of its range over a block whose layer below is obstructed, so with M7 as its top layer it kept every top wire off the partitions (434,187 M7 resources). M8 therefore joins the router's range at no capacity, so that M7 counts over the partitions (1,243,851 resources), and the global-route stage fails if any route lies on M8. The detailed router stops at M7.

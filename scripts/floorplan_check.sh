@@ -4,7 +4,7 @@
 set -uo pipefail
 
 if [ $# -lt 1 ]; then
-  echo "usage: scripts/floorplan_check.sh LEVEL [--final] [--odb FILE] [--settings FILE] [--limits FILE]" >&2
+  echo "usage: scripts/floorplan_check.sh LEVEL [--final] [--odb FILE] [--settings FILE] [--limits FILE] [--work DIR]" >&2
   exit 2
 fi
 level=$1
@@ -13,12 +13,14 @@ odb=
 final=0
 settings=flow/levels/$level.tcl
 limits=signoff/$level.limits.toml
+work=build/checks/floorplan_check
 while [ $# -gt 0 ]; do
   case $1 in
     --final) final=1; shift ;;
     --odb) odb=$2; shift 2 ;;
     --settings) settings=$2; shift 2 ;;
     --limits) limits=$2; shift 2 ;;
+    --work) work=$2; shift 2 ;;
     *) echo "floorplan_check: unknown argument $1" >&2; exit 2 ;;
   esac
 done
@@ -43,10 +45,10 @@ if [ -z "$odb" ]; then
   exit 2
 fi
 
-mkdir -p build/checks/floorplan_check
-log=build/checks/floorplan_check/$level.log
+mkdir -p "$work"
+log=$work/$level.log
 if [ "$final" -eq 1 ]; then
-  log=build/checks/floorplan_check/${level}_final.log
+  log=$work/${level}_final.log
 fi
 LEVEL=$level ODB=$odb FINAL=$final SETTINGS=$settings LIMITS=$limits \
   openroad -no_init -no_splash -threads 2 -exit scripts/floorplan_check.tcl 2>&1 | tee "$log"

@@ -43,12 +43,18 @@ set sram_halo_target 1.0
 set sensor_keepout 3.0
 set channel_limit 12.0
 
-# Utilization limit
+# Utilization band
 # The targets hold on the routed database, which adds the clock tree and
 # repair, so placement is held to the target plus 2 points and only shows
-# whether the core is grossly too small. A final database is held to the
-# target itself.
-set utilization_margin [expr {$final ? 0.0 : 2.0}]
+# whether the core is grossly too small. A final database must lie within
+# its band. Nothing is allowed above the target, since the growth allowance
+# already covers the tree and repair. Two points are allowed below it, since
+# one step of the 0.432 um width grid is worth 0.4 points in a slice and 0.9
+# in the confirm, and the growth from synthesis is an estimate. Further
+# below, the core is larger than its cells need.
+set placement_margin 2.0
+set final_above 0.0
+set final_below 2.0
 
 # Keep slice pins within two fifths of the edge from the crossing corner
 set pin_reach 36.0
@@ -206,14 +212,20 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set free_area [expr {$core_area - $blocked}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 if {[dict exists $target utilization]} {
-  set limit [expr {[dict get $target utilization] + $utilization_margin}]
-  set limit_text [format "at most %.0f%% at placement, target %g%% routed" $limit [dict get $target utilization]]
+  set goal [dict get $target utilization]
+  set areas [format "cells %.0f um2 over %.0f um2, %d fill cells left out" $cell_area $free_area $fill_count]
   if {$final} {
-    set limit_text [format "at most %g%% routed" $limit]
+    set low [expr {$goal - $final_below}]
+    set high [expr {$goal + $final_above}]
+    set side [expr {$utilization > $high ? "above" : ($utilization < $low ? "below" : "within")}]
+    result utilization [verdict [expr {$side eq "within"}]] [format \
+      "target %g%%, measured %.1f%%, margin %+.1f points, %s the band of %g%% to %g%% (%s)" \
+      $goal $utilization [expr {$utilization - $goal}] $side $low $high $areas]
+  } else {
+    set limit [expr {$goal + $placement_margin}]
+    result utilization [verdict [expr {$utilization <= $limit}]] [format \
+      "%.1f%% (%s), at most %.0f%% at placement, target %g%% routed" $utilization $areas $limit $goal]
   }
-  result utilization [verdict [expr {$utilization <= $limit}]] [format \
-    "%.1f%% (cells %.0f um2 over %.0f um2, %d fill cells left out), %s" \
-    $utilization $cell_area $free_area $fill_count $limit_text]
   if {[setting utilization] ne ""} {
     result settings_util [verdict [expr {abs(100.0 * [setting utilization] - [dict get $target utilization]) < 0.01}]] \
       "utilization [setting utilization] in the settings"
