@@ -310,7 +310,8 @@ final-fourstate: $(addsuffix -final,$(LEVELS))
 # whatever the others gave. The flat checks read the sign-off runs' folders
 # and never start a sign-off run themselves.
 SIGNOFF_CHECKS := flat-timing flat-timing-bad clock-window clock-window-bad final-scan-shift scan-bad \
-  final-fourstate fourstate-bad floorplan-final floorplan-final-bad slvt-share slvt-bad sensor-ir sensor-ir-bad
+  final-fourstate fourstate-bad floorplan-final floorplan-final-bad slvt-share slvt-bad sensor-ir sensor-ir-bad \
+  sensor-ir-activity-bad sensor-timing sensor-timing-bad sensor-keepout sensor-keepout-bad
 
 signoff: signoff-sav_slice signoff-sav_confirm signoff-sav_top
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \

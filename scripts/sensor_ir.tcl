@@ -23,12 +23,36 @@ proc finish {} {
   exit 0
 }
 
+# Read a whole file, or fail the named item
+proc read_text {item file} {
+  if {![file readable $file]} {
+    result $item FAIL "cannot read $file"
+    finish
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
 set sensor_name u_sensor
 set sensor_master thermal_sensor
 set sensor_current [expr {$::env(SENSOR_MA) * 1e-3}]
 set regfile_master fakeregfile_64x64
 set regfile_power 0.5e-3
 set limit_pct 1.0
+
+# Sign-off run whose workload activity and parasitics are used
+# Without one, the cells take the kit's default activity, as an estimate.
+set signoff_dir $::env(SIGNOFF_DIR)
+set workload [expr {$signoff_dir ne ""}]
+set signoff_config signoff/sav_top.toml
+
+# Coverage of the workload's activity
+# The sign-off's power check asks for 95% of the pins. An activity file with
+# many entries on no pin was written for another netlist.
+set activity_cover_pct 95.0
+set activity_unused_pct 1.0
 
 # Supply and sources
 # The drop is taken as a share of 0.7 V, the typical corner's supply, because
@@ -96,17 +120,174 @@ if {[llength $problems]} {
 result sensor PASS [format "%s (%s) %s, VDD on %s, VSS on %s, pins on M5, %g mA" $sensor_name $master $place \
   [dict get $nets VDD] [dict get $nets VSS] [expr {1e3 * $sensor_current}]]
 
-# Estimate the power of the top's own cells
+# Define the clocks at their functional periods
+create_clock -name clk -period 800 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+# Estimate the power of the top's own cells with the default activity
 # The cells take OpenSTA's default activity, which is set here to make it
 # visible (0.1 toggles a cycle and a duty of 0.5 at the inputs, propagated
 # through the logic), at the typical corner with parasitics estimated from
-# the placement. No workload activity exists for the top yet.
-puts "sensor_ir: estimating the power of the cells"
-create_clock -name clk -period 800 [get_ports clk]
-create_clock -name ring_clk -period 4000 [get_ports ring_clk]
-set_power_activity -input -activity 0.1 -duty 0.5
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# the placement.
+if {!$workload} {
+  puts "sensor_ir: estimating the power of the cells with the default activity"
+  set_power_activity -input -activity 0.1 -duty 0.5
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# Find the window of the sign-off's power
+# The configuration names each end as a figure of the bench or as a time in
+# ns, and the activity run states the times that it counted toggles between.
+# The two must agree, and the run must be the bench's sustained workload.
+if {$workload} {
+  set ends [dict create]
+  set section ""
+  foreach line [split [read_text window $signoff_config] \n] {
+    if {[regexp {^\s*\[([^\]]+)\]} $line -> section]} continue
+    if {$section eq "power" && [regexp {^\s*(from_ns|to_ns)\s*=\s*"?([^"\s#]+)"?} $line -> key value]} {
+      dict set ends $key $value
+    }
+  }
+  set bench_log [read_text window $signoff_dir/activity/run.log]
+  set bench_command [read_text window $signoff_dir/activity/run.log.cmd]
+  set problems {}
+  set window {}
+  if {[dict size $ends] != 2} {
+    lappend problems "$signoff_config gives no from_ns and to_ns under power"
+  } elseif {![regexp {\+test=(\S+)} $bench_command -> test] ||
+      ![regexp {\+so_from_ns=([0-9.]+)} $bench_command -> counted_from] ||
+      ![regexp {\+so_to_ns=([0-9.]+)} $bench_command -> counted_to]} {
+    lappend problems "the activity run's command names no test or window"
+  } else {
+    if {$test ne "workload"} {
+      lappend problems "the activity comes from +test=$test, not +test=workload"
+    }
+    if {![regexp -line {^BENCH PASS$} $bench_log]} {
+      lappend problems "the activity run did not pass"
+    }
+    foreach key {from_ns to_ns} counted [list $counted_from $counted_to] {
+      set end [dict get $ends $key]
+      if {[string is double -strict $end]} {
+        set value $end
+      } elseif {![regexp -line "^FIGURE $end (\[0-9.\]+)\$" $bench_log -> value]} {
+        lappend problems "the activity run gives no figure $end"
+        continue
+      }
+      if {abs($value - $counted) > 0.5} {
+        lappend problems "toggles were counted from $counted_from to $counted_to ns, but the power's $key is $value ns"
+      }
+      lappend window $value
+    }
+  }
+  if {[llength $problems]} {
+    result window FAIL [join $problems ", "]
+    finish
+  }
+  lassign $window from to
+  result window PASS [format "+test=%s, %.0f to %.0f ns (%.0f ns), the sign-off's power window (%s to %s)" \
+    $test $from $to [expr {$to - $from}] [dict get $ends from_ns] [dict get $ends to_ns]]
+}
+
+# Read the workload's activity as data
+# Each line gives a pin's path, with dots for slashes and no escapes, its
+# toggles a second and its share of time at 1.
+if {$workload} {
+  set activity_file $signoff_dir/activity/activity.tcl
+  puts "sensor_ir: reading $activity_file"
+  set activity [dict create]
+  foreach line [split [read_text activity $activity_file] \n] {
+    if {[regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$} $line -> name density duty]} {
+      dict set activity [subst -nocommands -novariables $name] [list $density $duty]
+    }
+  }
+  set entries [dict size $activity]
+}
+
+# Set each pin's and data input port's activity
+# The clock ports take theirs from the clocks.
+if {$workload} {
+  set unit_seconds [sta::time_ui_sta 1.0]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set pins 0
+  set covered 0
+  set used 0
+  foreach pin [get_pins -hierarchical *] {
+    incr pins
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    if {[dict exists $activity $name]} {
+      lassign [dict get $activity $name] density duty
+      set_power_activity -pins $pin -density [expr {$density * $unit_seconds}] -duty $duty
+      incr covered
+      incr used
+    }
+  }
+  foreach port [get_ports *] {
+    set name [string map {\\ {} / .} [get_full_name $port]]
+    if {![dict exists $activity $name]} continue
+    incr used
+    if {$name ni $clock_ports && [get_property $port direction] eq "input"} {
+      lassign [dict get $activity $name] density duty
+      set_power_activity -input_ports $port -density [expr {$density * $unit_seconds}] -duty $duty
+    }
+  }
+  set covered_pct [expr {$pins ? 100.0 * $covered / $pins : 0.0}]
+  set unused [expr {$entries - $used}]
+  set unused_pct [expr {$entries ? 100.0 * $unused / $entries : 100.0}]
+  set passed [expr {$covered_pct >= $activity_cover_pct && $unused_pct <= $activity_unused_pct}]
+  result activity [expr {$passed ? "PASS" : "FAIL"}] [format \
+    "%d of %d pins (%.1f%%, at least %g%%), %d of %d entries on no pin or port (%.1f%%, at most %g%%)" \
+    $covered $pins $covered_pct $activity_cover_pct $unused $entries $unused_pct $activity_unused_pct]
+}
+
+# Read the sign-off's typical parasitics and count the drivers that they miss
+# A driver on no net (the tree's dummy loads) and an input port that drives
+# no pin (the unused address bits) have nothing to annotate.
+if {$workload} {
+  set spef $signoff_dir/parasitics/TT.spef
+  if {![file readable $spef]} {
+    result parasitics FAIL "cannot read $spef"
+    finish
+  }
+  puts "sensor_ir: reading $spef"
+  read_spef $spef
+  set annotation_file $work/annotation.txt
+  report_parasitic_annotation -report_unannotated > $annotation_file
+  set lines [split [read_text parasitics $annotation_file] \n]
+  if {[llength [lsearch -all -regexp $lines {^Found \d+ }]] != 2} {
+    result parasitics FAIL "cannot read the annotation report $annotation_file"
+    finish
+  }
+  set missing {}
+  set unloaded 0
+  foreach line $lines {
+    if {![regexp {^ (\S+)$} $line -> driver]} continue
+    if {[string first / $driver] >= 0} {
+      set net [get_nets -quiet -of_objects [get_pins $driver]]
+    } else {
+      set net [get_nets -quiet $driver]
+      if {$net ni {{} NULL} && [llength [get_pins -quiet -of_objects $net]] == 0} {
+        set net {}
+      }
+    }
+    if {$net in {{} NULL}} {
+      incr unloaded
+    } else {
+      lappend missing $driver
+    }
+  }
+  set examples [expr {[llength $missing] ? " ([join [lrange $missing 0 4] {, }])" : ""}]
+  result parasitics [expr {[llength $missing] ? "FAIL" : "PASS"}] [format \
+    "%s, %d drivers without parasitics%s, %d without a net or load left out" \
+    [file tail $spef] [llength $missing] $examples $unloaded]
+}
+
+# Report the power of the cells
 report_power
 
 # Give M8 and M9 a resistance
