@@ -269,9 +269,10 @@ scan-bad: sav_slice-scan
 
 checks: fourstate fourstate-bad floorplan-check floorplan-bad scan-shift scan-bad
 
-# Hand-off views of the block: GDS, LEF, Liberty at each corner, and the
-# netlist and parasitics that the final stage writes
-views: sav_top-final sav_top-abstract sav_top-models
+# Hand-off views of the block, read back, and their bad cases
+views:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory views-bad
 
 # Sign-off of every level, and the own checks of the final layout
 # The partitions' runs come before the top's, whose levels check reads them.
