@@ -216,7 +216,34 @@ proc pin_arrival {name} {
   return [expr {[dict get $times clk slow] * 1e12}]
 }
 
+# Group the top's register arrivals by clock gate, as routed
+# The interface enables' gate copies saw the clock 13 to 17 ps later on the
+# routed extraction than on the estimate, while the other registers saw it
+# 4 to 44 ps earlier (runs enable-clock-top and clock-strip-top). Their
+# estimates are taken that much later wherever the tree is balanced.
+proc top_gate_arrivals {} {
+  global enable_gate_allowance
+  set groups {}
+  dict for {name values} [gate_arrivals clk] {
+    if {[string match u_enable.* $name]} {
+      set values [lmap value $values {expr {$value + $enable_gate_allowance}}]
+    }
+    dict set groups $name $values
+  }
+  return $groups
+}
+
+# Put one trim buffer ahead of an input pin
+proc insert_trim {iterm} {
+  global delay_master trim_master
+  set step_master $delay_master
+  set delay_master $trim_master
+  insert_delay $iterm 1
+  set delay_master $step_master
+}
+
 set delay_master [[ord::get_db] findMaster $gate_delay_buffer]
+set trim_master [[ord::get_db] findMaster $trim_delay_buffer]
 set delay_count 0
 set laid {}
 set tree_target [expr {$insertion_target - $clock_route_allowance}]
@@ -468,9 +495,11 @@ puts "SUMMARY $level cts [llength $sinks] sinks on $tap_count taps, $delay_count
 
 # Bring every tap to the latest one
 set arrivals {}
+set east_side [[dict get $boxes u_confirm] xMin]
 foreach tap $taps {
   lassign [[lindex $tap 0] getLocation] x y
-  lappend arrivals [expr {[pin_arrival [[lindex $tap 0] getName]/A] - $open_channel_speedup * [open_run $x $y]}]
+  set allowance [expr {$x > $east_side ? $east_tap_allowance : 0}]
+  lappend arrivals [expr {[pin_arrival [[lindex $tap 0] getName]/A] - $open_channel_speedup * [open_run $x $y] - $allowance}]
 }
 set latest [tcl::mathfunc::max {*}$arrivals]
 foreach tap $taps arrival $arrivals {
@@ -485,7 +514,7 @@ puts [format "SUMMARY %s cts taps %.0f to %.0f ps before balancing, %d trunk buf
   [tcl::mathfunc::min {*}$arrivals] $latest $delay_count]
 
 # Delay the free registers' taps to the gated registers
-set groups [gate_arrivals clk]
+set groups [top_gate_arrivals]
 set gated {}
 dict for {name values} $groups {
   if {$name ne "free"} {
@@ -507,7 +536,17 @@ puts [format "SUMMARY %s cts gated mean %.0f ps, free mean %.0f ps, %d buffers o
 
 # Delay each early clock gate to the free registers
 # A copy with few registers switches faster than one with many.
-balance_gates clk
+set groups [top_gate_arrivals]
+set target [mean [dict get $groups free]]
+dict for {name values} $groups {
+  if {$name eq "free"} continue
+  set count [expr {int(round(($target - [mean $values]) / $gate_delay_step))}]
+  if {$count > 0} {
+    insert_delay [[$block findInst $name] findITerm CLK] $count
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Branch to each partition's clock pin
 # A partition's own tree takes its measured latency from the pin, so the pin
@@ -527,6 +566,7 @@ foreach iterm $partition_clocks {
     error "cannot read the partition latency '$arrivals'"
   }
   dict set partition_middles [$inst getName] [expr {($low + $high) / 2}]
+  dict set partition_masters_of [$inst getName] [[$inst getMaster] getName]
   lassign [$iterm getAvgXY] found x y
   $iterm connect [lay_chain $root_net $root_x $root_y $x $y]
 }
@@ -534,15 +574,29 @@ detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
 # Delay the trunk to put the registers' range round the insertion target
-set values [concat {*}[dict values [gate_arrivals clk]]]
-set top_mean [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
-set count [expr {max(0, int(round(($tree_target - $top_mean) / $gate_delay_step)))}]
+# Whole steps go in up to the target, and trim buffers then close the gap to
+# within half a trim step. With whole steps alone the top's registers were
+# centred 10 ps after the target (run clock-strip-top).
+proc top_centre {} {
+  set values [concat {*}[dict values [top_gate_arrivals]]]
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+set top_mean [top_centre]
+set count [expr {max(0, int(floor(($tree_target - $top_mean) / $gate_delay_step)))}]
 if {$count} {
   insert_delay [[$block findInst clkbuf_top_trunk] findITerm A] $count
 }
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
-puts [format "SUMMARY %s cts top registers centred at %.0f ps before the trunk delay, %d buffers" $level $top_mean $count]
+set trims 0
+while {$trims < 3 && $tree_target - [top_centre] > $trim_delay_step / 2.0} {
+  insert_trim [[$block findInst clkbuf_top_trunk] findITerm A]
+  detailed_placement -max_displacement {2000 400}
+  estimate_parasitics -placement
+  incr trims
+}
+puts [format "SUMMARY %s cts top registers centred at %.0f ps before the trunk delay, %d buffers, %d trim buffers" \
+  $level $top_mean $count $trims]
 
 # Aim the partitions' pins at the insertion target
 # A partition's registers spread over its own latency's range, the confirm's
@@ -552,12 +606,12 @@ puts [format "SUMMARY %s cts top registers centred at %.0f ps before the trunk d
 # step, lie inside those ranges. Aimed at the top's centre instead, the
 # partitions took its error too (run enable-clock-top).
 proc aim_partitions {} {
-  global partition_middles pin_targets branch_route_allowance insertion_target
-  set values [concat {*}[dict values [gate_arrivals clk]]]
+  global partition_middles partition_masters_of pin_targets branch_route_allowance insertion_target
   dict for {name middle} $partition_middles {
-    dict set pin_targets $name [expr {$insertion_target - $middle - $branch_route_allowance}]
+    set allowance [dict get $branch_route_allowance [dict get $partition_masters_of $name]]
+    dict set pin_targets $name [expr {$insertion_target - $middle - $allowance}]
   }
-  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  return [top_centre]
 }
 set top_centre [aim_partitions]
 puts [format "SUMMARY %s cts top registers centred at %.0f ps, target %.0f ps" $level $top_centre $tree_target]
@@ -567,9 +621,8 @@ puts [format "SUMMARY %s cts top registers centred at %.0f ps, target %.0f ps" $
 # first reading after the branches are laid came out up to 100 ps late, so
 # three rounds that aimed at the whole gap left three slices' pins 21 to 45 ps
 # late (run cts-port-top). Buffers can only be added, so each round takes half.
-# A last buffer goes in once 40% of a step is missing: with 75% the confirm's
-# pin stayed 11 ps short, and the confirm's SRAMs see the clock 13 ps before
-# its flops (first try of run route-late-top).
+# A gap under three quarters of a step takes a trim buffer: a whole step for
+# 40% of one left the confirm's pin 11 ps late (run clock-strip-top).
 foreach round {1 2 3 4 5 6} {
   set top_centre [aim_partitions]
   foreach iterm $partition_clocks {
@@ -578,14 +631,17 @@ foreach round {1 2 3 4 5 6} {
     set arrival [expr {[pin_arrival $name/clk] - $open_channel_speedup * [open_run $x $y]}]
     set short [expr {[dict get $pin_targets $name] - $arrival}]
     set count [expr {int($short / $gate_delay_step / 2)}]
-    if {$count == 0 && $short > 0.4 * $gate_delay_step} {
+    if {$count == 0 && $short > 0.75 * $gate_delay_step} {
       set count 1
     }
+    set trim [expr {$count <= 0 && $short > $trim_delay_step / 2.0}]
     if {$count > 0} {
       insert_delay $iterm $count
+    } elseif {$trim} {
+      insert_trim $iterm
     }
-    puts [format "branch %s round %d: %.0f ps short of %.0f ps, %d buffers added" $name $round $short \
-      [dict get $pin_targets $name] [expr {max($count, 0)}]]
+    puts [format "branch %s round %d: %.0f ps short of %.0f ps, %d buffers and %d trim buffers added" $name \
+      $round $short [dict get $pin_targets $name] [expr {max($count, 0)}] $trim]
   }
   detailed_placement -max_displacement {2000 400}
   estimate_parasitics -placement

@@ -71,15 +71,33 @@ set insertion_target 540
 # The tree is built against placement estimates of its wires (below), and
 # aims this much early for the routed wires. Once the estimate took its
 # values from an extraction, the top's registers saw the clock on average
-# 8 ps before the estimate once routed (573 ps estimated, run
-# enable-clock-top on the layout of route-key-top), so the tree aims 8 ps
-# late.
+# 8 ps before the estimate once routed (573 ps estimated, runs
+# enable-clock-top and clock-strip-top), so the tree aims 8 ps late.
 set clock_route_allowance -8
 
+# The registers round the confirm and in the east strip saw the clock 23 to
+# 44 ps before the estimate once routed, beyond the open channels' allowance
+# below, and the verdict tag registers stood 43.6 ps before the port
+# registers' mean against 40 ps allowed (same runs, and the sign-off of
+# clock-strip-top). The taps east of the confirm's west edge are balanced as
+# if they were this much earlier.
+set east_tap_allowance 30
+
 # The partitions' branches, long buffered chains along the channels, reached
-# the pins 17 to 27 ps before the estimate once routed (run
-# enable-clock-top), so each pin is aimed 20 ps late.
-set branch_route_allowance -20
+# the pins before the estimate once routed: the confirm's by 26.6 and 26 ps,
+# the slices' by 17 to 19 ps (runs enable-clock-top and clock-strip-top).
+# Each pin is aimed that much late.
+set branch_route_allowance {sav_confirm -26 sav_slice -17}
+
+# The interface enables' gate copies saw the clock 13.3 and 16.6 ps later on
+# average than estimated once routed (same runs), and are balanced as if they
+# did.
+set enable_gate_allowance 13
+
+# A smaller buffer trims the trunk and the branches to their targets. Ahead
+# of the trunk buffer it adds about 22 ps, at a branch's pin less.
+set trim_delay_buffer BUFx2_ASAP7_75t_L
+set trim_delay_step 20
 
 # The tree's wires are estimated with these values in kilohm and fF a micron,
 # horizontal and vertical, read from the extraction of the sixth pass's
