@@ -84,10 +84,11 @@ set clock_route_allowance -8
 set east_tap_allowance 30
 
 # The partitions' branches, long buffered chains along the channels, reached
-# the pins before the estimate once routed: the confirm's by 26.6 and 26 ps,
-# the slices' by 17 to 19 ps (runs enable-clock-top and clock-strip-top).
-# Each pin is aimed that much late.
-set branch_route_allowance {sav_confirm -26 sav_slice -17}
+# the pins before the estimate once routed. Timed flat, where each pin also
+# drives its partition's own clock wire, the confirm's came 7.5 and about
+# 18 ps early and the slices' 7 and about 10 ps early (runs flat-key and
+# flat-strip). Each pin is aimed that much late.
+set branch_route_allowance {sav_confirm -13 sav_slice -8}
 
 # The interface enables' gate copies saw the clock 13.3 and 16.6 ps later on
 # average than estimated once routed (same runs), and are balanced as if they
