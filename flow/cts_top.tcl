@@ -621,8 +621,9 @@ puts [format "SUMMARY %s cts top registers centred at %.0f ps, target %.0f ps" $
 # first reading after the branches are laid came out up to 100 ps late, so
 # three rounds that aimed at the whole gap left three slices' pins 21 to 45 ps
 # late (run cts-port-top). Buffers can only be added, so each round takes half.
-# A gap under three quarters of a step takes a trim buffer: a whole step for
-# 40% of one left the confirm's pin 11 ps late (run clock-strip-top).
+# A last whole step goes in for three quarters of one: for 40% of one it left
+# the confirm's pin 11 ps late (run clock-strip-top). A trim buffer driving a
+# slice's pin added 35 ps, more than a step, so branches take none.
 foreach round {1 2 3 4 5 6} {
   set top_centre [aim_partitions]
   foreach iterm $partition_clocks {
@@ -634,14 +635,11 @@ foreach round {1 2 3 4 5 6} {
     if {$count == 0 && $short > 0.75 * $gate_delay_step} {
       set count 1
     }
-    set trim [expr {$count <= 0 && $short > $trim_delay_step / 2.0}]
     if {$count > 0} {
       insert_delay $iterm $count
-    } elseif {$trim} {
-      insert_trim $iterm
     }
-    puts [format "branch %s round %d: %.0f ps short of %.0f ps, %d buffers and %d trim buffers added" $name \
-      $round $short [dict get $pin_targets $name] [expr {max($count, 0)}] $trim]
+    puts [format "branch %s round %d: %.0f ps short of %.0f ps, %d buffers added" $name $round $short \
+      [dict get $pin_targets $name] [expr {max($count, 0)}]]
   }
   detailed_placement -max_displacement {2000 400}
   estimate_parasitics -placement

@@ -95,8 +95,8 @@ set branch_route_allowance {sav_confirm -13 sav_slice -8}
 # did.
 set enable_gate_allowance 13
 
-# A smaller buffer trims the trunk and the branches to their targets. Ahead
-# of the trunk buffer it adds about 22 ps, at a branch's pin less.
+# A smaller buffer trims the trunk to its target. Ahead of the trunk buffer
+# it adds about 22 ps.
 set trim_delay_buffer BUFx2_ASAP7_75t_L
 set trim_delay_step 20
 
