@@ -64,3 +64,120 @@ Two survivors of the slice's draw cannot be seen at the ports, and one of the to
 * Top, all, 29: bit 3 of counter 4 of every word of class 4 bank 2 stuck at 0 on the write data. It shows only when that counter reaches 8. The check takes one counter of each word to 15, chosen at random, and taking all sixteen counters of every bank to 8 would cost about 128 more inserts a bank.
 
 The top's survivors 4 and 10 are the relocation step and the engine's table hash bit of the section above. The new check covers one word in each bank, and it does not flip the interface bits or the first key byte one at a time, because those leave the decoy's region. The open item for the slice's mutants in the sign-off's pending list no longer holds, and the sign-off now asks for its removal.
+
+Survivors of the eighth pass's sign-offs
+----------------------------------------
+
+The mutant checks of the eighth pass's sign-offs left nine survivors. The top's draw caught 27 of 30 and 19 of 20 (run ``signoff-top-8``), the slice's 29 of 30 and 19 of 20 (``signoff-slice-8``) and the confirm's 27 of 30 and 20 of 20 (``signoff-confirm-8``). Each survivor was read against the specification to decide whether it can change what the block gives at its ports. Three can, and the bench now has a check for each. Four were proved equivalent to the original RTL by Yosys, and two are left.
+
+=======  =====  ============================================================  =================================================
+Draw     No.    Change                                                        Outcome
+=======  =====  ============================================================  =================================================
+top      4      bit 2 of the confirm's step count stuck at 0 in its +1        proved equivalent under the slot order (``top_4``)
+top      10     the engine's table hash with key bit 38's condition inverted  proved equivalent (``top_10_half0``, ``_half1``)
+top      29     SRAM write data bit 19 of class 4's bank 2 stuck at 0         caught by the verdicts run
+top      93     the register steps leave CONFIG before its slot is taken      caught by the requests run
+slice    11     one bit of the counter index of class 1's bank 2 inverted     still surviving, not proved
+slice    109    the slice's answer valid stuck at 1                           proved equivalent at the top (``slice_109``)
+confirm  9      P0's free entry read with its valid bit inverted              proved equivalent under the slot order (``confirm_9``)
+confirm  12     step 1's good bit of entry 1 stuck at 1                       caught by the hazards run
+confirm  13     bit 22 of step 4's victim stuck at 0                          still surviving, the proof fails
+=======  =====  ============================================================  =================================================
+
+New checks in the bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three checks were added, each written from the specification and the interface.
+
+- **Every counter place taken to 8** (verdicts run, from Interface, section Classes). For every class at /48, eight prefixes on one interface share their counter in all three banks, and sixteen such groups take the sixteen places of a word, each group in words of its own so that neighbouring inserts run two at a time. Once the 128 inserts of a class are in, each of its 48 counters must read 8 in the model, and one prefix of every group is looked up. A counter bit that is never stored as 1 leaves its counter at 0 after the eighth insert, whichever of the four bits it is, and the prefix misses. Four classes are loaded between core resets, so the table never holds more than 512 entries.
+- **Class writes with an idle slot in every fourth cycle only** (requests run, from Specification, section Slot operations, and Interface, section Ring requests). Each of eight class configuration writes must be answered while a key is on the inputs in three cycles of every four, with the idle cycle moved by one for each write. The mutant left the ``CONFIG`` state after one cycle and went round its four register steps again, so with one idle cycle in four it answered in one phase of the four and waited for ever in the others.
+- **Relocation past a damaged entry in a half-1 path word** (hazards run, from Specification, section Damaged entries, and Interface, section Insert and delete). In class 15, P1 is given its victim in entry 0 and a damaged entry, made through ``TEST_CONTROL``, in entry 1, and one entry is freed in P2 and in the damaged entry's half-0 word. The insert must take two moves and leave the damaged entry where it is. An absent key on P1 must then still punt and one on the damaged entry's half-0 word must still drop, each raised by three prefixes on other interfaces so that only its own class hits.
+
+On copies of the RTL with each of the three mutants written in by hand, the new checks failed (run ``bench-mutants-1``)::
+
+   requests  ERROR 80115.220 ns: no response to ticket 1 after 20000 ring cycles
+   verdicts  ERROR 71039.600 ns: verdict 1 for key d102d0fed883 v6 iface 212 (tag 59fa, cycle 88785), allowed set 001
+   hazards   ERROR 54172.400 ns: verdict 1 for key 2298e2cc2e67 v6 iface 932 (tag 8964, cycle 67701), allowed set 100
+
+On the unmutated RTL the nine runs pass (``function-6``), and they take 19.1 s together against 18.4 s for the previous bench built the same way. The verdicts run grows from 77,543 to 100,258 cycles (2.35 s to 2.92 s), the hazards run from 70,888 to 72,883 and the requests run from 26,543 to 26,788. Coverage is unchanged, with 98.5% of lines (916 of 930) and 99.2% of branches (372 of 375) in run ``coverage-4``.
+
+Proofs of equivalence
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/mutant_equiv.sh`` proves each case under ``tests/cases/mutant_equiv/``. The gold side is ``rtl/`` as it stands, and the gate side is a copy with the case's ``mutant.sed`` applied to one file. Each side is read and flattened on its own::
+
+   read_verilog -sv -lib boxes.v
+   read_slang --top UNIT --ignore-timing --compat vcs -Irtl FILES
+   hierarchy -top UNIT
+   proc
+   flatten
+   chformal -lower
+   opt_clean
+   splitnets w:WIRE ...        (only for the wires of an encoding)
+   write_json SIDE.raw.json
+
+``boxes.v`` declares the SRAM macros and the kit's clock gate as black boxes. A short Python step in the script then gives every flop behind a clock gate the gate's enable (``ENA`` or ``SE``) and takes the gate out, because the SAT model steps every flop in every cycle. The two sides are then compared::
+
+   read_verilog -sv -lib boxes.v
+   read_json gold.json
+   read_json gate.json
+   equiv_make -blacklist blacklist.txt -encfile encoding.txt gold gate equiv
+   hierarchy -top equiv
+   equiv_simple
+   equiv_induct -seq 8 -set-assumes -ignore-unknown-cells
+   equiv_status -assert
+
+``equiv_make`` merges the two copies of each SRAM, so their read data are free and shared and their inputs must be proved equal. A case's blacklist names the mutated signal and the registers that copy it, which may differ. Every other signal of the same name, the unit's outputs among them, must be proved, and a single unproven one fails the case. The induction takes every proved signal as equal in the steps before, so it needs no reset.
+
+=================  ======================  ======================================================================
+Case               Unit                    What it rests on
+=================  ======================  ======================================================================
+``top_10_half0``   ``sav_update_engine``   every input free, the gate's table words held as gold's XOR 0x111
+``top_10_half1``   ``sav_update_engine``   as above, with 0x24E in the half-1 word
+``slice_109``      ``slice_with_answer``   every input free, the slice as ``sav_top_answer`` reads it
+``top_4``          ``confirm_in_order``    the engine's slot order, assumed
+``confirm_9``      ``confirm_in_order``    the engine's slot order, assumed
+=================  ======================  ======================================================================
+
+- **Top, 10.** The mutant adds ``TABLE_ROWS[h][38]`` to the half-h word of every tag that the engine hashes. The engine keeps those words only in its hash, head and context registers and only compares them with each other, so equal words stay equal. It is not known which half's hash the mutant sits in, so both are proved. The registers have no reset, and the encoding file pairs each gold state with the gate state whose words differ by the constant (bits 0, 4 and 8, or 11, 12, 13, 16 and 19).
+- **Slice, 109.** The top reads ``update_status_valid`` only ANDed with the slice's saturated answer in ``sav_top_answer``, so the unit is the slice with that module, and the other slices' answers are free inputs.
+- **Top, 4, and confirm, 9.** The unit ``confirm_in_order`` is the confirm with two assumptions from Specification, section Relocation: a ``MOVE_READ`` comes only while fewer than ``MAX_MOVES`` steps have been read since the ``READ``, and a ``MOVE_WRITE`` only after two or more. Both are read through the confirm's own step count. The engine stops its walk when its own count reaches ``MAX_MOVES`` and writes ``floor(k/2)`` path pairs, so it keeps to both, but that is read from the RTL and not proved here. Under them the fifth step's number and P0's free entry are never used.
+
+The five cases were proved in 5 min 34 s at one thread (run ``mutant-equiv-1``)::
+
+   mutant_equiv: case top_4
+     Of those cells 13055 are proven and 0 are unproven.
+     PASS (equivalent, see .../top_4/equiv.log)
+   mutant_equiv: PASS (5 proved)
+
+``tests/cases/mutant_equiv/run.sh`` runs the bad case ``bad_confirm_12``, which is the confirm's survivor 12, with the mutated bit and the signals that copy it on the blacklist as for the other cases. The proof must fail (run ``mutant-equiv-bad-1``)::
+
+   mutant_equiv_bad: step 1's good bit of entry 1 stuck at 1
+     Of those cells 12854 are proven and 193 are unproven.
+     FAIL (not proved, see .../bad_confirm_12/equiv.log)
+   mutant_equiv_bad: PASS (the proof failed with 193 unproven signals)
+
+The unproven signals are the victims and the moved entries of the path (``step_victim``, ``path_victim``, ``path_source``) and the entry that a move replaces (``move_entry``).
+
+Still surviving
+~~~~~~~~~~~~~~~
+
+- **Slice, 11.** The inverted bit of a partial sum reaches the same bit of every key's counter index, so class 1's bank 2 uses the counter at its index XOR a constant. Reads, writes and the read-modify-write holds all take the same index, the clear writes every word, and the engine's hazard check, which has its own copy of the hash, finds two updates in one word exactly when they are. No difference at the ports can follow, but the two sides' SRAM contents differ by that renaming, which a proof that pairs equal states cannot follow. It was not proved, and it stays a survivor.
+- **Confirm, 13.** Step 4's victim is used only as the tag of a fifth step, which the engine never reads. Its register keeps it until the capture of the next ``READ``, and the engine sends the next ``MOVE_READ`` at least ``WRITE_DELAY`` cycles after that ``READ``. The proof cannot see that spacing, and it fails on the 62 bits of the address stage's hash input (``u_address.hash_tag``) in a ``MOVE_READ`` (run ``mutant-equiv-open-1``, case ``open_confirm_13``, which the script leaves out unless it is named). It stays a survivor.
+
+The sign-off does not read these proofs, so it still counts the proved mutants as survivors.
+
+================  ======================  ======================  ======================================
+Draw              Before                  After                   Survivors after
+================  ======================  ======================  ======================================
+top, all          27 of 30 (90%)          28 of 30 (93.3%)        4, 10 (both proved equivalent)
+top, control      19 of 20 (95%)          20 of 20 (100%)
+slice, all        29 of 30 (96.7%)        29 of 30 (96.7%)        11
+slice, control    19 of 20 (95%)          19 of 20 (95%)          109 (proved equivalent)
+confirm, all      27 of 30 (90%)          28 of 30 (93.3%)        9 (proved equivalent), 13
+confirm, control  20 of 20 (100%)         20 of 20 (100%)
+================  ======================  ======================  ======================================
+
+The figures before are those of ``signoff-top-8``, ``signoff-slice-8`` and ``signoff-confirm-8``, and those after come from ``function-6``, ``function-slice-3`` and ``function-confirm-1``, each ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants -j 2`` on the new bench. As before, the slice sets aside one mutant of its draw and two of its control draw, and the confirm sets aside one and proves one equivalent on its own.
+
+The new bench also passes the top's gate-level runs on its synthesized and final netlists (run ``gatesim-1``, ``--only gatesim``, 18 of 18 items). The slice's and the confirm's gate-level runs, which use the same bench, were not run, and no level was signed off in full.

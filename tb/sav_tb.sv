@@ -139,6 +139,7 @@ module sav_tb;
     KEYS_EVEN,
     KEYS_GROUPED,
     KEYS_PAIRS,
+    KEYS_QUARTER,
     KEYS_RANDOM
   } key_mode_t;
 
@@ -292,6 +293,7 @@ module sav_tb;
       KEYS_EVEN: return (phase % 21) != 20;
       KEYS_GROUPED: return (phase % 84) < 80;
       KEYS_PAIRS: return (phase % 42) < 40;
+      KEYS_QUARTER: return (phase % 4) != 0;
       default: return random_below(100) < key_density;
     endcase
   endfunction

@@ -1554,6 +1554,155 @@
     settle();
   endtask
 
+  // Classes whose three counters are all raised for a key
+  function automatic int classes_hit(key_t k);
+    bit [47:0] folded;
+    int hits;
+    bit hit;
+    folded = sav_model::fold(k.address, k.ipv6);
+    hits = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (model.ipv6[c] != k.ipv6) continue;
+      hit = 1'b1;
+      for (int j = 0; j < BANKS; j++) if (model.counter[c][j][model.counter_index(c, j, k.iface, folded)] == 0) hit = 1'b0;
+      if (hit) hits++;
+    end
+    return hits;
+  endfunction
+
+  // Relocation through a half-1 word whose entry 1 is damaged and whose entry 0 holds the victim. The walk
+  // must take entry 0 and leave the damaged entry where it is, so an absent key on that word still punts and
+  // one on the damaged entry's half-0 word, where a move would have put it, is still dropped.
+  task automatic hazard_damaged_path(key_mode_t mode);
+    int c;
+    bit [9:0] iface;
+    bit [9:0] p0;
+    bit [9:0] p1;
+    bit [9:0] p2;
+    bit [9:0] spare;
+    bit [9:0] target_word;
+    bit [9:0] clean [2];
+    bit [47:0] target;
+    bit [47:0] first;
+    bit [47:0] beside;
+    bit [47:0] second;
+    bit [47:0] damaged;
+    bit [47:0] on_path;
+    bit [47:0] on_spare;
+    bit [47:0] p2_filler [2];
+    bit [47:0] spare_filler [2];
+    bit [47:0] held [$];
+    bit [9:0] support_iface [$];
+    bit [47:0] support_prefix [$];
+    bit [9:0] next_iface;
+    bit [47:0] next_prefix;
+    key_t k;
+    outcome_t o;
+    bit ok;
+
+    c = 15;
+    key_mode = mode;
+    iface = 10'(random_below(1024));
+
+    // Pick the target, the first victim and every word of the scenario on empty words
+    do begin
+      target = random_prefix(c);
+      p0 = word_of(c, iface, target, 0);
+      target_word = word_of(c, iface, target, 1);
+      first = prefix_on_word(c, iface, 0, p0, target);
+      p1 = word_of(c, iface, first, 1);
+      p2 = 10'(random64());
+      spare = 10'(random64());
+      clean[0] = 10'(random64());
+      clean[1] = 10'(random64());
+      ok = word_empty(0, p0) && word_empty(1, target_word) && word_empty(1, p1) && word_empty(0, p2) &&
+           word_empty(0, spare) && word_empty(0, clean[0]) && word_empty(1, clean[1]);
+      ok &= p1 != target_word && clean[1] != target_word && clean[1] != p1;
+      ok &= p2 != p0 && spare != p0 && spare != p2 && clean[0] != p0 && clean[0] != p2 && clean[0] != spare;
+    end while (!ok || model.holds(c, iface, target));
+    on_path = prefix_on_words(c, iface, clean[0], p1);
+    on_spare = prefix_on_words(c, iface, spare, clean[1]);
+
+    // Raise the counters of both absent keys with prefixes on other interfaces
+    for (int n = 0; n < 2; n++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        entry_on_counter(c, j, model.counter_index(c, j, iface, n == 0 ? on_path : on_spare), 1'b0, next_iface, next_prefix);
+        support_iface.push_back(next_iface);
+        support_prefix.push_back(next_prefix);
+        void'(send(insert_word(c, next_iface, next_prefix)));
+      end
+    end
+    settle();
+    ok = word_empty(0, p0) && word_empty(1, target_word) && word_empty(1, p1) && word_empty(0, p2) &&
+         word_empty(0, spare) && word_empty(0, clean[0]) && word_empty(1, clean[1]);
+    if (!ok) fail("bench: a raising prefix landed on a word of the damaged path scenario");
+
+    // Fill P0 with the first victim in entry 0, and fill the target's half-1 word
+    insert_now(c, iface, first);
+    held.push_back(first);
+    beside = prefix_on_word(c, iface, 0, p0, first);
+    insert_now(c, iface, beside);
+    held.push_back(beside);
+    repeat (2) begin
+      held.push_back(prefix_on_words(c, iface, p0, target_word));
+      insert_now(c, iface, held[held.size()-1]);
+    end
+
+    // Put the second victim into entry 0 of P1 and the damaged entry into entry 1, each behind a full half-0 word
+    for (int n = 0; n < 2; n++) begin
+      p2_filler[n] = prefix_on_word(c, iface, 0, p2, '0);
+      insert_now(c, iface, p2_filler[n]);
+    end
+    second = prefix_on_words(c, iface, p2, p1);
+    insert_now(c, iface, second);
+    held.push_back(second);
+    for (int n = 0; n < 2; n++) begin
+      spare_filler[n] = prefix_on_word(c, iface, 0, spare, '0);
+      insert_now(c, iface, spare_filler[n]);
+    end
+    damaged = prefix_on_words(c, iface, spare, p1);
+    expect_status(write_word(ADDRESS_TEST_CONTROL, 32'h1), STATUS_DONE, "arm parity error on a path word");
+    insert_now(c, iface, damaged);
+    if (!sav_model::is_occupied(model.entry[1][p1][0]) || sav_model::is_good(model.entry[1][p1][1])) begin
+      fail("bench: P1 does not hold a victim in entry 0 and a damaged entry in entry 1");
+    end
+
+    // Free one entry of P2, where the walk must end, and one of the damaged entry's half-0 word
+    delete_now(c, iface, p2_filler[1]);
+    delete_now(c, iface, spare_filler[1]);
+    held.push_back(p2_filler[0]);
+    held.push_back(spare_filler[0]);
+    o = model.preview(insert_word(c, iface, target));
+    if (o.status != STATUS_DONE || o.moves != 2) fail($sformatf("bench: damaged path scenario gives status %h after %0d moves", o.status, o.moves));
+
+    focus.delete();
+    focus.push_back(key_for(c, iface, target));
+    focus.push_back(key_for(c, iface, first));
+    focus.push_back(key_for(c, iface, second));
+    focus_percent = 40;
+    insert_now(c, iface, target);
+    held.push_back(target);
+    focus_percent = 0;
+
+    // The moved entries pass, keys on the damaged entry's words punt where it lies and drop where it does not
+    foreach (held[i]) probe_prefix(c, iface, held[i], VERDICT_PASS, "entry on a path past a damaged entry", 1);
+    probe_prefix(c, iface, damaged, VERDICT_PUNT, "damaged entry on the path", 2);
+    k = key_for(c, iface, on_path);
+    if (classes_hit(k) != 1) fail("bench: the key on P1 hits another class");
+    expect_model(k, VERDICT_PUNT, "absent key on the damaged entry's word");
+    probe(k, 3);
+    k = key_for(c, iface, on_spare);
+    if (classes_hit(k) != 1) fail("bench: the key on the spare word hits another class");
+    expect_model(k, VERDICT_DROP, "absent key on the damaged entry's other word");
+    probe(k, 3);
+    wait_probes();
+
+    // Remove everything but the damaged entry, which stays until a core reset
+    foreach (held[i]) void'(send(delete_word(c, iface, held[i])));
+    foreach (support_prefix[i]) void'(send(delete_word(c, support_iface[i], support_prefix[i])));
+    settle();
+  endtask
+
   // Classes of the hazard runs: IPv4 0 to 7, IPv6 8 to 15
   int hazard_length [CLASSES] = '{16, 12, 22, 24, 20, 24, 24, 24, 32, 36, 48, 40, 44, 48, 48, 48};
 
@@ -1590,6 +1739,8 @@
     hazard_busy_class();
     $display("hazards: parity error injection (R8)");
     hazard_parity();
+    $display("hazards: relocation past a damaged entry in a half-1 path word");
+    hazard_damaged_path(KEYS_EVEN);
     hazard_sensor();
     $display("hazards: core reset after configuration (R3)");
     hazard_core_reset();
@@ -1862,6 +2013,7 @@
     core_cycles(3000);
 
     check_every_class();
+    check_counter_bits();
   endtask
 
   // ------------------------------------------------------------------
@@ -2230,6 +2382,82 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Every bit of every counter place
+
+  bit [35:0] place_index [CLASSES][16];
+  bit [47:0] place_key [CLASSES][16][8];
+
+  // Find eight prefixes for each of the sixteen counter places of class c. The eight of one place share
+  // their counter in all three banks, and each place lies in words of its own, so that inserts of
+  // neighbouring places can run two at a time.
+  task automatic find_place_keys(int c, bit [9:0] iface);
+    bit [47:0] base;
+    bit [35:0] indexes;
+    bit [35:0] wanted;
+    bit [47:0] change;
+    bit ok;
+    int tries;
+
+    build_basis(c, '1, 3'b111);
+    base = 48'(random64());
+    indexes = bank_indexes(c, iface, base);
+    for (int m = 0; m < 16; m++) begin
+      tries = 0;
+      do begin
+        if (++tries > 1000) begin
+          fail($sformatf("bench: no prefix found for counter place %0d of class %0d", m, c));
+          return;
+        end
+        for (int j = 0; j < BANKS; j++) wanted[12*j +: 12] = {8'(random64()), 4'(m)};
+        ok = solve_change(wanted ^ indexes, change);
+        for (int n = 0; n < m; n++) begin
+          for (int j = 0; j < BANKS; j++) if (place_index[c][n][12*j+4 +: 8] == wanted[12*j+4 +: 8]) ok = 1'b0;
+        end
+      end while (!ok);
+      place_index[c][m] = wanted;
+      place_key[c][m][0] = base ^ change;
+      for (int n = 1; n < 8; n++) begin
+        do begin
+          place_key[c][m][n] = place_key[c][m][0] ^ random_kernel();
+          ok = 1'b1;
+          for (int e = 0; e < n; e++) if (place_key[c][m][e] == place_key[c][m][n]) ok = 1'b0;
+        end while (!ok);
+      end
+    end
+  endtask
+
+  // Take one counter in each place of a word to 8 in every bank of every class, four classes between core
+  // resets. A counter bit that is never stored as 1 leaves its counter at 0 once it should read 8, so the
+  // prefixes on it miss.
+  task automatic check_counter_bits();
+    bit [9:0] iface;
+    $display("verdicts: every counter place taken to 8 in every bank of every class");
+    for (int first = 0; first < CLASSES; first += 4) begin
+      clear_core();
+      key_mode = KEYS_NONE;
+      iface = 10'(random_below(1024));
+      for (int c = first; c < first + 4; c++) configure_class(c, 1'b1, 48);
+      settle();
+      for (int c = first; c < first + 4; c++) begin
+        find_place_keys(c, iface);
+        for (int n = 0; n < 8; n++) begin
+          for (int m = 0; m < 16; m++) void'(send(insert_word(c, iface, place_key[c][m][n])));
+        end
+      end
+      settle();
+      for (int c = first; c < first + 4; c++) begin
+        for (int m = 0; m < 16; m++) begin
+          for (int j = 0; j < BANKS; j++) begin
+            if (model.counter[c][j][place_index[c][m][12*j +: 12]] != 4'd8) fail($sformatf("bench: class %0d counter not at 8", c));
+          end
+          probe(key_for(c, iface, place_key[c][m][random_below(8)]));
+        end
+      end
+      run_probes();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Ring requests, registers, buffer and sensor
 
   // Stall the ring out and count the words taken until ring_in_ready stays 0. The same requests fill the same
@@ -2259,6 +2487,17 @@
     longint taken_before;
     longint stalled_words [2];
     int ticket;
+
+    // Each class write waits for an idle slot to carry its CONFIG slot. Move the idle slot's phase by one
+    // cycle for each write, so that the writes meet the engine in every phase of its register steps.
+    $display("requests: class writes with an idle slot in every fourth cycle only");
+    key_mode = KEYS_QUARTER;
+    for (int n = 0; n < 8; n++) begin
+      key_phase = key_phase + 1;
+      ticket = send(write_word(ADDRESS_CLASS_CONFIG + 10'(n), {23'h0, 1'(n % 2), 2'b0, 6'(8 + 2 * n)}));
+      wait_response(ticket, word);
+    end
+    settle();
 
     key_mode = KEYS_EVEN;
     $display("requests: every register");

@@ -1,0 +1,2 @@
+# Top draw, survivor 10: key bit 38 inverted as the condition of its row in the engine's half-1 table hash
+s/      table_word\[h\] = table_hash(h, tag);/      table_word[h] = table_hash(h, (h == 1) ? tag ^ (62'(1) << 38) : tag);/
