@@ -3,6 +3,19 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
 read_db $level_dir/4_cts.odb
+
+# Let the interface enable flops move again
+# Placement holds them in their rows. Held here too, a flop that repair
+# upsized overlapped a held clock delay buffer, and legalization could move
+# neither (DPL-0033, first try of run make-signoff-3).
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_enable\.g_group\\?\[\d+\\?\]\.word} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "SUMMARY $level global_route $released interface enable flops released"
 source $platform/setRC.tcl
 # The clock nets keep the placement's estimate here (see below), as the tree
 # stage estimated them.
