@@ -67,3 +67,64 @@ The router's stop on pins without an access point
 -------------------------------------------------
 
 The eighth pass's stop was on the scan enable pin of ``u_pick.class_length[75]``, an ``SDFHx1`` in row ``ROW_395_east_1`` (MX). Its right end, where the scan enable pin's second M1 shape and the output pin lie, stands under the M2 to M5 via stack of a VSS strap. The same holds for 517 of the top's 4,065 scan flops, which routed without a stop, and the pin was passed once its own standing net was unrouted. The via stack is therefore not the cause by itself, and neither the reach of the repair nor ``pin_access`` alone is (``ecoroute-pin-probe``). The cause was not found; nothing was changed in placement or the grid for it. The ninth pass's routed repair did not stop on a pin.
+
+Sign-off of every level from an empty build folder (run ``make-signoff-3``)
+---------------------------------------------------------------------------
+
+A clean clone was made with ``build`` linked to an empty folder. Make built the partitions there first, ``make -j2 sav_slice-final sav_confirm-final`` with their abstracts and timing models at commit ``6e664cf``, in 1 hour 48 minutes; their GDS, netlists, abstracts and timing models came out byte for byte as in the build cache. ``make -j3 signoff SIGNOFF_ARGS=--record`` then ran at commit ``2b0b055``, where the partitions' flow was unchanged, so it found them current by content and built the top from synthesis, ran the three sign-offs and every own check, in 1 hour 37 minutes (5,818 s). Two earlier starts of it were stopped: one to take the partitions' branch allowances into the tree stage before the top's tree was built, and one whose global route stopped on DPL-0033, where repair had upsized an interface enable flop held in its row against a held clock delay buffer. The flops are now released before the global route.
+
+The top on the way to GDS:
+
+- Tree: the trunk took 3 steps and one trim buffer (554 ps against 548 ps); the confirm's pin came 2 ps past its target and the slices' 14 ps short of theirs, on the estimate.
+- Global route: no region over, setup -33 ps after repair.
+- Detailed route: no violation, 17 minutes. Flavour swaps: 217, setup -22 ps on the extraction.
+- Routed repair: 29 cells, 10,205 nets rerouted in 16 minutes without a stop, no violation. On its own extraction, one pin over the slew limit, setup -6 ps, hold +1 ps at FF.
+
+The sign-offs:
+
+==========================  ===================  =====================  =============================
+Item                        ``signoff-slice-9``  ``signoff-confirm-9``  ``signoff-top-10``
+==========================  ===================  =====================  =============================
+verdict                     PASS                 PASS                   FAIL (electrical), slack open
+setup at SS                 +14.9 ps             +3.1 ps                -6.5 ps, 10 endpoints
+hold at FF                  +1.8 ps              +5.4 ps                +1.4 ps
+clock-pin slew at TT        27.1 ps              30.2 ps                32.8 ps
+port-register skew at SS    20.8 ps              24.4 ps                34.9 ps
+slew                        passes               passes                 one pin at 325.8 ps (320)
+IR                          0.97%                0.78%                  1.04%
+routing, DRC, LVS           clean                clean                  clean
+mutants                     29 of 30, 19 of 20   28 of 30, 20 of 20     28 of 30, 20 of 20
+==========================  ===================  =====================  =============================
+
+The top's setup misses are clock gating checks at the interface enables' gate copies: the core reset synchronizer's output reaches them through five placement buffers in a chain, each driving 24 to 30 loads at up to 137 ps of slew, and the tree now clocks those gates earlier than on the first run, since it balances them as if they were 13 ps later. The slew pin is a verdict tag register's scan enable in the east strip, which the routed repair left 6 ps over its own margin. Neither had a pending row when the run started. With rows for both, ``signoff run signoff/sav_top.toml --only electrical,slack`` on the same layout gives both items ``OPEN`` (run ``rows-top-10``).
+
+The own checks:
+
+===================  =========================================================================
+Check                Result
+===================  =========================================================================
+clock window         passes: 496.0 to 575.8 ps at SS, skew 79.8 ps (78.1 at TT, 76.3 at FF)
+flat timing          fails: setup -6.5 ps at SS (the top's path), hold -6.5 ps at FF on three crossings from ``u_slice0``'s hit outputs to ``u_pick.hits``
+final floorplan      fails on the confirm's utilization, 49.6% against its band of 51% to 53%
+scan shift           passes, all 16 chains of the final netlists
+four-state           passes
+SLVT share           passes: slice 0.46%, confirm 6.91%, top 1.36%, block 1.47%
+sensor IR            passes with the workload's activity: 0.160% at VDD, 0.112% at VSS (an estimate)
+sensor timing        passes at every sensor pin, both modes, SS and FF
+sensor keep-out      passes: no cell within 3 um of the sensor
+===================  =========================================================================
+
+Every bad case failed its check as it should.
+
+The clock window now has 6.0 ps of margin at its early edge, at a delay line register in the horizontal channel, and 14.2 ps at its late edge, at the confirm's flops. The top's registers span 62 ps (87 ps on the first run), from 496.0 to 558.0 ps, and the partitions' registers 496.6 to 575.8 ps.
+
+=============================  ===========================  ================================  =======================
+Item                           ``flat-key`` (eighth pass)   ``flat-strip`` (first run)        ``make-signoff-3``
+=============================  ===========================  ================================  =======================
+earliest arrival at SS         499.9 ps                     506.8 ps                          496.0 ps
+latest arrival at SS           603.9 ps                     600.4 ps                          575.8 ps
+skew at SS                     104.0 ps                     93.6 ps                           79.8 ps
+arrivals outside the window    556                          117                               0
+=============================  ===========================  ================================  =======================
+
+What was not done: the top's setup and slew misses and the flat hold misses were not repaired by an ECO on the routed database, and no second iteration of the tree's allowances was run. The views (``views-2``) were built from this run's layout afterwards, as recorded in the run table.

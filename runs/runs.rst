@@ -132,5 +132,24 @@ Each row is one run of a level to the stage named. Timing is at the slow corner 
    "final-checks-8", "all", "scan shift, four-state, floorplan, SLVT share and sensor IR on the final layouts, in make-signoff-2", "", "", "", "", "", "", "eighth_pass.rst"
    "make-signoff-2", "all", "make signoff from a clean clone", "", "", "", "", "", "", "eighth_pass.rst"
    "signoff-slice-8", "sav_slice", "sign-off by hand, on the layout of signoff-slice-7, to restore its outputs", "+14.9", "0", "+1.8", "0", "0", "2,863", "eighth_pass.rst"
+   "enable-clock-top", "sav_top", "routed clock of route-key-top against the tree stage's estimate, register by register", "", "", "", "", "", "", "ninth_pass.rst"
+   "place-strip-top", "sav_top", "placement, fanout limit 32", "-206", "-991", "", "", "", "3,409", "ninth_pass.rst"
+   "grt-strip-top", "sav_top", "global route, M7 strips 1.5 um into the partitions, gate taps of 10, small hold cells", "-28", "-104", "+7", "0", "", "3,683", "ninth_pass.rst"
+   "route-strip-top", "sav_top", "GDS", "-6", "-6", "+3", "0", "0", "3,689", "ninth_pass.rst"
+   "signoff-top-9", "sav_top", "sign-off by hand, not recorded", "-6.0", "-6", "+4.9", "0", "0", "3,689", "ninth_pass.rst"
+   "flat-strip", "all", "flat timing and clock window on signoff-top-9", "-6.0", "-6", "+1.8", "", "", "", "ninth_pass.rst"
+   "clock-strip-top", "sav_top", "routed clock of route-strip-top against the estimate", "", "", "", "", "", "", "ninth_pass.rst"
+   "cts-trial-top", "sav_top", "four tree-stage trials on route-strip-top's scan database, in a scratch folder", "-4", "", "+9", "", "", "", "ninth_pass.rst"
+   "make-signoff-3", "all", "make signoff from an empty build folder: partitions by make at 6e664cf, then make signoff at 2b0b055", "", "", "", "", "", "", "ninth_pass.rst"
+   "signoff-slice-9", "sav_slice", "sign-off, in make-signoff-3", "+14.9", "0", "+1.8", "0", "0", "2,863", "ninth_pass.rst"
+   "signoff-confirm-9", "sav_confirm", "sign-off, in make-signoff-3", "+3.1", "0", "+5.4", "0", "0", "2,125", "ninth_pass.rst"
+   "signoff-top-10", "sav_top", "sign-off, in make-signoff-3; one slew pin, setup open", "-6.5", "-26", "+1.4", "0", "0", "3,714", "ninth_pass.rst"
+   "function-6", "sav_top", "bench and mutants with the new directed tests: 28 of 30, 20 of 20", "", "", "", "", "", "", "mutants.rst"
+   "function-slice-3", "sav_slice", "mutants of the slice's draw: 29 of 30, 19 of 20", "", "", "", "", "", "", "mutants.rst"
+   "function-confirm-1", "sav_confirm", "mutants of the confirm's draw: 28 of 30, 20 of 20", "", "", "", "", "", "", "mutants.rst"
+   "mutant-equiv-1", "all", "Yosys equivalence of four surviving mutants, with its bad case", "", "", "", "", "", "", "mutants.rst"
+   "sensor-1", "sav_top", "sensor interface timing, keep-out and workload IR on route-key-top", "", "", "", "", "", "", ""
+   "views-1", "sav_top", "hand-off views built and read back on route-key-top", "", "", "", "", "", "", ""
+   "views-2", "sav_top", "hand-off views built and read back on make-signoff-3's layout", "", "", "", "", "", "", ""
 
 Runs ``function-3`` (bench and mutants, 26 of 30 and 19 of 20 caught) and ``coverage-1`` (98.5% of lines, 99.2% of branches) were made on the engine with its gated class configuration. Runs ``place-c3-*`` were made at three classes per slice, the others at four. ``place-c4-wide`` is the first top placement, with the slice 90.72 um high. Runs ``*-c4b-*`` have the balanced partition trees, ``*-c4w-*`` the slice widened to 159.840 um, and ``*-c4c-*`` the confirm with slew repaired at global route with 20% to spare. ``route-c4e-top`` has the interface enables placed in the west strip and the clock root moved off the slice; its overflow is the count of regions after repair, which ``route-c4w-top`` could not count. Runs ``grt-*-top`` belong to the top's second pass (``top_second_pass.rst``): each was stopped at or after global route, and none reached detailed routing, so the top's routed figures are still those of ``route-c4e-top``. Runs ``signoff-slice-4`` and ``signoff-confirm-4`` signed the unchanged partitions off again on GDS written without dates. Runs ``function-slice-*``, ``function-4`` and ``coverage-2`` measured the slice's own mutant draw before and after the counter checks (23 and 29 of 30), the top's draw (27 of 30) and coverage (98.5% of lines, 99.2% of branches). Runs of the third pass (``third_pass.rst``): ``route-leaves-confirm`` is the confirm's layout with its clock leaves near their flops and its routed repair (``ecoroute-confirm-2`` in the record), and the ``*-trial`` and ``*-probe`` runs of the top were made on the tree of ``route-port-top`` and stopped where their rows say.
