@@ -323,12 +323,15 @@ Inside a partition the tree builder makes the register tree, with leaf clusters 
 The top's own registers stand along 12 um channels, and the stock tree builder reached them between 360 ps and 1,150 ps on this floorplan. The top's tree is therefore built by the flow itself:
 
 1. Each clock gate is copied once for every 25 um square that holds some of its registers, and again where a square holds more than 8, and each copy (ICGx4) stands among its registers.
-2. Every sink (register, clock gate copy or the buffer's read clock) joins a tap buffer shared with at most 19 others of its kind in the same square.
+2. Every sink (register, clock gate copy or the buffer's read clock) joins a tap buffer shared with at most 19 others of its kind in the same square, or at most 9 others for clock gate copies.
 3. A spine of buffers runs from the root along the channel centre lines, with a buffer every 100 um. Each spine buffer drives only the next one and a branch buffer, and each branch buffer drives the taps that leave the spine there.
 4. Delay buffers are added ahead of every tap until all taps see the latest one's arrival. The register taps are then delayed to the mean of the gated registers, and each clock gate copy that is still early is delayed to the free registers' mean.
-5. A delay chain behind the root brings the middle of the top registers' range towards 555 ps, 15 ps after the window's middle. The tree's wires are estimated on M6; the routed clock wires carry 55% to 70% of that load (run ``route-late-top``), so the spine's far end comes out earliest. Since the clock is routed alone first, its routed wires come out shorter than that estimate: on the third pass, which aimed 30 ps early, the block's registers saw 450.9 ps to 538.0 ps at SS, 59 ps below and 28 ps above the aim (run ``flat-cf``). The trunk cannot make the range earlier than its latest tap allows.
-6. Each partition's pin is reached by its own branch from the root, delayed until the pin sees the middle of the top registers' range less the middle of the partition's own latency range. Each round of delay adds half of what the branch still lacks, since a buffer delays a branch by more than its own delay, and a last buffer goes in once 40% of a 25 ps step is missing.
-7. The tree's buffers and gate copies are then held in place (status ``FIRM``), so that later legalization cannot move them.
+5. Each partition's pin is reached by its own branch from the root, laid before the trunk is delayed, since its wires load the root.
+6. A delay chain behind the root brings the middle of the top registers' range to 548 ps, 8 ps after the window's middle, in 25 ps steps and then one trim buffer of about 22 ps. The trunk cannot make the range earlier than its latest tap allows.
+7. Each branch is delayed until its pin sees 540 ps less the middle of its partition's own latency range. Each round of delay adds half of what the branch still lacks, since a buffer delays a branch by more than its own delay, and a last buffer goes in once three quarters of a step is missing.
+8. The tree's buffers and gate copies are then held in place (status ``FIRM``), so that later legalization cannot move them.
+
+The tree's wires are estimated with horizontal and vertical values read from an extraction of a routed tree (run ``clock-rc-top``). The routed tree still differs from that estimate by region, in the same way on two passes (runs ``enable-clock-top`` and ``clock-strip-top``): the interface enables came 13 to 17 ps late, the channels' registers 15 to 21 ps early, those round the confirm and in the east strip 23 to 45 ps early, and the partitions' pins, timed flat, 7 to 18 ps early. The tree therefore aims the top's registers 8 ps late, balances the enables' gate copies as if 13 ps later and the taps east of the confirm's west edge as if 30 ps earlier, and aims the confirm's pin 13 ps and the slices' 8 ps late. On ``make-signoff-3`` every flop and SRAM of the block saw ``clk`` at 496.0 to 575.8 ps at SS.
 
 The clock keeps to M6 and M7 at the top. Routed on M4 to M7 it took the channels' detours, and the registers' arrivals spread from 714 ps to 1,232 ps at global route.
 
@@ -383,6 +386,6 @@ all paths                         +15         +15
 Status
 ------
 
-Every level has a routed layout and GDS, and ``make signoff`` was run on all of them from a clean clone (run ``make-signoff-2``). The slice and the confirm sign off with every check passing (runs ``signoff-slice-7`` and ``signoff-confirm-8``): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. The top's sign-off fails (run ``signoff-top-8``): setup -13.7 ps at SS on six endpoints from address input ports, and one M6 short where a top wire comes down from M7 inside a slice's edge, which also makes two DRC markers and one LVS short, stay open; hold, the clock check, slew, capacitance and static IR pass. Flat, every path meets setup and hold at both corners in both modes (run ``flat-key``), but the top's routed registers see the clock up to 603.9 ps, so the block's skew is 104.0 ps at SS and 556 arrivals lie after the insertion window. The run records and the README give the figures.
+Every level was built from an empty build folder and signed off by ``make signoff`` (run ``make-signoff-3``). The slice and the confirm sign off with every check passing (runs ``signoff-slice-9`` and ``signoff-confirm-9``): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. The top's sign-off fails (run ``signoff-top-10``) on one scan enable pin at 325.8 ps of slew against 320 ps, and setup misses by 6.5 ps on 10 clock gating checks at the interface enables, reached from the core reset synchronizer; routing, DRC, LVS, hold, the clock check and static IR pass. Every flop and SRAM of the block sees the clock at 496.0 to 575.8 ps at SS, with 79.8 ps of skew. Flat timing fails on the same setup path and on hold at FF, -6.5 ps on three crossings from the slices' hit outputs to the class pick. The confirm's routed utilization is 49.6% against its 53% target (section Floorplan). The run records and the README give the figures.
 
-The testbench catches 27 of 30 drawn mutants (90%) against a bar of 85%, and 19 of 20 in control logic (run ``function-5``).
+The testbench catches 28 of 30 drawn mutants of the top's draw against a bar of 85%, and 20 of 20 in control logic (run ``function-6``). Four survivors of the three levels' draws are proved equivalent to the original units by Yosys, two of them under the engine's relocation order, and two are open (run ``mutant-equiv-1``).
