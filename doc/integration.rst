@@ -1,12 +1,14 @@
 Integration notes
 =================
 
-The validator is handed to chip integration as one hard block, ``sav_top``, with its four slices and its confirm partition already placed inside it. You place it in each of the 32 pipelines between the parser on its west side and the forwarding block on its east side. The figures that these notes leave open are filled from the sign-off runs and recorded in the run table.
+The validator is handed to chip integration as one hard block, ``sav_top``, with its four slices and its confirm partition already placed inside it. You place it in each of the 32 pipelines between the parser on its west side and the forwarding block on its east side.
+
+Each figure names the run that made it. Run ``make-signoff-3`` is ``make -j3 signoff SIGNOFF_ARGS=--record`` in a clone at commit ``2b0b055``, on a build folder that was empty before earlier starts built the partitions and the top's first stages in it, which make took as current by content. It built the top's layout and signed off every level. The partitions pass (runs ``signoff-slice-9`` and ``signoff-confirm-9``). The top's sign-off ``signoff-top-10`` fails on one scan enable pin 6 ps over the slew limit and is open on setup, 6.5 ps short at SS, a miss that the run's flat timing repeats.
 
 Views
 -----
 
-``make handoff-views`` writes the views of the block into ``build/views/`` from the final layout of each level, and then reads each of them back (section Checking the views). Run ``views-1`` wrote them from the eighth pass's layout (run ``route-key-top``), the same databases that the sign-off runs ``signoff-top-8``, ``signoff-slice-8`` and ``signoff-confirm-8`` read.
+``make handoff-views`` writes the views of the block into ``build/views/`` from the final layout of each level, and then reads each of them back (section Checking the views). Run ``views-2`` wrote them by ``make views`` from the layouts of run ``make-signoff-3``, the same databases that the sign-off runs ``signoff-top-10``, ``signoff-slice-9`` and ``signoff-confirm-9`` read. Run ``views-1`` had written them from the eighth pass's layout.
 
 =================  ================================================  ============================================================
 View               File in ``build/views/``                          Content
@@ -50,79 +52,113 @@ Hand-off constraints
 
 The project's constraints count every port budget from the register nearest the block's mean clock arrival, which the sign-off's helper procedure ``at_mean_arrival`` finds in the session. That procedure comes only with the sign-off's installation. The hand-off constraints stand alone. They give the reference register's late and early arrival as figures for each corner, measured flat on the final layout, and they need the variable ``sav_top_corner`` set to ``SS``, ``TT`` or ``FF`` before they are read. Every maximum delay takes the late arrival and every minimum the early one, at outputs as at inputs, because the timer takes the register's arrival that way. The output delay of ``alarm`` keeps its plain figure, because its only path is a bound that ignores clock latency, where the timer leaves the reference out. The hand-off files also propagate the clocks, select on-chip variation and give the partitions' SRAMs their 10% derate, as the partitions' own constraints do. They are written by ``scripts/views_sdc.py``.
 
-The reference registers and their arrivals are the same in both modes (run ``views-1``).
+The reference registers and their arrivals are the same in both modes (run ``views-2``).
 
-======  ============  ============================================================  =========  ==========
-Corner  Clock         Reference register                                            Late (ps)  Early (ps)
-======  ============  ============================================================  =========  ==========
-SS      ``clk``       ``u_slice3/key_s4[35]$_DFF_P_``                               581.91     514.13
-SS      ``ring_clk``  ``u_ring.u_sensor_registers.last_code[11]$_SDFFE_PN0P_``      305.58     271.52
-TT      ``clk``       ``u_slice2/g_class[1].u_class.mask[31]$_DFF_P_``              435.09     382.36
-TT      ``ring_clk``  ``u_ring.u_sensor_registers.last_code[11]$_SDFFE_PN0P_``      233.10     206.62
-FF      ``clk``       ``u_slice0/g_class[0].u_class.mask[25]$_DFF_P_``              349.17     307.84
-FF      ``ring_clk``  ``u_ring.u_sensor_registers.last_code[11]$_SDFFE_PN0P_``      192.87     171.03
-======  ============  ============================================================  =========  ==========
+======  ============  =============================================================================  =========  ==========
+Corner  Clock         Reference register                                                             Late (ps)  Early (ps)
+======  ============  =============================================================================  =========  ==========
+SS      ``clk``       ``u_slice2/g_class[3].u_class.g_bank[1].u_bank.g_hold[0].address[1]$_DFF_P_``  557.92     490.03
+SS      ``ring_clk``  ``u_ring.u_sensor_registers.last_code[10]$_SDFFE_PN0P_``                       325.61     288.65
+TT      ``clk``       ``u_slice0/iface_s4[4]$_DFF_P_``                                               414.87     366.43
+TT      ``ring_clk``  ``u_ring.u_sensor_registers.last_code[10]$_SDFFE_PN0P_``                       246.36     218.52
+FF      ``clk``       ``u_confirm/u_hold.g_held[1].word_hold[222]$_DFF_P_``                          334.64     293.72
+FF      ``ring_clk``  ``u_ring.u_sensor_registers.last_code[0]$_SDFFE_PN0P_``                        203.13     180.46
+======  ============  =============================================================================  =========  ==========
 
 Outline and pins
 ----------------
 
 The outline is 466.128 x 205.200 um (2.27:1), fixed at RTL freeze. The block routes up to M7, so the layers above M7 are free for the chip over it.
 
-===========  =====================================================================
-Edge         Pins
-===========  =====================================================================
-west         ``pkt_*``, south of the register file at the north end (y below 175)
-east         ``verdict_*``
-north        ``ring_*`` above the west strip (x 0 to 20), ``alarm`` at the
-             vertical channel (x 176.8 to 188.8)
-south        ``clk`` alone on M7 at x 233, ``rst_n``, ``scan_en``, ``scan_in``
-             and ``scan_out`` at the vertical channel (x 176.8 to 188.8)
-===========  =====================================================================
+Every signal pin stands on the die edge. The table gives each group of ports with its edge, its layer, the stretch of the edge that its pins take and the number of pins, as ``scripts/pin_table.tcl`` reads them from the top's final database of run ``make-signoff-3``. Positions are measured from the south-west corner, as x on the north and south edges and as y on the west and east edges. Here ``ring_*`` stands for the 132 data and handshake ports of the ring, and ``scan_*`` for ``scan_en``, ``scan_in`` and ``scan_out``.
 
-Every other pin is on M4 or M5.
+==============  =====  =====  ====================  ====
+Ports           Edge   Layer  Along the edge (um)   Pins
+==============  =====  =====  ====================  ====
+``pkt_*``       west   M4     y 32.880 to 174.888   156
+``verdict_*``   east   M4     y 100.176 to 108.264  19
+``ring_*``      north  M5     x 0.816 to 19.944     132
+``ring_rst_n``  north  M5     x 7.728 to 7.752      1
+``ring_clk``    north  M5     x 11.088 to 11.112    1
+``alarm``       north  M5     x 179.856 to 179.880  1
+``scan_*``      south  M5     x 179.856 to 191.784  33
+``rst_n``       south  M5     x 190.032 to 190.056  1
+``clk``         south  M7     x 233.024 to 233.056  1
+==============  =====  =====  ====================  ====
 
-Every input assumes a ``BUFx4_ASAP7_75t_R`` driver and every output a 10 fF load.
+The ring's ports and its clock and reset stand on the north edge over the west strip (x 0 to 20), beside the ring logic. The address ports stand south of the register file at the north end of the west strip. ``alarm`` on the north edge, and ``rst_n`` and the scan ports on the south edge, stand at the ends of the vertical channel between the slices (x 179.84 to 191.84). ``clk`` stands alone on an M7 track at the middle of the south edge, at the foot of the clock trunk. VDD and VSS are the M7 straps (section Power). The database also carries supply pin shapes at the edge ends of the M1 and M2 rails and the M6 straps, which the abstract leaves out.
 
-=================  ==========  ==================================================
-Ports              Mode        Budget outside the block
-=================  ==========  ==================================================
-``pkt_*``          func        input delay 320 ps of 800 ps
-``verdict_*``      func        output delay 360 ps of 800 ps
-``ring_*``         func        input and output delay 2.0 ns of 4.0 ns
-``alarm``          func        asynchronous, no timing
-all                shift       input and output delay 3.0 ns of 10 ns
-=================  ==========  ==================================================
+Every input assumes a ``BUFx4_ASAP7_75t_R`` driver and every output a 10 fF load. Each budget is counted from the register nearest the block's mean clock arrival (section Hand-off constraints), and every minimum delay is 0.
+
+=====================================  =====  ============  ============================================
+Ports                                  Mode   Clock         Budget outside the block
+=====================================  =====  ============  ============================================
+``pkt_*``                              func   ``clk``       input delay 320 ps of 800 ps
+``verdict_*``                          func   ``clk``       output delay 360 ps of 800 ps
+``ring_*``                             func   ``ring_clk``  input and output delay 2.0 ns of 4.0 ns
+``scan_in[14:0]``, ``scan_out[14:0]``  func   ``clk``       input and output delay 100 ps of 800 ps
+``scan_in[15]``, ``scan_out[15]``      func   ``ring_clk``  input and output delay 2.0 ns of 4.0 ns
+data and scan ports                    shift  own clock     input and output delay 3.0 ns of 10 ns
+``rst_n``, ``ring_rst_n``              both   own clock     asynchronous, at most 800 ps from the pin to
+                                                            the first synchronizer stage
+``alarm``                              both   ``ring_clk``  asynchronous, not timed
+``scan_en``                            both                 constant, 0 in func and 1 in shift
+=====================================  =====  ============  ============================================
+
+In shift mode ``pkt_*``, ``verdict_*`` and chains 0 to 14 refer to ``clk``, and ``ring_*`` and chain 15 to ``ring_clk``. The scan ports carry nothing in function mode. Chains 0 to 9 pass straight to partition pins that keep 400 ps of their own, so the top's core scan ports get 100 ps. The reset pins have no hold requirement, and their 800 ps bound covers only the wire inside the block, from the pin to the synchronizer.
+
+The constraints bound the wire from the sensor's ``over_temp`` to ``alarm`` to 1,000 ps in function mode and 4,000 ps in shift mode, but the timer drops both bounds (section Thermal sensor). Treat ``alarm`` as an asynchronous level and synchronize it in the chip.
 
 Clocks and resets
 -----------------
 
-Drive ``clk`` at 1.25 GHz and ``ring_clk`` at 250 MHz, asynchronous to each other, and both at 100 MHz in shift mode. The block is built for every flop and SRAM inside it to see ``clk`` 490 ps to 590 ps after the pin, with at most 100 ps of skew, and section Clock insertion gives the measured figures. Balance the parser's launching registers and the forwarding block's capturing registers to the block's mean arrival, 548.0 ps at SS, 408.7 ps at TT and 328.5 ps at FF (run ``views-1``). The Liberty models carry the measured insertion delay.
+Drive ``clk`` at 1.25 GHz and ``ring_clk`` at 250 MHz, asynchronous to each other, and both at 100 MHz in shift mode. The block is built for every flop and SRAM inside it to see ``clk`` 490 ps to 590 ps after the pin, with at most 100 ps of skew, and section Clock insertion gives the measured figures. Balance the parser's launching registers and the forwarding block's capturing registers to the block's mean arrival, 524.0 ps at SS, 390.6 ps at TT and 314.2 ps at FF (run ``views-2``). The Liberty models carry the measured insertion delay.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and active low. Hold each low for the minimum given in Interface, section Resets, with both clocks running at their functional periods. After a scan test, apply both resets.
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and active low. Each passes through a two-stage synchronizer in its own domain (``u_reset.u_core_sync`` and ``u_reset.u_ring_sync``), and the flops take the result as a synchronous reset, because no scan flop of the kit has an asynchronous reset. Each domain also takes the other's synchronized reset through a second synchronizer (``u_reset.u_ring_to_core`` and ``u_reset.u_core_to_ring``), so either pin resets the two-clock buffer and the response FIFO on both sides. The top drives each partition's ``rst_n`` from a register, and the partition registers it again.
+
+Hold each pin low for at least 40 ns, which is ten ``ring_clk`` periods, with both clocks running at their functional periods. Interface, section Resets, gives that minimum and Specification, section Resets, derives it. After a scan test, apply both resets in the same way. The sequence seen at the ports is the following, in rising edges of the clock named:
+
+===============================================  =============================================
+Event                                            When
+===============================================  =============================================
+core in reset, ``verdict_valid`` at 0            by the 4th ``clk`` edge after ``rst_n`` falls
+``ring_in_ready`` and ``ring_out_valid`` at 0    by the 5th ``ring_clk`` edge after either pin
+                                                 falls
+core out of reset                                at the 3rd ``clk`` edge after ``rst_n`` rises
+partitions out of reset                          two ``clk`` cycles after the core
+memories cleared, keys answered with pass        256 ``clk`` cycles after a core reset
+                                                 (``CLEAR_CYCLES``)
+ring requests served                             276 ``clk`` cycles after a core reset
+                                                 (``CLEAR_CYCLES`` + 20)
+``ring_in_ready`` at 1 again, if the buffer has  by the 8th ``ring_clk`` edge after the later
+room                                             pin rises
+===============================================  =============================================
+
+A key in the ``clk`` cycle that ends with the core's third edge gets a verdict, and a key before it is ignored. Requests that arrive during the clear wait in the buffer.
 
 Clock insertion
 ---------------
 
-The table gives the insertion delay of each clock at the clock pins of every flop and SRAM of the block, flat across the levels, from the block's pin to each sink and midway between the early and the late arrival. The sensor's clock pin is left out. The SRAMs have only a typical Liberty view, which serves every corner, so their arrivals are estimates. The table was measured in run ``views-1`` and written by ``scripts/views_clock.py``.
+The table gives the insertion delay of each clock at the clock pins of every flop and SRAM of the block, flat across the levels, from the block's pin to each sink and midway between the early and the late arrival. The sensor's clock pin is left out. The SRAMs have only a typical Liberty view, which serves every corner, so their arrivals are estimates. The table was measured in run ``views-2`` and written by ``scripts/views_clock.py``. Run ``views-2`` is ``make handoff-views`` in the clone and build folder of run ``make-signoff-3``, on that run's layout.
 
 ============  =====  ======  ======  ============  =========  ============  =========
 Clock         Mode   Corner  Sinks   Minimum (ps)  Mean (ps)  Maximum (ps)  Skew (ps)
 ============  =====  ======  ======  ============  =========  ============  =========
-``clk``       func   SS      15,768  499.9         548.0      604.0         104.1
-``clk``       func   TT      15,768  379.4         408.7      466.1         86.7
-``clk``       func   FF      15,768  308.0         328.5      387.0         79.1
-``clk``       shift  SS      15,768  499.9         548.0      604.0         104.1
-``clk``       shift  TT      15,768  379.4         408.7      466.1         86.7
-``clk``       shift  FF      15,768  308.0         328.5      387.0         79.1
-``ring_clk``  func   SS      208     190.2         290.3      326.8         136.6
-``ring_clk``  func   TT      208     131.8         225.3      259.3         127.4
-``ring_clk``  func   FF      208     101.2         189.5      221.6         120.4
-``ring_clk``  shift  SS      208     190.2         290.3      326.8         136.6
-``ring_clk``  shift  TT      208     131.8         225.3      259.3         127.4
-``ring_clk``  shift  FF      208     101.2         189.5      221.6         120.4
+``clk``       func   SS      15,768  496.1         524.0      575.8         79.7
+``clk``       func   TT      15,768  362.8         390.6      440.9         78.0
+``clk``       func   FF      15,768  287.0         314.2      363.3         76.4
+``clk``       shift  SS      15,768  496.1         524.0      575.8         79.7
+``clk``       shift  TT      15,768  362.8         390.6      440.9         78.0
+``clk``       shift  FF      15,768  287.0         314.2      363.3         76.4
+``ring_clk``  func   SS      208     202.4         308.3      334.0         131.6
+``ring_clk``  func   TT      208     139.4         238.8      264.2         124.9
+``ring_clk``  func   FF      208     106.1         200.8      225.6         119.5
+``ring_clk``  shift  SS      208     202.4         308.3      334.0         131.6
+``ring_clk``  shift  TT      208     139.4         238.8      264.2         124.9
+``ring_clk``  shift  FF      208     106.1         200.8      225.6         119.5
 ============  =====  ======  ======  ============  =========  ============  =========
 
-At SS, ``clk`` reaches the sinks at 499.9 to 604.0 ps with 104.1 ps of skew (run ``views-1``), against the build target of 490 to 590 ps and 100 ps. The 556 arrivals after 590 ps are all interface enable flops of the top. These are the figures of the flat clock check on the same layout (run ``flat-key``), within 0.1 ps. Shift mode gives the same arrivals. The earliest ``ring_clk`` sink is the two-clock buffer's write clock (190.2 ps at SS), and the 207 ring flops see 242.3 to 326.8 ps.
+At SS, ``clk`` reaches the sinks at 496.1 to 575.8 ps with 79.7 ps of skew (run ``views-2``), within the build target of 490 to 590 ps and 100 ps. These are the figures of the flat clock check on the same layout (run ``make-signoff-3``), within 0.1 ps. Shift mode gives the same arrivals. The earliest ``ring_clk`` sink is the two-clock buffer's write clock (202.4 ps at SS), and the 207 ring flops see 273.8 to 334.0 ps.
 
 Each corner's Liberty model carries the earliest and latest arrival of each clock in function mode as its minimum and maximum clock tree arcs, for the rising and the falling edge.
 
@@ -131,20 +167,20 @@ On-chip variation
 
 The block is timed with derates of 5% early and late on cell and net delays, and of 10% on the cells that have only a typical view (the SRAMs, the two-clock buffer and the sensor). The hand-off constraints carry these derates, so a session that times the netlist needs nothing more.
 
-The Liberty models are not derated. ``write_timing_model`` leaves the derates out, and no factor scales them in afterwards, because an input's setup and hold arcs fold the block's data path and clock path into one figure that a single factor cannot derate. When you time with the models, derate the block's instance as the rest of the chip (0.95 early and 1.05 late on cell delays), which covers its clock tree and clock-to-output arcs. The inputs' setup and hold arcs stay nominal. The block's own variation costs the data inputs up to the slack below (run ``views-1``, function mode), which you keep as margin on those ports or close on the netlist.
+The Liberty models are not derated. ``write_timing_model`` leaves the derates out, and no factor scales them in afterwards, because an input's setup and hold arcs fold the block's data path and clock path into one figure that a single factor cannot derate. When you time with the models, derate the block's instance as the rest of the chip (0.95 early and 1.05 late on cell delays), which covers its clock tree and clock-to-output arcs. The inputs' setup and hold arcs stay nominal. The block's own variation costs the data inputs up to the slack below (run ``views-2``, function mode), which you keep as margin on those ports or close on the netlist.
 
 ======  ===========  ==========  =========
 Corner  Inputs       Setup (ps)  Hold (ps)
 ======  ===========  ==========  =========
-SS      ``pkt_*``    46.1        42.9
-SS      ``ring_*``   56.0        34.1
-SS      ``scan_in``  43.1        43.2
-TT      ``pkt_*``    33.3        31.7
-TT      ``ring_*``   40.0        24.7
-TT      ``scan_in``  33.0        33.9
-FF      ``pkt_*``    26.2        25.5
-FF      ``ring_*``   31.0        19.8
-FF      ``scan_in``  27.4        27.7
+SS      ``pkt_*``    43.0        43.7
+SS      ``ring_*``   57.8        39.6
+SS      ``scan_in``  45.0        44.5
+TT      ``pkt_*``    31.2        31.7
+TT      ``ring_*``   40.6        28.2
+TT      ``scan_in``  34.8        34.0
+FF      ``pkt_*``    24.5        24.9
+FF      ``ring_*``   27.9        21.8
+FF      ``scan_in``  28.4        27.6
 ======  ===========  ==========  =========
 
 The resets lose 3.1 ps of setup at the most (``rst_n`` at SS), since their bounds ignore the clock's latency. Where a path runs through an SRAM, its figure rests on the SRAM's typical-only Liberty and is an estimate.
@@ -152,7 +188,45 @@ The resets lose 3.1 ps of setup at the most (``rst_n`` at SS), since their bound
 Scan
 ----
 
-The block has 16 chains. Chains 0 to 9 run through the partitions (two for each slice, then two for the confirm), chains 10 to 14 through the top's core logic, and chain 15 through its ring logic. Chains 0 to 14 shift on ``clk`` and chain 15 on ``ring_clk``. Each chain stays inside one clock domain and one level. The length of each chain is recorded in the run table after stitching.
+The block is tested through scan alone. Every flop of every level is a scan flop of the kit and lies on one of 16 chains. The SRAMs, the register file and the sensor are not on a chain, and the block has no memory test of its own.
+
+With ``scan_en`` at 1, every flop takes its scan input and every clock gate is open, since each gate's SE pin is on ``scan_en``. Drive both clocks at 100 MHz, shift one bit per rising edge of the chain's clock into ``scan_in[n]``, and sample ``scan_out[n]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``ring_clk``. ``scan_en`` is the block's only test enable. In function mode you must hold it at 0, and hold ``scan_in`` at a fixed level. The scan shift check that ``make signoff`` runs (``scripts/scan_shift.sh``) passes a pattern through all 16 chains of the final netlists with both resets held high. In run ``make-signoff-3`` it passed on every chain, with the lengths and polarities of the table below.
+
+The table gives each chain with its level, its clock and its length, as ``scripts/scan_chains.py`` traces them from ``scan_out[n]`` back to ``scan_in[n]`` through every buffer and inverter. It read the final netlists of run ``make-signoff-3``. A chain marked as inverting gives out the complement of the bit shifted in.
+
+=====  ======================  ============  =====  =========
+Chain  Level                   Clock         Flops  Inverting
+=====  ======================  ============  =====  =========
+0      ``u_slice0``, chain 0   ``clk``       1,244  no
+1      ``u_slice0``, chain 1   ``clk``       1,243  yes
+2      ``u_slice1``, chain 0   ``clk``       1,244  no
+3      ``u_slice1``, chain 1   ``clk``       1,243  yes
+4      ``u_slice2``, chain 0   ``clk``       1,244  no
+5      ``u_slice2``, chain 1   ``clk``       1,243  yes
+6      ``u_slice3``, chain 0   ``clk``       1,244  no
+7      ``u_slice3``, chain 1   ``clk``       1,243  yes
+8      ``u_confirm``, chain 0  ``clk``       953    yes
+9      ``u_confirm``, chain 1  ``clk``       952    no
+10     top, core logic         ``clk``       772    no
+11     top, core logic         ``clk``       772    no
+12     top, core logic         ``clk``       772    no
+13     top, core logic         ``clk``       771    yes
+14     top, core logic         ``clk``       771    yes
+15     top, ring logic         ``ring_clk``  207    yes
+=====  ======================  ============  =====  =========
+
+Chain *n* of the block runs from ``scan_in[n]`` to ``scan_out[n]``. A partition's chain *k* runs from its own ``scan_in[k]`` to ``scan_out[k]``, and the top joins those pins to its ports with no flop of its own between them.
+
+====================  ======  ======  ===========
+Level                 Chains  Flops   Clock gates
+====================  ======  ======  ===========
+``sav_slice``, each   2       2,487   52
+``sav_confirm``       2       1,905   11
+``sav_top``, its own  6       4,065   342
+block                 16      15,918  561
+====================  ======  ======  ===========
+
+The longest chain sets the shift: one load takes 1,244 cycles, or 12.44 us at 10 ns.
 
 Thermal sensor
 --------------
@@ -215,7 +289,52 @@ All three rows come from run ``sensor-1``. The last column gives the worst drop 
 Power
 -----
 
-VDD and VSS are the top's M7 straps, which run vertically over the whole block. Connect the chip's grid to them from above. The block's static IR drop stays within 2.5% per rail from those straps (1.0% inside each partition and 1.5% in the top), and within 1% at the sensor's supply pins. The chip's own drop to the straps adds to these figures. The SRAMs count 1.2 mW (256x64, 48 of them, twelve in each slice), 2.0 mW (256x128, eight) and 0.5 mW (64x64, one) each. The block's total power at the workload's activity is recorded in the run table.
+VDD and VSS are the top's M7 straps, which run north and south over the whole block. Each strap is 0.544 um wide, a VDD strap and a VSS strap stand 0.2 um apart, and the pairs repeat every 10.8 um, which gives 44 straps of each net from x 2.428 to 462.656 um. They are the block's only supply pins in the abstract. Connect the chip's grid to them from M8, with vias at every crossing.
+
+Under the straps every level has the same lower grid: M1 and M2 rails along the rows, M5 straps of 0.12 um running north and south, and M6 straps of 0.288 um running east and west, both at a pitch of 5.4 um. In the top this grid covers the strips and channels, and M6 to M7 vias join it to the straps. A partition has no M7. Its M6 straps are its supply pins, and the top drops M6 to M7 vias wherever one of its straps crosses a partition's M6 strap of the same net, so each partition is fed at every crossing along its own straps. The sensor's M5 pins are reached through M6 straps laid over it at the same 5.4 um pitch, and the register file's M4 pins through vias from the top's M5 straps.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check counts the block at TT (0.7 V) in function mode, with the activity of every pin of the final netlists under the bench's sustained workload (``+test=workload``) and the extracted parasitics. The top's own cells and macros take the activity of the loaded phase, from 17,039 ns to 35,756 ns. Each partition copy counts with its own sign-off run's figure, whose activity is that of one named copy (``u_slice0`` or ``u_confirm``) over the whole run of 36,382.8 ns. The split below is made by ``scripts/power_split.py`` from the three runs' power reports.
+
+==================================  ==========
+Part                                Power (mW)
+==================================  ==========
+top, own standard cells             14.38
+top, register file                  4.67
+top, sensor                         0.42
+``u_slice0`` to ``u_slice3``, each  61.40
+``u_confirm``                       48.21
+block                               313.28
+==================================  ==========
+
+==========================  =====  =========  ==========
+Class                       Count  Each (mW)  Total (mW)
+==========================  =====  =========  ==========
+standard cells, all levels                    38.77
+``fakeram_256x64``          48     4.70       225.40
+``fakeram_256x128``         8      5.50       44.02
+``fakeregfile_64x64``       1      4.67       4.67
+``thermal_sensor``          1      0.42       0.42
+==========================  =====  =========  ==========
+
+The block draws 313.28 mW (runs ``signoff-top-10``, ``signoff-slice-9`` and ``signoff-confirm-9``). Each SRAM counts the power that its typical-only fakeram Liberty gives at the workload's activity (3.50 mW for each ``fakeram_256x64``, 3.50 mW for each ``fakeram_256x128`` and 4.17 mW for the register file), and the sign-off settings add 1.2 mW, 2.0 mW and 0.5 mW to each. The sensor counts only its 0.42 mW from the settings, because its Liberty carries no power. The SRAMs' share, 274.1 mW, rests on the typical-only fakeram views and is an estimate, and so is the total. The activity comes from a simulation without cell delays, so glitches are left out.
+
+Static drop
+~~~~~~~~~~~
+
+Each level's sign-off solves the static drop of its own grid at the power above, with ideal supplies at its pins. A partition is fed at its M6 pins and the top at its M7 straps, and the top's solve draws each partition's power at its instance.
+
+===============  =====================  ==============  ==============  =====
+Level            Run                    VDD             VSS             Limit
+===============  =====================  ==============  ==============  =====
+``sav_slice``    ``signoff-slice-9``    0.56%, 3.92 mV  0.97%, 6.81 mV  1.0%
+``sav_confirm``  ``signoff-confirm-9``  0.75%, 5.22 mV  0.78%, 5.44 mV  1.0%
+``sav_top``      ``signoff-top-10``     1.04%, 7.25 mV  1.02%, 7.17 mV  1.5%
+===============  =====================  ==============  ==============  =====
+
+The top's worst drop lies at the register file's supply pins, at the north end of the west strip. A cell inside a partition sees its partition's drop on top of the top's drop at that partition's M6 pins, and the two limits add to 2.5% per net. The chip's own drop to the M7 straps adds to these figures. The drop at the sensor's supply pins is given in section Thermal sensor.
 
 Checking the views
 ------------------
@@ -244,20 +363,20 @@ constraints   OpenSTA, the netlists with their SPEF  a driven net has no parasit
 
 The tolerance of 0.5 ps allows for rounding alone. The hand-off constraints give the reference arrivals to 0.01 ps, and both sessions time the same netlist, parasitics, libraries and derates. A reference taken on the wrong side moves its ports by the register's early-late spread, 21.8 ps at the least (``ring_clk`` at FF in run ``views-1``), and a missing one leaves them unconstrained. The comparison is made port by port, because a spoiled budget need not move the block's worst slack. The loads of the sensor's ``over_temp`` stay unconstrained under both files, since the sensor's Liberty gives that pin no arc, and are let through, as in the top's stages.
 
-In run ``views-1`` all three parts passed. The hand-off constraints gave exactly the project's worst slacks, and no port moved by more than 0.01 ps. Slacks of paths through the SRAMs rest on their typical-only Liberty and are estimates.
+In run ``views-2`` all three parts passed. The hand-off constraints gave exactly the project's worst slacks, and no port moved by more than 0.01 ps. The slacks are those of the block as signed off, with its open setup and flat hold misses. Slacks of paths through the SRAMs rest on their typical-only Liberty and are estimates.
 
 =====  ======  ================  ===============
 Mode   Corner  Worst setup (ps)  Worst hold (ps)
 =====  ======  ================  ===============
-func   SS      +2.72             +16.66
-func   TT      +107.87           +9.82
-func   FF      +155.62           +1.75
-shift  SS      +130.77           +16.66
-shift  TT      +301.27           +9.82
-shift  FF      +398.80           +1.75
+func   SS      -6.49             +16.66
+func   TT      +92.28            +4.87
+func   FF      +126.41           -6.54
+shift  SS      +166.98           +16.66
+shift  TT      +332.51           +4.87
+shift  FF      +423.61           -6.54
 =====  ======  ================  ===============
 
-``make views-bad`` runs the check on the unchanged views at SS in function mode and then on three spoiled inputs, kept in ``tests/cases/views_bad``, each of which must fail. In run ``views-1`` each did:
+``make views-bad`` runs the check on the unchanged views at SS in function mode and then on three spoiled inputs, kept in ``tests/cases/views_bad``, each of which must fail. Each did in runs ``views-1`` and ``views-2``, with these figures in ``views-1``:
 
 ===================  ========================================  =================================================
 Case                 Spoiled input                             Failure
@@ -271,4 +390,4 @@ Case                 Spoiled input                             Failure
 
 The second case also shows what the late reference is worth to the outputs. A timer that took the early arrival for an output's maximum would find ``verdict_code[1]`` 1.02 ps short at SS. With figures in place of a reference, all timers read the same budget.
 
-Run ``views-1`` ran ``scripts/views_build.sh`` and then ``make views-check`` and ``make views-bad`` on the eighth pass's layout, at 2 threads on a shared machine. The build took 333 s, the check 236 s and the bad cases 125 s. ``make handoff-views`` itself was not run, because its prerequisites would have written the top's abstract and models again in the build, where they predate that layout. The build script read an abstract and models that the flow's abstract and model scripts wrote for the same layout instead. The check compares the GDS with the partitions' own GDS and counts its black boxes, but leaves layout checks to the sign-off. It compares the models' clock tree arcs with the flat arrivals, but not their other arcs with flat timing.
+Run ``views-2`` ran ``make views`` in the clean clone of ``make-signoff-3`` after its sign-off, in 796 s for the top's abstract and models, the build, the check and the bad cases. Run ``views-1`` ran ``scripts/views_build.sh`` and then ``make views-check`` and ``make views-bad`` on the eighth pass's layout, at 2 threads on a shared machine. The build took 333 s, the check 236 s and the bad cases 125 s. ``make handoff-views`` itself was not run, because its prerequisites would have written the top's abstract and models again in the build, where they predate that layout. The build script read an abstract and models that the flow's abstract and model scripts wrote for the same layout instead. The check compares the GDS with the partitions' own GDS and counts its black boxes, but leaves layout checks to the sign-off. It compares the models' clock tree arcs with the flat arrivals, but not their other arcs with flat timing.
