@@ -13,7 +13,7 @@ The routed top of run `make-signoff-3`: the partitions, the register file and th
 **The block is not signed off.** The figures come from run `make-signoff-3` (record `runs/ninth_pass.rst`), made in a clean clone with `build` linked to an empty folder. Make first built the partitions from it at commit `6e664cf` (1 h 48 min), and `make -j3 signoff SIGNOFF_ARGS=--record` then ran at commit `2b0b055`, where the partitions' flow was unchanged, so it found them current and built the top, the three sign-offs and every own check (1 h 37 min), and ended with exit status 2. The partitions came out byte for byte as in the build cache.
 
 - The slice and the confirm give `SIGNOFF PASS` (`signoff-slice-9`, `signoff-confirm-9`).
-- The top gives `SIGNOFF FAIL` (`signoff-top-10`) on one pin's slew, 325.8 ps against 320 ps, at a verdict tag register's scan enable. Setup misses by 6.5 ps on 10 endpoints, the core reset's path to the interface enables' clock gates, and is open on its pending row. Routing, DRC, LVS, the clock check (port-register skew 34.9 ps), hold (+1.4 ps at FF), IR (1.04%), the bench, mutants, coverage and equivalence pass. Both misses now have pending rows.
+- The top gives `SIGNOFF FAIL` (`signoff-top-10`) on one pin's slew, 325.8 ps against 320 ps, at a verdict tag register's scan enable. Setup misses by 6.5 ps on 10 endpoints, the core reset's path to the interface enables' clock gates, and is open on its pending row. Routing, DRC, LVS, the clock check (port-register skew 34.9 ps), hold (+1.4 ps at FF), IR (1.04%), the bench, mutants, coverage and equivalence pass. Both misses now have pending rows, and with them the same layout gives both items `OPEN` (run `rows-top-10`).
 - The clock window passes: every flop and SRAM sees `clk` at 496.0 to 575.8 ps at SS, with 79.8 ps of skew.
 - Flat timing fails on the same setup path and on hold at FF, -6.5 ps on three crossings from the slices' hit outputs to the class pick.
 - The final floorplan check fails on the confirm's utilization, 49.6% against its band of 51% to 53%.
