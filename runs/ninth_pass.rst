@@ -128,3 +128,14 @@ arrivals outside the window    556                          117                 
 =============================  ===========================  ================================  =======================
 
 What was not done: the top's setup and slew misses and the flat hold misses were not repaired by an ECO on the routed database, and no second iteration of the tree's allowances was run. The views (``views-2``) were built from this run's layout afterwards, as recorded in the run table.
+
+A second routed repair on the closing layout (run ``eco-trial-top``, not in the flow)
+-------------------------------------------------------------------------------------
+
+A scratch copy of the routed repair was run on the top's repaired database of ``make-signoff-3``, with its own extraction, setup repair on (20 ps margin), a slew margin of 20 ps in place of 10 ps, and 18 ps of hold uncertainty on the class pick's hit inputs. It changed 92 cells, including 33 buffers for 15 nets over the fanout limit of 32 and 3 hold buffers, unrouted 21,484 nets and routed them in 17 minutes at twelve threads with no violation left and no stop on a pin.
+
+- Setup: +13 ps at SS on the flow's own extraction, and +5.9 ps flat (-6.5 ps before).
+- The slew pin stayed at 325.8 ps. Its driver, a ``BUFx24`` that an earlier slew repair placed in the confirm's channel, drives the east strip's scan enables over a wire that runs round the confirm, and repair added no repeater on that wire.
+- Flat hold at FF stayed short, -7.3 ps at ``u_pick.hits[3]``. The top's own timing, which reads the slice's timing model, saw more than the 18 ps of margin there, so hold repair put no buffer on it: the model and flat timing differ by more than 25 ps on that crossing, which was not explained.
+
+The layout was not signed off, and the change is not in the flow.

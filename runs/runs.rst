@@ -145,6 +145,7 @@ Each row is one run of a level to the stage named. Timing is at the slow corner 
    "signoff-confirm-9", "sav_confirm", "sign-off, in make-signoff-3", "+3.1", "0", "+5.4", "0", "0", "2,125", "ninth_pass.rst"
    "signoff-top-10", "sav_top", "sign-off, in make-signoff-3; one slew pin, setup open", "-6.5", "-26", "+1.4", "0", "0", "3,714", "ninth_pass.rst"
    "rows-top-10", "sav_top", "electrical and slack on signoff-top-10's layout with the new pending rows: both OPEN", "-6.5", "", "", "", "", "", "ninth_pass.rst"
+   "eco-trial-top", "sav_top", "trial: a second routed repair with setup repair on the closing layout, in a scratch folder; slew pin and flat hold left", "+13", "", "+5", "0", "0", "3,723", "ninth_pass.rst"
    "function-6", "sav_top", "bench and mutants with the new directed tests: 28 of 30, 20 of 20", "", "", "", "", "", "", "mutants.rst"
    "function-slice-3", "sav_slice", "mutants of the slice's draw: 29 of 30, 19 of 20", "", "", "", "", "", "", "mutants.rst"
    "function-confirm-1", "sav_confirm", "mutants of the confirm's draw: 28 of 30, 20 of 20", "", "", "", "", "", "", "mutants.rst"
