@@ -51,7 +51,7 @@ Figures that rest on the typical-only fakeram Liberty are estimates. The run tab
 
 Open items, each with its row in `signoff/pending` and its cause in `runs/ninth_pass.rst`:
 
-- Top setup, -6.5 ps at SS on 10 endpoints. The core reset synchronizer reaches the interface enables' clock gates through a chain of five placement buffers with 24 to 30 loads each. The top's routed repair does not repair setup.
+- Top setup, -6.5 ps at SS on 10 endpoints. The core reset synchronizer reaches the interface enables' clock gates through a chain of five placement buffers with 24 to 30 loads each. The top's routed repair does not repair setup. A second routed repair with setup repair on met setup (+5.9 ps flat) in a trial that is not yet in the flow (`eco-trial-top`).
 - Top slew, one pin 5.8 ps over its limit, the scan enable of `u_output.verdict_tag[9]` in the east strip.
 - Flat hold, -6.5 ps at FF on three crossings from `u_slice0`'s hit outputs to the class pick, which the top's own sign-off passes.
 - The confirm's routed utilization, 49.6% against 53%. Its outline is 1.3 um wider than its SRAMs and channels need, and its sizing counted halo outside the core (Specification, section Floorplan).
