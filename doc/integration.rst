@@ -183,6 +183,8 @@ FF      ``ring_*``   27.9        21.8
 FF      ``scan_in``  28.4        27.6
 ======  ===========  ==========  =========
 
+The models give each output one clock-to-output arc an edge, and ``write_timing_model`` draws it from the latest arrival, with the clock ideal at the pin. For hold at the chip's registers behind the block's outputs the earliest arrival counts, which comes earlier by the spread between the late and early clock paths inside the block, and the chip's clock buffer at the block's ``clk`` pin sees that pin as one lumped load. On a slice's output at FF these two hid 18 ps of hold at the top (run ``hold-view-probe``; record Tenth pass: the top's second routed repair, section Why the top passes hold where flat timing fails): 11.7 ps in the arc and 6.5 ps at the clock pin. They were not measured on ``sav_top``'s own outputs. Keep hold margin of that size at the registers that the block's outputs reach, or time hold there on the netlist and its SPEF, as the block itself does (its flat timing check).
+
 The resets lose 3.1 ps of setup at the most (``rst_n`` at SS), since their bounds ignore the clock's latency. Where a path runs through an SRAM, its figure rests on the SRAM's typical-only Liberty and is an estimate.
 
 Scan

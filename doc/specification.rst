@@ -290,7 +290,9 @@ The partitions route signals and clocks on M1 to M6 and the top on M1 to M7. Ove
 
 The router's overflow passes reroute the top's wires, the clock's among them, round the partitions and the sensor's crossing. With five passes in place of 50 the clock kept its tree's arrivals, but thousands of regions were left over the partitions (run ``grt-it5-top``). Repair after the global route reroutes each net that it changes, so it sets the router to one overflow pass while it works and five for the reroute after legalization. With 50, every such reroute swept the whole grid 50 times where overflow was left, and repair stalled. With one it took about three minutes for 218 buffers, but a route whose detours call for many more buffers still takes long, since every reroute still sweeps the grid once.
 
-After detailed routing each level is extracted and repaired on its routed wires. Cell flavours are swapped for setup first, since a swap keeps every wire. Slew, load and hold, and in the partitions setup with 20 ps in hand, are then repaired with buffers and new sizes. Only the new and resized cells are legalized, with every other cell held in place, and the nets of the changed cells and of every cell within 2 um of one are routed again. With fewer nets unrouted the detailed router stopped at a pin without an access point. A level with nothing left to repair passes through unchanged. The top's setup is not repaired there, since its misses stand on the floorplan.
+After detailed routing each level is extracted and repaired on its routed wires. Cell flavours are swapped for setup first, since a swap keeps every wire. Slew, load and hold, and in the partitions setup with 20 ps in hand, are then repaired with buffers and new sizes. Only the new and resized cells are legalized, with every other cell held in place, and the nets of the changed cells and of every cell within 2 um of one are routed again. With fewer nets unrouted the detailed router stopped at a pin without an access point. A level with nothing left to repair passes through unchanged. The top's setup is not repaired there, since its misses stood on the floorplan.
+
+The top then has a second routed repair (``flow/eco_top.tcl``) on the first one's extraction. It takes hold 20 ps early at every top register that a partition's output reaches (section Partition port budgets), repairs slew with 20% in hand, hold with 5 ps and setup with 20 ps, and gives the loads that a net reaches only round a partition a buffer of their own halfway round, where one of them comes within 90% of its slew limit. A scan enable driven from the confirm's west channel to the east strip ran round the confirm and had 325.8 ps of slew against 320 ps (run ``signoff-top-10``), and ten clock gating checks of the interface enables missed setup by up to 6.5 ps behind the core reset's placement buffers. The nets of the changed cells and of every cell within 10 um of one are routed again.
 
 The rows between each slice and the die's south or north edge, about 1.3 um tall, are fed only at their ends. They stay empty under and over each slice, and lose their taps there. The vertical channel's part of them stays open. Of these rows only the lowest runs the die's whole width, and it gets a tap in the middle of the vertical channel, since the taps that served its cells there stood under the slices.
 
@@ -364,7 +366,7 @@ Partition         Ports                                    Top register
 
 The partitions' constraints give every input and output port a delay of 400 ps outside (half the period) for setup and 0 ps for hold, taken against the mean clock arrival. The inside of a partition therefore has 376 ps after the 24 ps of uncertainty. That covers a port buffer, a short wire to the port register beside the pin and its setup, or the register's clock-to-output and the wire to the pin. The shift-mode constraints keep the same 400 ps against the 10 ns period.
 
-The top is timed against the partitions' timing models, which carry each port's own inside delay, so the top's side of a crossing is checked against the real figure and not against 400 ps. The outside is the larger risk, because it grows with the floorplan. The longest top wire runs about 175 um from the class pick near the crossing to the confirm's west edge, buffered along the horizontal channel. Neither side should spend its whole share, because flat timing adds the real skew between the two registers (up to 100 ps). Hold across each crossing is closed in flat timing with extracted parasitics, where that skew is known. The block's own ports have the budgets given in Integration notes.
+The top is timed against the partitions' timing models, which carry each port's own inside delay, so the top's side of a crossing is checked against the real figure and not against 400 ps. The outside is the larger risk, because it grows with the floorplan. The longest top wire runs about 175 um from the class pick near the crossing to the confirm's west edge, buffered along the horizontal channel. Neither side should spend its whole share, because flat timing adds the real skew between the two registers (up to 100 ps). Hold across each crossing is closed in flat timing with extracted parasitics, where that skew is known. A partition's timing model gives each output one clock-to-output arc, drawn from the latest arrival inside the partition, and its clock pin as a lumped load, so the top reads hold behind a partition's outputs later than flat timing does: 18 ps on ``u_slice0/hit[3]`` at FF (run ``hold-view-probe``). The top's second routed repair therefore takes hold 20 ps early at those registers. The block's own ports have the budgets given in Integration notes.
 
 Flat timing reads the placed netlists and parasitics of every level into one design. The table gives the worst slack of each top path at the top's placement and of each crossing in flat timing, whose figures cover every path of the crossing, resets included.
 

@@ -3,7 +3,12 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
 # The routed repair stage has made the flavour swaps
-read_db $level_dir/5_eco.odb
+# The top starts from its second routed repair, which FINISH_INPUT names.
+set finish_input 5_eco.odb
+if {[info exists ::env(FINISH_INPUT)]} {
+  set finish_input $::env(FINISH_INPUT)
+}
+read_db $level_dir/$finish_input
 
 report_cells final
 report_flavours final
