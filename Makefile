@@ -29,7 +29,7 @@ SYNTH_VT ?= LVT RVT
 ABC_DELAY_PS ?= 600
 
 .PHONY: all ci counts libs clean checks signoff signoff-sav_slice signoff-sav_confirm signoff-sav_top final-scan-shift final-fourstate fourstate fourstate-bad floorplan-check floorplan-bad pictures scan-shift scan-bad $(LEVELS) sav_top-flat \
-  $(addprefix sav_top-,scan cts grt route eco ecoroute ecotop fill final) \
+  $(addprefix sav_top-,scan cts grt route eco ecoroute ecotop ecoswap fill final) \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) \
   $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(LATE_STAGES))) \
   $(foreach level,$(LEVELS),$(level)-abstract $(level)-models $(addprefix $(level)-model-,$(MODEL_CORNERS))) views
@@ -230,9 +230,15 @@ sav_top-ecotop: sav_top-ecoroute
 	@$(STAGE) sav_top ecotop ecoroute 5_eco_top.odb $(sav_top_LATE) flow/eco_top.tcl flow/route_again.sh -- \
 	  $(sav_top_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=$(TOP_ROUTE_PASSES) flow/route_again.sh $(OPENROAD) flow/eco_top.tcl
 
-sav_top-fill: sav_top-ecotop
-	@$(STAGE) sav_top fill ecotop 6_final.odb $(sav_top_LATE) flow/finish.tcl -- \
-	  $(sav_top_ENV) FINISH_INPUT=5_eco_top.odb $(OPENROAD) flow/finish.tcl
+# Drivers of pins still over their slew limit then take a faster flavour of
+# the same footprint, which keeps every wire.
+sav_top-ecoswap: sav_top-ecotop
+	@$(STAGE) sav_top ecoswap ecotop 5_eco_swap.odb $(sav_top_LATE) flow/eco_swap_top.tcl -- \
+	  $(sav_top_ENV) $(OPENROAD) flow/eco_swap_top.tcl
+
+sav_top-fill: sav_top-ecoswap
+	@$(STAGE) sav_top fill ecoswap 6_final.odb $(sav_top_LATE) flow/finish.tcl -- \
+	  $(sav_top_ENV) FINISH_INPUT=5_eco_swap.odb $(OPENROAD) flow/finish.tcl
 
 sav_top-final: sav_top-fill $(addsuffix -final,$(PARTITIONS))
 	@$(STAGE) sav_top gds fill 6_final.gds flow/gds.sh $(foreach level,$(PARTITIONS),build/$(level)/6_final.gds) -- \
