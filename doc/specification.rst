@@ -388,6 +388,6 @@ all paths                         +15         +15
 Status
 ------
 
-Every level was built from an empty build folder and signed off by ``make signoff`` (run ``make-signoff-3``). The slice and the confirm sign off with every check passing (runs ``signoff-slice-9`` and ``signoff-confirm-9``): the slice meets setup by 14.9 ps and the confirm by 3.1 ps at SS after extraction. The top's sign-off fails (run ``signoff-top-10``) on one scan enable pin at 325.8 ps of slew against 320 ps, and setup misses by 6.5 ps on 10 clock gating checks at the interface enables, reached from the core reset synchronizer; routing, DRC, LVS, hold, the clock check and static IR pass. Every flop and SRAM of the block sees the clock at 496.0 to 575.8 ps at SS, with 79.8 ps of skew. Flat timing fails on the same setup path and on hold at FF, -6.5 ps on three crossings from the slices' hit outputs to the class pick. The confirm's routed utilization is 49.6% against its 53% target (section Floorplan). The run records and the README give the figures.
+Release 1.0 is the layout of run ``make-signoff-4``, in which every level was built from an empty build folder and signed off by ``make signoff``. Every level gives ``SIGNOFF PASS`` (runs ``signoff-slice-10``, ``signoff-confirm-10`` and ``signoff-top-11``): setup is met by 14.9 ps in the slice, 3.1 ps in the confirm and 4.9 ps at the top at SS after extraction, and hold by 1.8, 5.4 and 3.3 ps at FF. Flat timing passes in both modes at SS and FF, with hold +8.5 ps at FF from the slices to the class pick. Every flop and SRAM of the block sees the clock at 492.0 to 575.1 ps at SS, with 83.1 ps of skew. The confirm's routed utilization is 49.6% against its 53% target (section Floorplan), the one own check that fails. The run records and the README give the figures.
 
 The testbench catches 28 of 30 drawn mutants of the top's draw against a bar of 85%, and 20 of 20 in control logic (run ``function-6``). Four survivors of the three levels' draws are proved equivalent to the original units by Yosys, two of them under the engine's relocation order, and two are open (run ``mutant-equiv-1``).

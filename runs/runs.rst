@@ -161,5 +161,11 @@ Each row is one run of a level to the stage named. Timing is at the slow corner 
    "ecotop-top-3", "sav_top", "second routed repair with slew repaired first", "+9", "0", "+4", "", "0", "3,726", "tenth_pass.rst"
    "signoff-eco3", "sav_top", "sign-off items slack, electrical and routing on ecotop-top-3", "+9.4", "0", "+3.6", "", "", "", "tenth_pass.rst"
    "flat-eco3", "all", "flat timing and clock window on ecotop-top-3", "+5.9", "0", "+1.8", "", "", "", "tenth_pass.rst"
+   "signoff-swapchk", "sav_top", "sign-off items routing and electrical on ecotop-top-3 through the slew swap stage", "", "", "", "", "", "", "tenth_pass.rst"
+   "make-signoff-4", "all", "release 1.0: make signoff from an empty build folder; partitions at dc5513d, a first start at bf6a8eb stopped on one slew pin, then 9461a2d", "", "", "", "", "", "", "tenth_pass.rst"
+   "signoff-slice-10", "sav_slice", "sign-off, in make-signoff-4", "+14.9", "0", "+1.8", "0", "0", "2,863", "tenth_pass.rst"
+   "signoff-confirm-10", "sav_confirm", "sign-off, in make-signoff-4", "+3.1", "0", "+5.4", "0", "0", "2,125", "tenth_pass.rst"
+   "signoff-top-11", "sav_top", "sign-off, in make-signoff-4: SIGNOFF PASS", "+4.9", "0", "+3.3", "0", "0", "3,729", "tenth_pass.rst"
+   "views-3", "sav_top", "hand-off views built and read back on make-signoff-4's layout", "", "", "", "", "", "", "tenth_pass.rst"
 
 Runs ``function-3`` (bench and mutants, 26 of 30 and 19 of 20 caught) and ``coverage-1`` (98.5% of lines, 99.2% of branches) were made on the engine with its gated class configuration. Runs ``place-c3-*`` were made at three classes per slice, the others at four. ``place-c4-wide`` is the first top placement, with the slice 90.72 um high. Runs ``*-c4b-*`` have the balanced partition trees, ``*-c4w-*`` the slice widened to 159.840 um, and ``*-c4c-*`` the confirm with slew repaired at global route with 20% to spare. ``route-c4e-top`` has the interface enables placed in the west strip and the clock root moved off the slice; its overflow is the count of regions after repair, which ``route-c4w-top`` could not count. Runs ``grt-*-top`` belong to the top's second pass (``top_second_pass.rst``): each was stopped at or after global route, and none reached detailed routing, so the top's routed figures are still those of ``route-c4e-top``. Runs ``signoff-slice-4`` and ``signoff-confirm-4`` signed the unchanged partitions off again on GDS written without dates. Runs ``function-slice-*``, ``function-4`` and ``coverage-2`` measured the slice's own mutant draw before and after the counter checks (23 and 29 of 30), the top's draw (27 of 30) and coverage (98.5% of lines, 99.2% of branches). Runs of the third pass (``third_pass.rst``): ``route-leaves-confirm`` is the confirm's layout with its clock leaves near their flops and its routed repair (``ecoroute-confirm-2`` in the record), and the ``*-trial`` and ``*-probe`` runs of the top were made on the tree of ``route-port-top`` and stopped where their rows say.

@@ -44,16 +44,16 @@ sav_top,bench_lookups_per_cycle,1
 sav_top,bench_table_fill_pct,47.3
 sav_top,bench_update_interval_cycles,44.1
 sav_top,bench_verdict_latency_cycles,15
-sav_top,cell_area_um2,3714.05
+sav_top,cell_area_um2,3728.94
 sav_top,core_area_um2,95397.8
 sav_top,die_area_um2,95649.5
 sav_top,excepted_endpoints,320
 sav_top,exceptions,30
-sav_top,hold_slack_ns,0.001413
+sav_top,hold_slack_ns,0.003251
 sav_top,max_delays_ns,5.8
 sav_top,period_ns,0.8
-sav_top,power_mw,313.283
-sav_top,setup_slack_ns,-0.006491
+sav_top,power_mw,313.289
+sav_top,setup_slack_ns,0.004931
 sav_top,synth_cells,21188
 sav_top,timed_endpoints,18034
-sav_top,wire_length_um,220052
+sav_top,wire_length_um,219727

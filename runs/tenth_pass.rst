@@ -66,3 +66,42 @@ Third run (``ecotop-top-3``)
 - Sign-off of the slack, electrical and routing items (``signoff-eco3``, its own output folder): all pass, setup +9.4 ps at SS and hold +3.6 ps at FF; each failed only on its pending row, which had nothing left under it. The rows ``sav_top:slack:*`` and ``sav_top:electrical:*`` are removed.
 - Flat timing passes in both modes at SS and FF: setup +5.9 ps at SS, hold +1.8 ps at FF (inside ``u_slice2``, as in ``make-signoff-3``), +8.4 ps from the slices to the class pick and +22.4 ps from the confirm to the top. Its pending row is removed.
 - The clock window passes on the same layout: 496.3 to 574.4 ps at SS over 15,768 flops and SRAMs, skew 78.1 ps (``clock_window.sh`` on the stage's netlist and extraction, run ``flat-eco3``).
+
+The release run (``make-signoff-4``)
+------------------------------------
+
+A clean clone was made with ``build`` linked to an empty folder. Make built the partitions there first, ``make -j2`` of their final layouts, abstracts and timing models at commit ``dc5513d``, in 6,374 s; their GDS, netlists, abstracts and timing models came out byte for byte as in the build cache.
+
+First start, at commit ``bf6a8eb`` (``make -j3 signoff SIGNOFF_ARGS=--record``). The partitions' fill stage ran again, since its script now takes the top's input name, and gave the same layouts. The top was built from synthesis, and its detailed route came out differently from ``make-signoff-3`` on the same inputs: the first routed repair read -24 ps of setup before repair where ``make-signoff-3`` read -22 ps, and changed 27 cells where that run changed 29. The second routed repair then changed 128 cells and routed 24,003 nets again with no violation (19 minutes), ending at setup +5 ps and hold +3 ps at FF with the allowance on its own extraction, and one pin over its slew limit. The top's sign-off failed on that pin, ``place3455/A`` at 323.1 ps against 320 ps, on the same net as in ``ecotop-top-2``, and the run was stopped there.
+
+The slew repair of the second routed repair had seen nothing on that net, which came out longer only in the stage's own reroute. A new stage (``flow/eco_swap_top.tcl``, commit ``9461a2d``) times the repaired layout on its extraction and gives the driver of each pin still over its limit a faster flavour of the same footprint, which keeps every wire. On the stopped run's layout it swapped ``_33936_`` from ``INVx3_ASAP7_75t_R`` to ``INVx3_ASAP7_75t_L`` and took the pin to 301.4 ps. On the cache's layout (``ecotop-top-3``) it found nothing to swap, and the routing and electrical items passed on its output (``signoff-swapchk``).
+
+Second start, at commit ``9461a2d``, the same command in the same clone and folder. Make reran the top from the new stage on (one swap, as above), the three sign-offs and every own check, in 3,445 s, and ended with exit status 2 on the final floorplan check alone.
+
+========================  ====================  ======================  ======================
+Item                      ``signoff-slice-10``  ``signoff-confirm-10``  ``signoff-top-11``
+========================  ====================  ======================  ======================
+verdict                   PASS                  PASS                    PASS
+setup at SS               +14.9 ps              +3.1 ps                 +4.9 ps
+hold at FF                +1.8 ps               +5.4 ps                 +3.3 ps
+clock-pin slew at TT      27.1 ps               30.2 ps                 32.8 ps
+port-register skew at SS  20.8 ps               24.4 ps                 38.9 ps
+IR                        0.97%                 0.78%                   1.04%
+mutants                   29 of 30, 19 of 20    28 of 30, 20 of 20      28 of 30, 20 of 20
+========================  ====================  ======================  ======================
+
+===================  ==========================================================================
+Own check            Result
+===================  ==========================================================================
+flat timing          passes: setup +4.9 ps at SS, hold +1.8 ps at FF inside ``u_slice2``; slices to top +8.5 ps, confirm to top +23.0 ps at FF
+clock window         passes: 492.0 to 575.1 ps at SS, skew 83.1 ps (76.6 at TT, 75.1 at FF)
+final floorplan      fails on the confirm's utilization, 49.6% against its band of 51% to 53%
+scan shift           passes, all 16 chains of the final netlists
+four-state           passes
+SLVT share           passes: slice 0.46%, confirm 6.91%, top 1.49%, block 1.50%
+sensor IR            passes with the workload's activity: 0.160% at VDD, 0.112% at VSS (an estimate)
+sensor timing        passes at every sensor pin, both modes, SS and FF
+sensor keep-out      passes: nearest cell 3.010 um from the sensor
+===================  ==========================================================================
+
+Every bad case failed its check as it should. The port-register skew rose from 34.9 ps to 38.9 ps and the clock window's earliest arrival from 496.0 ps to 492.0 ps (a write-side synchronizer flop of the ring buffer), since the second routed repair routes again the clock nets of every cell within 10 um of a change. Both stay within their limits, with 1.1 ps and 2.0 ps to spare. The views were then built and read back in the same clone (``views-3``).
