@@ -3,12 +3,12 @@ Integration notes
 
 The validator is handed to chip integration as one hard block, ``sav_top``, with its four slices and its confirm partition already placed inside it. You place it in each of the 32 pipelines between the parser on its west side and the forwarding block on its east side.
 
-Each figure names the run that made it. Run ``make-signoff-3`` is ``make -j3 signoff SIGNOFF_ARGS=--record`` in a clone at commit ``2b0b055``, on a build folder that was empty before earlier starts built the partitions and the top's first stages in it, which make took as current by content. It built the top's layout and signed off every level. The partitions pass (runs ``signoff-slice-9`` and ``signoff-confirm-9``). The top's sign-off ``signoff-top-10`` fails on one scan enable pin 6 ps over the slew limit and is open on setup, 6.5 ps short at SS, a miss that the run's flat timing repeats.
+Each figure names the run that made it. Release 1.0 is commit ``9461a2d`` and the layout of run ``make-signoff-4``: ``make -j3 signoff SIGNOFF_ARGS=--record`` in a clean clone whose build folder was empty before make built the partitions in it at commit ``dc5513d``, which make then took as current by content. A first start at ``bf6a8eb`` was stopped on one slew pin of the top, and the run at ``9461a2d`` built the top from its slew swap stage on and signed off every level: the slice, the confirm and the top all pass (runs ``signoff-slice-10``, ``signoff-confirm-10`` and ``signoff-top-11``). Figures of earlier runs (``make-signoff-3``, ``views-1``, ``sensor-1``) stand where the release layout was not measured again, and each says so.
 
 Views
 -----
 
-``make handoff-views`` writes the views of the block into ``build/views/`` from the final layout of each level, and then reads each of them back (section Checking the views). Run ``views-2`` wrote them by ``make views`` from the layouts of run ``make-signoff-3``, the same databases that the sign-off runs ``signoff-top-10``, ``signoff-slice-9`` and ``signoff-confirm-9`` read. Run ``views-1`` had written them from the eighth pass's layout.
+``make handoff-views`` writes the views of the block into ``build/views/`` from the final layout of each level, and then reads each of them back (section Checking the views). Run ``views-3`` wrote them by ``make views`` from the layouts of run ``make-signoff-4``, the same databases that the sign-off runs ``signoff-top-11``, ``signoff-slice-10`` and ``signoff-confirm-10`` read. Runs ``views-1`` and ``views-2`` had written them from the eighth pass's layout and from that of ``make-signoff-3``. The make variable ``VIEWS_RUN`` names the run in the views' headers. The first build of run ``views-3`` left it at its default, then ``views-1``, so its files named that run; ``make views VIEWS_RUN=views-3`` built them again in the same clone with their right name, and the default now names the commit.
 
 =================  ================================================  ============================================================
 View               File in ``build/views/``                          Content
@@ -52,7 +52,7 @@ Hand-off constraints
 
 The project's constraints count every port budget from the register nearest the block's mean clock arrival, which the sign-off's helper procedure ``at_mean_arrival`` finds in the session. That procedure comes only with the sign-off's installation. The hand-off constraints stand alone. They give the reference register's late and early arrival as figures for each corner, measured flat on the final layout, and they need the variable ``sav_top_corner`` set to ``SS``, ``TT`` or ``FF`` before they are read. Every maximum delay takes the late arrival and every minimum the early one, at outputs as at inputs, because the timer takes the register's arrival that way. The output delay of ``alarm`` keeps its plain figure, because its only path is a bound that ignores clock latency, where the timer leaves the reference out. The hand-off files also propagate the clocks, select on-chip variation and give the partitions' SRAMs their 10% derate, as the partitions' own constraints do. They are written by ``scripts/views_sdc.py``.
 
-The reference registers and their arrivals are the same in both modes (run ``views-2``).
+The reference registers and their arrivals are the same in both modes (run ``views-3``).
 
 ======  ============  =============================================================================  =========  ==========
 Corner  Clock         Reference register                                                             Late (ps)  Early (ps)
@@ -70,7 +70,7 @@ Outline and pins
 
 The outline is 466.128 x 205.200 um (2.27:1), fixed at RTL freeze. The block routes up to M7, so the layers above M7 are free for the chip over it.
 
-Every signal pin stands on the die edge. The table gives each group of ports with its edge, its layer, the stretch of the edge that its pins take and the number of pins, as ``scripts/pin_table.tcl`` reads them from the top's final database of run ``make-signoff-3``. Positions are measured from the south-west corner, as x on the north and south edges and as y on the west and east edges. Here ``ring_*`` stands for the 132 data and handshake ports of the ring, and ``scan_*`` for ``scan_en``, ``scan_in`` and ``scan_out``.
+Every signal pin stands on the die edge. The table gives each group of ports with its edge, its layer, the stretch of the edge that its pins take and the number of pins, as ``scripts/pin_table.tcl`` reads them from the top's final database of runs ``make-signoff-3`` and ``make-signoff-4``, which gave the same table. Positions are measured from the south-west corner, as x on the north and south edges and as y on the west and east edges. Here ``ring_*`` stands for the 132 data and handshake ports of the ring, and ``scan_*`` for ``scan_en``, ``scan_in`` and ``scan_out``.
 
 ==============  =====  =====  ====================  ====
 Ports           Edge   Layer  Along the edge (um)   Pins
@@ -112,7 +112,7 @@ The constraints bound the wire from the sensor's ``over_temp`` to ``alarm`` to 1
 Clocks and resets
 -----------------
 
-Drive ``clk`` at 1.25 GHz and ``ring_clk`` at 250 MHz, asynchronous to each other, and both at 100 MHz in shift mode. The block is built for every flop and SRAM inside it to see ``clk`` 490 ps to 590 ps after the pin, with at most 100 ps of skew, and section Clock insertion gives the measured figures. Balance the parser's launching registers and the forwarding block's capturing registers to the block's mean arrival, 524.0 ps at SS, 390.6 ps at TT and 314.2 ps at FF (run ``views-2``). The Liberty models carry the measured insertion delay.
+Drive ``clk`` at 1.25 GHz and ``ring_clk`` at 250 MHz, asynchronous to each other, and both at 100 MHz in shift mode. The block is built for every flop and SRAM inside it to see ``clk`` 490 ps to 590 ps after the pin, with at most 100 ps of skew, and section Clock insertion gives the measured figures. Balance the parser's launching registers and the forwarding block's capturing registers to the block's mean arrival, 522.6 ps at SS, 389.4 ps at TT and 313.0 ps at FF (run ``views-3``). The Liberty models carry the measured insertion delay.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and active low. Each passes through a two-stage synchronizer in its own domain (``u_reset.u_core_sync`` and ``u_reset.u_ring_sync``), and the flops take the result as a synchronous reset, because no scan flop of the kit has an asynchronous reset. Each domain also takes the other's synchronized reset through a second synchronizer (``u_reset.u_ring_to_core`` and ``u_reset.u_core_to_ring``), so either pin resets the two-clock buffer and the response FIFO on both sides. The top drives each partition's ``rst_n`` from a register, and the partition registers it again.
 
@@ -139,26 +139,26 @@ A key in the ``clk`` cycle that ends with the core's third edge gets a verdict, 
 Clock insertion
 ---------------
 
-The table gives the insertion delay of each clock at the clock pins of every flop and SRAM of the block, flat across the levels, from the block's pin to each sink and midway between the early and the late arrival. The sensor's clock pin is left out. The SRAMs have only a typical Liberty view, which serves every corner, so their arrivals are estimates. The table was measured in run ``views-2`` and written by ``scripts/views_clock.py``. Run ``views-2`` is ``make handoff-views`` in the clone and build folder of run ``make-signoff-3``, on that run's layout.
+The table gives the insertion delay of each clock at the clock pins of every flop and SRAM of the block, flat across the levels, from the block's pin to each sink and midway between the early and the late arrival. The sensor's clock pin is left out. The SRAMs have only a typical Liberty view, which serves every corner, so their arrivals are estimates. The table was measured in run ``views-3`` and written by ``scripts/views_clock.py``. Run ``views-3`` is ``make views`` in the clone and build folder of run ``make-signoff-4``, on the layout of release 1.0.
 
 ============  =====  ======  ======  ============  =========  ============  =========
 Clock         Mode   Corner  Sinks   Minimum (ps)  Mean (ps)  Maximum (ps)  Skew (ps)
 ============  =====  ======  ======  ============  =========  ============  =========
-``clk``       func   SS      15,768  496.1         524.0      575.8         79.7
-``clk``       func   TT      15,768  362.8         390.6      440.9         78.0
-``clk``       func   FF      15,768  287.0         314.2      363.3         76.4
-``clk``       shift  SS      15,768  496.1         524.0      575.8         79.7
-``clk``       shift  TT      15,768  362.8         390.6      440.9         78.0
-``clk``       shift  FF      15,768  287.0         314.2      363.3         76.4
-``ring_clk``  func   SS      208     202.4         308.3      334.0         131.6
-``ring_clk``  func   TT      208     139.4         238.8      264.2         124.9
-``ring_clk``  func   FF      208     106.1         200.8      225.6         119.5
-``ring_clk``  shift  SS      208     202.4         308.3      334.0         131.6
-``ring_clk``  shift  TT      208     139.4         238.8      264.2         124.9
-``ring_clk``  shift  FF      208     106.1         200.8      225.6         119.5
+``clk``       func   SS      15,768  492.0         522.6      575.1         83.1
+``clk``       func   TT      15,768  363.7         389.4      440.3         76.6
+``clk``       func   FF      15,768  287.8         313.0      362.8         75.0
+``clk``       shift  SS      15,768  492.0         522.6      575.1         83.1
+``clk``       shift  TT      15,768  363.7         389.4      440.3         76.6
+``clk``       shift  FF      15,768  287.8         313.0      362.8         75.0
+``ring_clk``  func   SS      208     199.8         314.1      342.7         142.8
+``ring_clk``  func   TT      208     136.6         244.0      272.2         135.6
+``ring_clk``  func   FF      208     103.4         205.6      233.0         129.6
+``ring_clk``  shift  SS      208     199.8         314.1      342.7         142.8
+``ring_clk``  shift  TT      208     136.6         244.0      272.2         135.6
+``ring_clk``  shift  FF      208     103.4         205.6      233.0         129.6
 ============  =====  ======  ======  ============  =========  ============  =========
 
-At SS, ``clk`` reaches the sinks at 496.1 to 575.8 ps with 79.7 ps of skew (run ``views-2``), within the build target of 490 to 590 ps and 100 ps. These are the figures of the flat clock check on the same layout (run ``make-signoff-3``), within 0.1 ps. Shift mode gives the same arrivals. The earliest ``ring_clk`` sink is the two-clock buffer's write clock (202.4 ps at SS), and the 207 ring flops see 273.8 to 334.0 ps.
+At SS, ``clk`` reaches the sinks at 492.0 to 575.1 ps with 83.1 ps of skew (run ``views-3``), within the build target of 490 to 590 ps and 100 ps. These are the figures of the flat clock check on the same layout (run ``make-signoff-4``). Shift mode gives the same arrivals. The earliest ``ring_clk`` sink is the two-clock buffer's write clock (199.8 ps at SS), and the 207 ring flops see 275.8 to 342.7 ps.
 
 Each corner's Liberty model carries the earliest and latest arrival of each clock in function mode as its minimum and maximum clock tree arcs, for the rising and the falling edge.
 
@@ -167,20 +167,20 @@ On-chip variation
 
 The block is timed with derates of 5% early and late on cell and net delays, and of 10% on the cells that have only a typical view (the SRAMs, the two-clock buffer and the sensor). The hand-off constraints carry these derates, so a session that times the netlist needs nothing more.
 
-The Liberty models are not derated. ``write_timing_model`` leaves the derates out, and no factor scales them in afterwards, because an input's setup and hold arcs fold the block's data path and clock path into one figure that a single factor cannot derate. When you time with the models, derate the block's instance as the rest of the chip (0.95 early and 1.05 late on cell delays), which covers its clock tree and clock-to-output arcs. The inputs' setup and hold arcs stay nominal. The block's own variation costs the data inputs up to the slack below (run ``views-2``, function mode), which you keep as margin on those ports or close on the netlist.
+The Liberty models are not derated. ``write_timing_model`` leaves the derates out, and no factor scales them in afterwards, because an input's setup and hold arcs fold the block's data path and clock path into one figure that a single factor cannot derate. When you time with the models, derate the block's instance as the rest of the chip (0.95 early and 1.05 late on cell delays), which covers its clock tree and clock-to-output arcs. The inputs' setup and hold arcs stay nominal. The block's own variation costs the data inputs up to the slack below (run ``views-3``, function mode), which you keep as margin on those ports or close on the netlist.
 
 ======  ===========  ==========  =========
 Corner  Inputs       Setup (ps)  Hold (ps)
 ======  ===========  ==========  =========
-SS      ``pkt_*``    43.0        43.7
-SS      ``ring_*``   57.8        39.6
-SS      ``scan_in``  45.0        44.5
-TT      ``pkt_*``    31.2        31.7
-TT      ``ring_*``   40.6        28.2
-TT      ``scan_in``  34.8        34.0
-FF      ``pkt_*``    24.5        24.9
-FF      ``ring_*``   27.9        21.8
-FF      ``scan_in``  28.4        27.6
+SS      ``pkt_*``    42.8        43.4
+SS      ``ring_*``   57.8        39.5
+SS      ``scan_in``  45.4        44.9
+TT      ``pkt_*``    31.0        31.5
+TT      ``ring_*``   40.7        28.3
+TT      ``scan_in``  35.2        34.4
+FF      ``pkt_*``    24.3        24.8
+FF      ``ring_*``   28.3        22.0
+FF      ``scan_in``  28.7        27.9
 ======  ===========  ==========  =========
 
 The models give each output one clock-to-output arc an edge, and ``write_timing_model`` draws it from the latest arrival, with the clock ideal at the pin. For hold at the chip's registers behind the block's outputs the earliest arrival counts, which comes earlier by the spread between the late and early clock paths inside the block, and the chip's clock buffer at the block's ``clk`` pin sees that pin as one lumped load. On a slice's output at FF these two hid 18 ps of hold at the top (run ``hold-view-probe``; record Tenth pass: the top's second routed repair, section Why the top passes hold where flat timing fails): 11.7 ps in the arc and 6.5 ps at the clock pin. They were not measured on ``sav_top``'s own outputs. Keep hold margin of that size at the registers that the block's outputs reach, or time hold there on the netlist and its SPEF, as the block itself does (its flat timing check).
@@ -194,7 +194,7 @@ The block is tested through scan alone. Every flop of every level is a scan flop
 
 With ``scan_en`` at 1, every flop takes its scan input and every clock gate is open, since each gate's SE pin is on ``scan_en``. Drive both clocks at 100 MHz, shift one bit per rising edge of the chain's clock into ``scan_in[n]``, and sample ``scan_out[n]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``ring_clk``. ``scan_en`` is the block's only test enable. In function mode you must hold it at 0, and hold ``scan_in`` at a fixed level. The scan shift check that ``make signoff`` runs (``scripts/scan_shift.sh``) passes a pattern through all 16 chains of the final netlists with both resets held high. In run ``make-signoff-3`` it passed on every chain, with the lengths and polarities of the table below.
 
-The table gives each chain with its level, its clock and its length, as ``scripts/scan_chains.py`` traces them from ``scan_out[n]`` back to ``scan_in[n]`` through every buffer and inverter. It read the final netlists of run ``make-signoff-3``. A chain marked as inverting gives out the complement of the bit shifted in.
+The table gives each chain with its level, its clock and its length, as ``scripts/scan_chains.py`` traces them from ``scan_out[n]`` back to ``scan_in[n]`` through every buffer and inverter. It read the final netlists of runs ``make-signoff-3`` and ``make-signoff-4``, which gave the same table. A chain marked as inverting gives out the complement of the bit shifted in.
 
 =====  ======================  ============  =====  =========
 Chain  Level                   Clock         Flops  Inverting
@@ -235,7 +235,7 @@ Thermal sensor
 
 The block contains the thermal and droop sensor as a black box of 14 x 10 um at the crossing of the four slices, with a 3 um keep-out. Its views are generated by ``scripts/sensor_views.py`` from the sensor's figures, with the same timing at the SS, TT and FF corners and no power in its Liberty. Its 0.6 mA is counted as 0.42 mW at the typical corner (0.7 V) in the sign-off power settings. Its ``over_temp`` level leaves the block on ``alarm`` without a register and is valid in reset too. The block's GDS holds the sensor as the empty cell ``thermal_sensor``. Its layout comes from the sensor's owner, and you merge it in place of that cell (section Views).
 
-The figures below come from run ``sensor-1``, which ran the three sensor checks and their bad cases on the eighth pass's layout (run ``route-key-top``), the layout that the top's sign-off ``signoff-top-8`` read. The timing read the sign-off outputs of ``signoff-slice-8``, ``signoff-confirm-8`` and ``signoff-top-8``. The keep-out and the drop read the top's final database of that layout and the slice and confirm layouts of those sign-off runs. ``make sensor-checks`` runs the three checks, each followed by its bad case. ``make signoff`` does not run them.
+The figures below come from run ``make-signoff-4``, the layout of release 1.0, whose ``make signoff`` ran the three sensor checks and their bad cases after the sign-off runs ``signoff-slice-10``, ``signoff-confirm-10`` and ``signoff-top-11``. The timing read those runs' outputs, and the keep-out and the drop the final databases of the three levels. Two rows of the drop table come from the earlier run ``sensor-1`` on the eighth pass's layout (run ``route-key-top``), as marked. ``make sensor-checks`` runs the three checks, each followed by its bad case.
 
 Interface timing
 ~~~~~~~~~~~~~~~~
@@ -247,13 +247,13 @@ The rising edge of ``ring_clk`` at the sensor's ``clk`` pin captures its inputs 
 ===============  ================  ========  ========  ========  ========
 Group            Worst pin         func SS   func FF   shift SS  shift FF
 ===============  ================  ========  ========  ========  ========
-setup, inputs    ``select[0]``     +3,384.3  +3,517.9  +9,384.3  +9,517.9
-setup, outputs   ``code_valid``    +3,035.0  +3,332.1  +9,035.0  +9,332.1
-hold, inputs     ``select[1]``     +218.9    +125.6    +218.9    +125.6
-hold, outputs    ``code[2]``       +103.4    +31.0     +103.4    +31.0
+setup, inputs    ``select[0]``     +3,401.3  +3,534.8  +9,401.3  +9,534.8
+setup, outputs   ``code_valid``    +3,130.9  +3,376.7  +9,130.9  +9,376.7
+hold, inputs     ``enable``        +223.5    +132.6    +223.5    +132.6
+hold, outputs    ``code[0]``       +80.3     +15.5     +80.3     +15.5
 ===============  ================  ========  ========  ========  ========
 
-The table gives the worst slack of each group in ps (run ``sensor-1``) and the pin where it lies at every corner. Every path starts or ends at the ring side's sensor registers (``u_ring.u_sensor_registers``) and runs on ``ring_clk`` at both ends. The smallest margin is the hold of ``code[2]`` at FF.
+The table gives the worst slack of each group in ps (run ``make-signoff-4``) and the pin where it lies at every corner. Every path starts or ends at the ring side's sensor registers (``u_ring.u_sensor_registers``) and runs on ``ring_clk`` at both ends. The smallest margin is the hold of ``code[0]`` at FF, 15.5 ps.
 
 ``over_temp`` is an asynchronous level without an arc in the sensor's Liberty. The constraints bound its wires to ``alarm`` and to its synchronizer to 1,000 ps, but the timer drops both bounds because the pin is no start point (warning 1554 in every session), so those wires are not timed.
 
@@ -266,12 +266,12 @@ The specification keeps every cell, tap and end cap 3 um from the sensor's outli
 Kind          Level  Nearest cell                            Clearance (um)  Side
 ============  =====  ======================================  ==============  =====
 row-end tap   top    ``PHY_EDGE_ROW_361_east_1_Left_698``    3.010           east
-logic         top    ``place3065``                           3.084           south
-fill          top    ``FILLER_348_3376``                     3.084           south
+logic         top    ``_20210_``                             3.084           south
+fill          top    ``FILLER_348_3384``                     3.084           south
 tap           top    ``TAP_TAPCELL_ROW_361_west_5794``       4.104           west
 ============  =====  ======================================  ==============  =====
 
-No cell lies within the keep-out (run ``sensor-1``). The slices' nearest cells are their own row-end taps, 3.042 um from the outline in ``u_slice1`` and ``u_slice3`` and 3.058 um in ``u_slice0`` and ``u_slice2``. The confirm has no cell within 20 um.
+No cell lies within the keep-out (run ``make-signoff-4``). The slices' nearest cells are their own row-end taps, 3.042 um from the outline in ``u_slice1`` and ``u_slice3`` and 3.058 um in ``u_slice0`` and ``u_slice2``. The confirm has no cell within 20 um.
 
 Supply drop at the sensor pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,12 +281,12 @@ Supply drop at the sensor pins
 ====================================  ================  ================  ==============
 Activity of the top's cells           VDD pin           VSS pin           Worst cell pin
 ====================================  ================  ================  ==============
-workload                              1.13 mV, 0.162%   0.79 mV, 0.113%   1.03%
+workload                              1.12 mV, 0.160%   0.78 mV, 0.112%   1.04%
 workload, sensor current left out     0.07 mV, 0.009%   0.04 mV, 0.006%   1.03%
 kit default, placement parasitics     1.20 mV, 0.171%   0.83 mV, 0.119%   3.59%
 ====================================  ================  ================  ==============
 
-All three rows come from run ``sensor-1``. The last column gives the worst drop at any cell pin of the top, on either net. At the workload the top's own cells draw 13.5 mW, against 58.2 mW with the default activity, and the drop at the sensor pins comes almost wholly from the sensor's own current. The figures are estimates, because the sensor's and the register file's currents are the specification's figures and not characterized ones, and because the workload's activity comes from a simulation without cell delays, which leaves glitches out. The partitions' current is left out, since it reaches their M6 pins straight from the straps and shares no resistance with the sensor's path.
+The first row comes from run ``make-signoff-4`` and the other two from run ``sensor-1``, on the eighth pass's layout. The last column gives the worst drop at any cell pin of the top, on either net. In run ``sensor-1`` the top's own cells drew 13.5 mW at the workload, against 58.2 mW with the default activity, and the drop at the sensor pins comes almost wholly from the sensor's own current. The figures are estimates, because the sensor's and the register file's currents are the specification's figures and not characterized ones, and because the workload's activity comes from a simulation without cell delays, which leaves glitches out. The partitions' current is left out, since it reaches their M6 pins straight from the straps and shares no resistance with the sensor's path.
 
 Power
 -----
@@ -303,38 +303,38 @@ The sign-off's power check counts the block at TT (0.7 V) in function mode, with
 ==================================  ==========
 Part                                Power (mW)
 ==================================  ==========
-top, own standard cells             14.38
+top, own standard cells             14.39
 top, register file                  4.67
 top, sensor                         0.42
 ``u_slice0`` to ``u_slice3``, each  61.40
 ``u_confirm``                       48.21
-block                               313.28
+block                               313.29
 ==================================  ==========
 
 ==========================  =====  =========  ==========
 Class                       Count  Each (mW)  Total (mW)
 ==========================  =====  =========  ==========
-standard cells, all levels                    38.77
+standard cells, all levels                    38.78
 ``fakeram_256x64``          48     4.70       225.40
 ``fakeram_256x128``         8      5.50       44.02
 ``fakeregfile_64x64``       1      4.67       4.67
 ``thermal_sensor``          1      0.42       0.42
 ==========================  =====  =========  ==========
 
-The block draws 313.28 mW (runs ``signoff-top-10``, ``signoff-slice-9`` and ``signoff-confirm-9``). Each SRAM counts the power that its typical-only fakeram Liberty gives at the workload's activity (3.50 mW for each ``fakeram_256x64``, 3.50 mW for each ``fakeram_256x128`` and 4.17 mW for the register file), and the sign-off settings add 1.2 mW, 2.0 mW and 0.5 mW to each. The sensor counts only its 0.42 mW from the settings, because its Liberty carries no power. The SRAMs' share, 274.1 mW, rests on the typical-only fakeram views and is an estimate, and so is the total. The activity comes from a simulation without cell delays, so glitches are left out.
+The block draws 313.29 mW (runs ``signoff-top-11``, ``signoff-slice-10`` and ``signoff-confirm-10`` in ``make-signoff-4``). Each SRAM counts the power that its typical-only fakeram Liberty gives at the workload's activity (3.50 mW for each ``fakeram_256x64``, 3.50 mW for each ``fakeram_256x128`` and 4.17 mW for the register file), and the sign-off settings add 1.2 mW, 2.0 mW and 0.5 mW to each. The sensor counts only its 0.42 mW from the settings, because its Liberty carries no power. The SRAMs' share, 274.1 mW, rests on the typical-only fakeram views and is an estimate, and so is the total. The activity comes from a simulation without cell delays, so glitches are left out.
 
 Static drop
 ~~~~~~~~~~~
 
 Each level's sign-off solves the static drop of its own grid at the power above, with ideal supplies at its pins. A partition is fed at its M6 pins and the top at its M7 straps, and the top's solve draws each partition's power at its instance.
 
-===============  =====================  ==============  ==============  =====
-Level            Run                    VDD             VSS             Limit
-===============  =====================  ==============  ==============  =====
-``sav_slice``    ``signoff-slice-9``    0.56%, 3.92 mV  0.97%, 6.81 mV  1.0%
-``sav_confirm``  ``signoff-confirm-9``  0.75%, 5.22 mV  0.78%, 5.44 mV  1.0%
-``sav_top``      ``signoff-top-10``     1.04%, 7.25 mV  1.02%, 7.17 mV  1.5%
-===============  =====================  ==============  ==============  =====
+===============  ======================  ==============  ==============  =====
+Level            Run                     VDD             VSS             Limit
+===============  ======================  ==============  ==============  =====
+``sav_slice``    ``signoff-slice-10``    0.56%, 3.92 mV  0.97%, 6.81 mV  1.0%
+``sav_confirm``  ``signoff-confirm-10``  0.75%, 5.22 mV  0.78%, 5.44 mV  1.0%
+``sav_top``      ``signoff-top-11``      1.04%, 7.25 mV  1.02%, 7.17 mV  1.5%
+===============  ======================  ==============  ==============  =====
 
 The top's worst drop lies at the register file's supply pins, at the north end of the west strip. A cell inside a partition sees its partition's drop on top of the top's drop at that partition's M6 pins, and the two limits add to 2.5% per net. The chip's own drop to the M7 straps adds to these figures. The drop at the sensor's supply pins is given in section Thermal sensor.
 
@@ -365,20 +365,20 @@ constraints   OpenSTA, the netlists with their SPEF  a driven net has no parasit
 
 The tolerance of 0.5 ps allows for rounding alone. The hand-off constraints give the reference arrivals to 0.01 ps, and both sessions time the same netlist, parasitics, libraries and derates. A reference taken on the wrong side moves its ports by the register's early-late spread, 21.8 ps at the least (``ring_clk`` at FF in run ``views-1``), and a missing one leaves them unconstrained. The comparison is made port by port, because a spoiled budget need not move the block's worst slack. The loads of the sensor's ``over_temp`` stay unconstrained under both files, since the sensor's Liberty gives that pin no arc, and are let through, as in the top's stages.
 
-In run ``views-2`` all three parts passed. The hand-off constraints gave exactly the project's worst slacks, and no port moved by more than 0.01 ps. The slacks are those of the block as signed off, with its open setup and flat hold misses. Slacks of paths through the SRAMs rest on their typical-only Liberty and are estimates.
+In run ``views-3`` all three parts passed. The hand-off constraints gave the project's worst slacks within 0.01 ps, and no port moved by more than 0.01 ps. The slacks are those of the block as signed off in release 1.0. Slacks of paths through the SRAMs rest on their typical-only Liberty and are estimates.
 
 =====  ======  ================  ===============
 Mode   Corner  Worst setup (ps)  Worst hold (ps)
 =====  ======  ================  ===============
-func   SS      -6.49             +16.66
-func   TT      +92.28            +4.87
-func   FF      +126.41           -6.54
-shift  SS      +166.98           +16.66
-shift  TT      +332.51           +4.87
-shift  FF      +423.61           -6.54
+func   SS      +4.93             +16.06
+func   TT      +85.55            +9.83
+func   FF      +118.79           +1.76
+shift  SS      +167.16           +16.06
+shift  TT      +333.16           +9.83
+shift  FF      +425.46           +1.76
 =====  ======  ================  ===============
 
-``make views-bad`` runs the check on the unchanged views at SS in function mode and then on three spoiled inputs, kept in ``tests/cases/views_bad``, each of which must fail. Each did in runs ``views-1`` and ``views-2``, with these figures in ``views-1``:
+``make views-bad`` runs the check on the unchanged views at SS in function mode and then on three spoiled inputs, kept in ``tests/cases/views_bad``, each of which must fail. Each did in runs ``views-1``, ``views-2`` and ``views-3``, with these figures in ``views-1``:
 
 ===================  ========================================  =================================================
 Case                 Spoiled input                             Failure
@@ -392,4 +392,4 @@ Case                 Spoiled input                             Failure
 
 The second case also shows what the late reference is worth to the outputs. A timer that took the early arrival for an output's maximum would find ``verdict_code[1]`` 1.02 ps short at SS. With figures in place of a reference, all timers read the same budget.
 
-Run ``views-2`` ran ``make views`` in the clean clone of ``make-signoff-3`` after its sign-off, in 796 s for the top's abstract and models, the build, the check and the bad cases. Run ``views-1`` ran ``scripts/views_build.sh`` and then ``make views-check`` and ``make views-bad`` on the eighth pass's layout, at 2 threads on a shared machine. The build took 333 s, the check 236 s and the bad cases 125 s. ``make handoff-views`` itself was not run, because its prerequisites would have written the top's abstract and models again in the build, where they predate that layout. The build script read an abstract and models that the flow's abstract and model scripts wrote for the same layout instead. The check compares the GDS with the partitions' own GDS and counts its black boxes, but leaves layout checks to the sign-off. It compares the models' clock tree arcs with the flat arrivals, but not their other arcs with flat timing.
+Run ``views-3`` ran ``make views`` in the clean clone of ``make-signoff-4`` after its sign-off, in 674 s for the top's abstract and models, the build, the check (208 s) and the bad cases. Run ``views-2`` did the same on ``make-signoff-3`` in 796 s. Run ``views-1`` ran ``scripts/views_build.sh`` and then ``make views-check`` and ``make views-bad`` on the eighth pass's layout, at 2 threads on a shared machine. The build took 333 s, the check 236 s and the bad cases 125 s. ``make handoff-views`` itself was not run, because its prerequisites would have written the top's abstract and models again in the build, where they predate that layout. The build script read an abstract and models that the flow's abstract and model scripts wrote for the same layout instead. The check compares the GDS with the partitions' own GDS and counts its black boxes, but leaves layout checks to the sign-off. It compares the models' clock tree arcs with the flat arrivals, but not their other arcs with flat timing.

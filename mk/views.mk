@@ -1,8 +1,9 @@
 # Hand-off views of the block
 
 # Output folder and the name of the run that builds it
+# Without a name on the command line the views name the commit they come from.
 VIEWS_DIR ?= build/views
-VIEWS_RUN ?= views-1
+VIEWS_RUN ?= views-at-$(shell git rev-parse --short HEAD 2>/dev/null || echo unknown-commit)
 VIEWS_ARGS ?=
 
 # The views read every level's final layout, the top's abstract and models,

@@ -105,3 +105,5 @@ sensor keep-out      passes: nearest cell 3.010 um from the sensor
 ===================  ==========================================================================
 
 Every bad case failed its check as it should. The port-register skew rose from 34.9 ps to 38.9 ps and the clock window's earliest arrival from 496.0 ps to 492.0 ps (a write-side synchronizer flop of the ring buffer), since the second routed repair routes again the clock nets of every cell within 10 um of a change. Both stay within their limits, with 1.1 ps and 2.0 ps to spare. The views were then built and read back in the same clone (``views-3``).
+
+Run ``views-3``: ``make views`` in the same clone after the sign-off, in 674 s. Every view was read back; the hand-off constraints gave the project's worst slacks within 0.01 ps in both modes at SS, TT and FF (setup +4.93 ps and hold +16.06 ps at SS, hold +1.76 ps at FF), and every bad case failed as meant. That build left the make variable ``VIEWS_RUN`` at its default, so the views' headers named ``views-1``; they were built again with ``VIEWS_RUN=views-3`` in the same clone, and the default now names the commit.
