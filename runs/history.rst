@@ -1,7 +1,7 @@
 History of the top's passes
 ============================
 
-These summaries of the top's second to eighth passes stood in the README while the passes were made. Each pass has its own record in this folder, which gives the runs, the reports and the figures.
+These summaries of the top's second to tenth passes stood in the README, or were written, while the passes were made. Each pass has its own record in this folder, which gives the runs, the reports and the figures.
 
 The top's second pass blocks the edge rows under and over the slices, repairs the scan enable's slew on routed wires, keeps the update engine's registers in their RTL encoding, and drives the clock's port wire north on M7 over the south-east slice to a root at the pin's x, as planned, with stronger clock gate copies. Its global route (``route-port-top``) brings the top's registers within the insertion window (501 ps to 564 ps at SS), but the slices' shared clock branch has to turn the sensor crossing's corners, where the router's overflow passes send it round 824 um: the slices' pins see the clock about 295 ps late, and setup reads -2,973 ps after repair, with 21 regions over. The runs point to the crossing's corners, not the router's settings.
 
@@ -17,6 +17,10 @@ The seventh pass (record ``runs/seventh_pass.rst``) estimates the top's clock wi
 
 The eighth pass (record ``runs/eighth_pass.rst``) read the seventh's misses on its layout. Neither short lay at a partition pin: both nets ran on M7 over a slice's outermost track and came down to M6 there, over the slice's edge; the top now keeps M7 off a strip from 75 nm inside to 75 nm outside each partition's east and west edges. The interface enable's read register (``key_enable``) stood 230 um east of the multiplexer that feeds it; it is now held by the multiplexer's last gate through placement. The ring clock's leaf rule walks the tree from the port. The top's stages read the constraints with the core input ports' minimum delay 20 ps below 0, for hold repair, since flat timing refers those ports to the block's earlier mean arrival. Placement reads -141 ps (-197 ps), the global route -34 ps after repair (-42 ps), and the detailed route leaves one short, where a wire came down from M7 176 nm inside a slice, beyond the strip (``route-key-top``). The routed repair stopped on a pin without an access point (DRT-1231) at a flop more than 20 um from any change, with all its nets standing; with that pin's net unrouted the router went past it (``ecoroute-pin-probe``), but a second route in the same session kept 3,251 violations (``ecoroute-again-probe``), so the stage now runs again in a new session with the listed nets unrouted first (``flow/route_again.sh``). Sign-off (``signoff-top-8``): setup -13.7 ps (-29.1 ps), now on input ports that hold repair gave 114 ps cells, the path into ``key_enable`` met; clock-pin slew 32.3 ps (102.3 ps), 1 short (2). Flat timing passes (``flat-key``), but the top's routed registers spread over 78 ps against 44 ps estimated, and the clock window fails. Strips reaching 1.5 um into the partitions gave a route with no violation in a trial (``strip-trial-top``), but 37 pins over the slew limit after its routed repair; they are not yet in the flow.
 
+
+The ninth pass (record ``runs/ninth_pass.rst``) balanced the top's tree on its routed errors, read region by region on two routed passes, took the M7 strips 1.5 um into the partitions, limited the top's fanout to 32 and took hold repair to the two smallest delay cells. Its closing run ``make-signoff-3`` from an empty build signed off the partitions and put every flop and SRAM in the clock window; the top failed on one scan enable's slew and was open on 6.5 ps of setup, and flat timing missed hold behind the slices by 6.5 ps.
+
+The tenth pass (record ``runs/tenth_pass.rst``) found why the top passed hold where flat timing failed: the partitions' timing models draw each output's clock-to-output arc from the latest arrival and load the clock pin as one lump, 18 ps on ``u_slice0/hit[3]`` at FF. It added the top's second routed repair, which takes hold 20 ps early behind the partitions' outputs and repairs slew, hold and setup on the extraction, and a stage of flavour swaps for pins still over their slew limit. The release run ``make-signoff-4`` from an empty build gave ``SIGNOFF PASS`` at every level, with every own check passing but the confirm's utilization.
 
 Weaknesses listed after the eighth pass
 ---------------------------------------
