@@ -53,7 +53,7 @@ Figures that rest on the typical-only fakeram Liberty are estimates. The run tab
 
 Open items, each with its row in `signoff/pending` where it has one:
 
-- The confirm's routed utilization, 49.6% against 53% (row `floorplan_final`). Its outline is 1.3 um wider than its SRAMs and channels need, and its sizing counted halo outside the core (Specification, section Floorplan). The outline is fixed at RTL freeze and stands as a goal of the limits, so the miss is not cured on it.
+- The confirm's routed utilization, 49.6% against 53% (row `floorplan_final`). Its outline is 1.3 um wider than its SRAMs and channels need, and its sizing counted halo outside the core (Specification, section Floorplan). The outline is fixed at RTL freeze and stands as a goal of the limits. A cure within it would set the confirm's core 1.3 um narrower than its outline, the width that the SRAMs and channels need, which the specification's table puts at 52.4%; it needs a new confirm and a new top, and was not made in this release.
 - Two mutants survive: one of the slice's draw, which no proof of this kind can pair since the two SRAM contents differ by a renaming, and one of the confirm's, whose proof fails on a timing relation between two slots (`runs/mutants.rst`). Two proofs assume the engine's relocation order from the specification. The sign-off's mutant bars are met.
 - Thin margins on the released layout: port-register skew 38.9 ps against 40 ps, the clock window's earliest arrival 2.0 ps after its 490 ps edge (a ring buffer synchronizer flop), top setup +4.9 ps and flat hold +1.8 ps.
 
