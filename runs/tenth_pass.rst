@@ -107,3 +107,8 @@ sensor keep-out      passes: nearest cell 3.010 um from the sensor
 Every bad case failed its check as it should. The port-register skew rose from 34.9 ps to 38.9 ps and the clock window's earliest arrival from 496.0 ps to 492.0 ps (a write-side synchronizer flop of the ring buffer), since the second routed repair routes again the clock nets of every cell within 10 um of a change. Both stay within their limits, with 1.1 ps and 2.0 ps to spare. The views were then built and read back in the same clone (``views-3``).
 
 Run ``views-3``: ``make views`` in the same clone after the sign-off, in 674 s. Every view was read back; the hand-off constraints gave the project's worst slacks within 0.01 ps in both modes at SS, TT and FF (setup +4.93 ps and hold +16.06 ps at SS, hold +1.76 ps at FF), and every bad case failed as meant. That build left the make variable ``VIEWS_RUN`` at its default, so the views' headers named ``views-1``; they were built again with ``VIEWS_RUN=views-3`` in the same clone, and the default now names the commit.
+
+The confirm's utilization
+-------------------------
+
+The confirm's routed utilization stays at 49.6% against its band of 51% to 53%; the partitions were not rebuilt in this pass. Its outline, 94.176 x 179.280 um, is fixed at RTL freeze and stands as a goal of the limits, so it was not narrowed. The specification's floorplan section derives that the SRAMs and the two channels need a width of 92.88 um, at which the same cells give 52.4%. A core set that much narrower inside the same outline would meet the band; it needs a new confirm and a new top, and was not made in release 1.0.
