@@ -57,10 +57,23 @@ set grid 0.432
 set core_height [expr {$die_height - 2 * $core_margin}]
 set core_width [expr {max(($free_area + $macro_area) / $core_height, $min_core_width)}]
 set core_width [expr {ceil($core_width / $grid - 1e-6) * $grid}]
+set die_width $core_width
+
+# Where a level's outline is fixed, its core takes only the width that its
+# macros and channels need, on the same grid and flush with the west edge, and
+# the rest of the outline holds no rows.
+if {[info exists outline_width]} {
+  set core_width [expr {ceil($macro_core_width / $grid - 1e-6) * $grid}]
+  if {$core_width > $outline_width + 1e-6} {
+    error "core of $core_width um is wider than the outline of $outline_width um"
+  }
+  set die_width $outline_width
+}
+puts [format "SUMMARY %s floorplan core %.3f um wide" $level $core_width]
 
 # Keep a row clear at the south and north edges
 # The edge rails then keep their vias, which would stand outside the die.
-initialize_floorplan -die_area "0 0 $core_width $die_height" \
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "0 $core_margin $core_width [expr {$die_height - $core_margin}]" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 

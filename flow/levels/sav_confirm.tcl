@@ -26,6 +26,16 @@ set half_gap [expr {2 * $sram_halo}]
 set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]
 set min_core_width [expr {4 * $sram_width + 2 * $min_channel + $half_gap}]
 
+# The outline is fixed at RTL freeze, 94.176 um wide. Sized from the cell
+# area, it counted every SRAM halo whole, though the halos at the core's west
+# and east edges lie outside it, and left 1.37 um between the halves' halos
+# that holds no cells, so the routed confirm stood at 49.6% (run
+# make-signoff-4). The core therefore takes only the width of the four SRAM
+# columns, the two channels at their limit and the halos between the halves,
+# and the last 1.3 um of the outline at the east edge holds no rows.
+set outline_width 94.176
+set macro_core_width [expr {4 * $sram_width + 2 * $max_channel + $half_gap}]
+
 # Pins
 # Requests enter on the west edge in the channel between the SRAM rows, and
 # responses leave on the east edge at the same height.
