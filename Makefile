@@ -114,8 +114,8 @@ $(1)-eco: $(1)-route
 	  $$($(1)_ENV) $(OPENROAD) flow/eco.tcl
 
 $(1)-ecoroute: $(1)-eco
-	@$(STAGE) $(1) ecoroute eco 5_eco.odb $$($(1)_LATE) flow/eco_route.tcl -- \
-	  $$($(1)_ENV) $(OPENROAD) flow/eco_route.tcl
+	@$(STAGE) $(1) ecoroute eco 5_eco.odb $$($(1)_LATE) flow/eco_route.tcl flow/route_again.tcl flow/route_again.sh -- \
+	  $$($(1)_ENV) flow/route_again.sh $(OPENROAD) flow/eco_route.tcl
 
 $(1)-fill: $(1)-ecoroute
 	@$(STAGE) $(1) fill ecoroute 6_final.odb $$($(1)_LATE) flow/finish.tcl -- \
@@ -162,7 +162,7 @@ TOP_ROUTE_PASSES := 12
 sav_top_ENV = env LEVEL=sav_top LEVEL_DIR=build/sav_top MACROS="$(sav_top_LAYOUT_MACROS)"
 sav_top_VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/$(level)_ss.lib) \
   views/thermal_sensor.lef views/thermal_sensor_ss.lib
-sav_top_COMMON = flow/common.tcl flow/top_common.tcl flow/levels/sav_top.tcl constraints/sav_top.func.sdc
+sav_top_COMMON = flow/common.tcl flow/top_common.tcl flow/route_again.tcl flow/levels/sav_top.tcl constraints/sav_top.func.sdc
 
 sav_top-floorplan: sav_top-synth $(addsuffix -abstract,$(PARTITIONS)) $(addsuffix -model-ss,$(PARTITIONS))
 	@$(STAGE) sav_top floorplan synth 2_1_floorplan.odb $(sav_top_COMMON) $(sav_top_VIEWS) flow/floorplan_top.tcl -- \

@@ -8,6 +8,7 @@
 # routed again. A level with nothing to repair passes through unchanged.
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
+source $::env(FLOW_DIR)/route_again.tcl
 
 read_db $level_dir/5_route.odb
 source $platform/setRC.tcl
