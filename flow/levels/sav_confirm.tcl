@@ -44,6 +44,14 @@ set pin_groups {
   {right gap response_*}
 }
 
+# Power grid
+# Each compare channel must have two pairs of M5 straps over its rows. With
+# the core 92.88 um wide, the VSS strap at the west end of half 1's channel
+# fell on the halo, short of the rails, and the channel's VSS rails were fed
+# from one strap (1.06% drop at clkload13, run make-signoff-5). An offset of
+# 3.1 um puts both pairs of both channels over the rows.
+set strap_offset 3.1
+
 # Placement
 set place_density 0.62
 

@@ -38,6 +38,9 @@ set pin_groups {
   {right {1.0 31.0} *}
 }
 
+# Power grid
+set strap_offset 0.3
+
 # Placement
 set place_density 0.62
 
