@@ -162,21 +162,83 @@ The unproven signals are the victims and the moved entries of the path (``step_v
 Still surviving
 ~~~~~~~~~~~~~~~
 
-- **Slice, 11.** The inverted bit of a partial sum reaches the same bit of every key's counter index, so class 1's bank 2 uses the counter at its index XOR a constant. Reads, writes and the read-modify-write holds all take the same index, the clear writes every word, and the engine's hazard check, which has its own copy of the hash, finds two updates in one word exactly when they are. No difference at the ports can follow, but the two sides' SRAM contents differ by that renaming, which a proof that pairs equal states cannot follow. It was not proved, and it stays a survivor.
-- **Confirm, 13.** Step 4's victim is used only as the tag of a fifth step, which the engine never reads. Its register keeps it until the capture of the next ``READ``, and the engine sends the next ``MOVE_READ`` at least ``WRITE_DELAY`` cycles after that ``READ``. The proof cannot see that spacing, and it fails on the 62 bits of the address stage's hash input (``u_address.hash_tag``) in a ``MOVE_READ`` (run ``mutant-equiv-open-1``, case ``open_confirm_13``, which the script leaves out unless it is named). It stays a survivor.
+Both survivors were taken up again. Neither can be caught by a test at the ports, because the first renames the counters of one bank and the second changes a register that the engine never reads while it holds the changed value. Survivor 11 is now proved equivalent on its bank, with three steps of the proof argued from the RTL. Survivor 13 is proved only under an assumption that could not be shown, so it stays open. No bench or RTL file was changed, so the sign-off's mutant checks were not run again and still count both.
+
+**Slice, 11.** The sign-off names bit 7 of the 9-bit partial sum after key bit 14 in the hash of class 1 bank 2. Row 14 of that bank's hash is ``12'h57F``, whose eighth set bit is bit 8, so the mutant inverts bit 8 of every counter index of the bank, which is bit 4 of its word address. Run ``mutant-bit-1``, made in a scratch folder, confirmed this. The sign-off's mutated netlist of ``sav_slice`` was simulated with Icarus Verilog with no mutant and with mutant 11, with class 1 set to IPv4 at length 48, and each of six lookups reached the bank's word at the original address XOR ``8'h10``::
+
+   key 3524c0895e81  address 3c, with mutant 11 2c
+   key 566306b97b0d  address 31, with mutant 11 21
+   key 846589375212  address a0, with mutant 11 b0
+
+The bank takes its SRAM address from three sources, and the clear does not use the counter index:
+
+===========================  ========================================  =========================
+Access                       Word address                              Renamed by the mutant
+===========================  ========================================  =========================
+lookup and ``READ``          ``counter_index[11:4]``                   yes
+``WRITE``                    the hold address, taken at the read       yes
+clear after reset            ``clear_address`` of ``sav_slice``        no
+===========================  ========================================  =========================
+
+Case ``slice_11`` proves the bank alone. This is enough, because the mutant changes nothing in the slice but this bank's counter index, so a bank that is equal at its own ports for every input leaves the slice equal. The gate side carries the mutant, the same inversion of bit 4 in front of the SRAM address, and the clear sweep in the inverted order (``clear_address ^ 8'h10``). Its SRAM then sees exactly gold's accesses, and the encoding file pairs the inverted bit 4 of ``address_s5`` and of both hold addresses. A copy of the case without the sweep's line failed on one signal, bit 4 of ``address_s5``, which differs only in a clear cycle. With the line, the case was proved in under a second (run ``mutant-equiv-2``)::
+
+   mutant_equiv: case slice_11
+     Of those cells 701 are proven and 0 are unproven.
+     PASS (equivalent, see .../slice_11/equiv.log)
+
+The proof leaves three steps to argument:
+
+* The gate side models the mutant as bit 4 of the word address inverted, not as the partial sum inverted. That rests on the hash being a sum of key bits over XOR, so that the inverted partial sum reaches only bit 8 of the index, read from row 14 above, and on the six lookups of ``mutant-bit-1``.
+* A fixed bijective renaming of the address of every access to a single-port memory whose initial content is free cannot be seen at its ports, because after every cycle the renamed memory holds at ρ(a) what the original holds at a, so every read returns the same word.
+* The order of the clear sweep cannot be seen either. In ``sav_slice`` every reset sets ``clear_address`` to 0, the sweep advances one word a cycle and ends only after word 255, and the slot register stays idle from the reset until the cycle after the sweep. The bank therefore neither reads for an output nor commits a word during the sweep, and at its end both memories hold zero in every word, whatever the order.
+
+With these three steps, survivor 11 is equivalent to the original at the slice's ports from the first reset on.
+
+``scripts/mutant_equiv.sh`` now escapes the brackets of generate-block names when it splits the wires of an encoding, which the hold addresses (``g_hold[0].address``) need. With it, the default set of six cases passed in 6 min 7 s at one thread (run ``mutant-equiv-2``), and the bad case still fails as it should (run ``mutant-equiv-bad-2``)::
+
+   mutant_equiv_bad: step 1's good bit of entry 1 stuck at 1
+     Of those cells 12854 are proven and 193 are unproven.
+     FAIL (not proved, see .../bad_confirm_12/equiv.log)
+   mutant_equiv_bad: PASS (the proof failed with 193 unproven signals)
+
+**Confirm, 13.** Case ``open_confirm_13`` fails because the victim hold (``victim_tag_hold``) must be left free on both sides, since after a walk of four steps it holds step 4's victim, which differs in bit 22. The new unit ``confirm_fresh_victim`` follows, in a register of its own, whether the hold was last written at a step count of ``MAX_MOVES`` or above, and gives the hold as an output wherever it was not, so the proof must show both holds equal there. The register also follows scan mode, which opens the hold's clock gate in every cycle, and without it the proof failed on bit 22 of the hold. The unit assumes only that no ``MOVE_READ`` enters the confirm while the hold is stale, and it needs neither slot-order assumption of ``confirm_in_order``. Case ``open_confirm_13_fresh`` passes in 52 s (run ``mutant-equiv-open-2``)::
+
+   mutant_equiv: case open_confirm_13_fresh
+     Of those cells 12509 are proven and 0 are unproven.
+     PASS (equivalent, see .../open_confirm_13_fresh/equiv.log)
+
+The assumption must be shown before the case counts. The bench may not reach inside the design, so no testbench assertion can watch the confirm's request slots, and the RTL is frozen. ``scripts/victim_order.sh`` therefore tries to prove it on the whole top, with the unit ``top_victim_order``, which asserts it from the confirm's first reset after a core reset on, with ``scan_en`` at 0. The script reads ``sav_top``, gives every flop behind a clock gate the gate's enable, and leaves free what the order of slots cannot depend on: the ring domain, the SRAMs and the sensor, the slices, the confirm's compares, answer contents and clear, and the engine's hazard compares and its wait for the clear. This only adds behaviour. The answer timing stays as it is, so a slot that the confirm drops is never answered. A bounded check then looks for a counterexample from reset, and PDR (``yosys-abc``) tries the proof.
+
+No run decided it. Run ``victim-order-1`` (the script with ``--limit 300``, 15 min at one thread) found no counterexample in the first 72 cycles, which is too short for a walk of four steps, and PDR stopped undecided::
+
+   victim_order: bounded check over 80 cycles (limit 600 s)
+     No output asserted in 72 frames. Resource limit reached (timeout 600 sec). Time =   600.11 sec
+   victim_order: proving with pdr (limit 300 s)
+     Reached timeout (300 seconds) in frame 20.
+   victim_order: FAIL (no decision, see .../pdr.log)
+
+Three longer runs did not decide it either. PDR alone on the same model stopped at frame 22 after 3,600 s (run ``victim-order-2``), and with the engine's timers also left free it stopped at frame 20 after 1,800 s (``victim-order-3``). PDR on the engine's sequencer alone, with each answer 14 cycles after its read slot and a monitor at its issue port for a slot order from which the assumption would follow, stopped at frame 29 after 600 s (``victim-order-4``, in a scratch folder and not kept). The property's cone holds about 120 flops, and the clauses that PDR learns keep growing, which points to the loop of about 16 cycles from the engine through the confirm and back.
+
+The bad case ``tests/cases/victim_order_bad`` makes the confirm count four steps for each ``MOVE_READ``, so the hold is stale after the first step of a walk. The bounded check finds the second step entering in cycle 50 (run ``victim-order-bad-1``)::
+
+   Output 0 of miter ".../victim" was asserted in frame 50. Time =    50.65 sec
+   victim_order: FAIL (the assertion fails, see .../bmc.log)
+   victim_order_bad: PASS (the assertion fails on the bad input)
+
+The engine keeps the assumption for these reasons, which are read from the RTL and not proved. A ``MOVE_READ`` is loaded only after the answer to the walk's previous read slot, and that answer leaves the confirm at the edge that writes the hold for that slot. No other read slot enters between them, except a ``READ`` that was loaded before the walk began, which can only come before the first step and is captured with a count of 0 or 1. A walk has at most four steps, so the slot before each step was captured with a count of 3 or less. Survivor 13 stays a survivor.
 
 The sign-off does not read these proofs, so it still counts the proved mutants as survivors.
 
-================  ======================  ======================  ======================================
+================  ======================  ======================  =========================================================
 Draw              Before                  After                   Survivors after
-================  ======================  ======================  ======================================
+================  ======================  ======================  =========================================================
 top, all          27 of 30 (90%)          28 of 30 (93.3%)        4, 10 (both proved equivalent)
 top, control      19 of 20 (95%)          20 of 20 (100%)
-slice, all        29 of 30 (96.7%)        29 of 30 (96.7%)        11
+slice, all        29 of 30 (96.7%)        29 of 30 (96.7%)        11 (proved equivalent, three steps argued, ``slice_11``)
 slice, control    19 of 20 (95%)          19 of 20 (95%)          109 (proved equivalent)
-confirm, all      27 of 30 (90%)          28 of 30 (93.3%)        9 (proved equivalent), 13
+confirm, all      27 of 30 (90%)          28 of 30 (93.3%)        9 (proved equivalent), 13 (open, assumption not shown)
 confirm, control  20 of 20 (100%)         20 of 20 (100%)
-================  ======================  ======================  ======================================
+================  ======================  ======================  =========================================================
 
 The figures before are those of ``signoff-top-8``, ``signoff-slice-8`` and ``signoff-confirm-8``, and those after come from ``function-6``, ``function-slice-3`` and ``function-confirm-1``, each ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants -j 2`` on the new bench. As before, the slice sets aside one mutant of its draw and two of its control draw, and the confirm sets aside one and proves one equivalent on its own.
 

@@ -158,8 +158,8 @@ prove() {
   fi
   diff "$file" "$out/gate/$file" | sed 's/^/  /'
 
-  # Split the wires whose bits are compared one by one
-  for bit in $inverted; do split="$split w:${bit%%\[*}"; done
+  # Split the wires whose bits are compared one by one, escaping the brackets of generate blocks in their names
+  for bit in $inverted; do split="$split w:$(sed 's/[][]/\\&/g' <<< "${bit%\[*}")"; done
   [ -n "$split" ] && split="splitnets$split"
 
   # Read each side, flatten it and take its clock gates apart
