@@ -29,7 +29,7 @@ SYNTH_VT ?= LVT RVT
 ABC_DELAY_PS ?= 600
 
 .PHONY: all ci counts libs clean checks signoff signoff-sav_slice signoff-sav_confirm signoff-sav_top final-scan-shift final-fourstate fourstate fourstate-bad floorplan-check floorplan-bad pictures scan-shift scan-bad $(LEVELS) sav_top-flat \
-  $(addprefix sav_top-,scan cts grt route eco ecoroute ecotop ecoswap fill final) \
+  $(addprefix sav_top-,scan cts grt route eco ecoroute ecotop ecoswap ecoclock fill final) \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) \
   $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(LATE_STAGES))) \
   $(foreach level,$(LEVELS),$(level)-abstract $(level)-models $(addprefix $(level)-model-,$(MODEL_CORNERS))) views
@@ -236,9 +236,14 @@ sav_top-ecoswap: sav_top-ecotop
 	@$(STAGE) sav_top ecoswap ecotop 5_eco_swap.odb $(sav_top_LATE) flow/eco_swap_top.tcl -- \
 	  $(sav_top_ENV) $(OPENROAD) flow/eco_swap_top.tcl
 
-sav_top-fill: sav_top-ecoswap
-	@$(STAGE) sav_top fill ecoswap 6_final.odb $(sav_top_LATE) flow/finish.tcl -- \
-	  $(sav_top_ENV) FINISH_INPUT=5_eco_swap.odb $(OPENROAD) flow/finish.tcl
+# Clock window by flavour swaps on the tree's delay chains
+sav_top-ecoclock: sav_top-ecoswap
+	@$(STAGE) sav_top ecoclock ecoswap 5_eco_clock.odb $(sav_top_LATE) flow/eco_clock_top.tcl -- \
+	  $(sav_top_ENV) $(OPENROAD) flow/eco_clock_top.tcl
+
+sav_top-fill: sav_top-ecoclock
+	@$(STAGE) sav_top fill ecoclock 6_final.odb $(sav_top_LATE) flow/finish.tcl -- \
+	  $(sav_top_ENV) FINISH_INPUT=5_eco_clock.odb $(OPENROAD) flow/finish.tcl
 
 sav_top-final: sav_top-fill $(addsuffix -final,$(PARTITIONS))
 	@$(STAGE) sav_top gds fill 6_final.gds flow/gds.sh $(foreach level,$(PARTITIONS),build/$(level)/6_final.gds) -- \
