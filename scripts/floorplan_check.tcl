@@ -796,13 +796,15 @@ proc source_inst {net} {
 }
 
 # Trace an SE pin back to scan_en through the enable's repair buffers
+# Repair chains the enable through up to about 70 buffers at the top (run
+# make-signoff-5), so the walk is bounded only against a loop.
 proc on_enable {iterm} {
   global enable_net
   if {$iterm eq "NULL"} {
     return 0
   }
   set net [$iterm getNet]
-  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+  for {set step 0} {$step < 4096 && $net ne "NULL"} {incr step} {
     if {$net eq $enable_net} {
       return 1
     }

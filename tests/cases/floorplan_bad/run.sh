@@ -46,7 +46,7 @@ make_database() {
     echo "floorplan_bad: FAIL: $script wrote no database, see $out.log"
     exit 1
   fi
-  grep -E '^(flip_sram|stitch_chains|grow_cells|cut_cells):' "$out.log" | sed 's/^/  /'
+  grep -E '^(flip_sram|stitch_chains|grow_cells|cut_cells|enable_chain):' "$out.log" | sed 's/^/  /'
 }
 
 if [ "$mode" = place ]; then
@@ -58,6 +58,12 @@ if [ "$mode" = place ]; then
   expect flipped_sram macro_orient FAIL "" --odb "$work/flipped.odb"
   expect stitched scan_chains PASS "" --odb "$work/stitched.odb"
   expect broken_chain scan_chains FAIL "" --odb "$work/broken.odb"
+
+  # Cut one flop's enable off scan_en, and drive another through 80 buffers
+  make_database enable_chain.tcl "$work/enable_cut.odb" DEPTH=0
+  make_database enable_chain.tcl "$work/enable_deep.odb" DEPTH=80
+  expect enable_cut scan_enable FAIL "" --odb "$work/enable_cut.odb"
+  expect enable_deep scan_enable PASS "" --odb "$work/enable_deep.odb"
 fi
 
 # Move the routed confirm's cells across its band of 51% to 53%
