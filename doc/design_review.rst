@@ -31,7 +31,7 @@ The plan was checked before design work by working concrete cases through it wit
      - A slice of 137 x 88 um leaves about 0.4 um round each SRAM at 54%. A 1 um halo gives 61%, and the confirm at 100 x 188 um sits at 36%.
      - serious
      - The halo (1 um) is chosen first and the partitions are sized from it and the synthesized cell area: slices 159.840 x 95.040 um, confirm 94.176 x 179.280 um, die 466.128 x 205.200 um.
-     - utilization on the routed databases, 53.2% in a slice and 49.6% in the confirm, below its 53% and listed as open (final floorplan check, run ``make-signoff-4``); floorplan check
+     - utilization on the routed databases, 53.2% in a slice and 51.7% in the confirm, whose core takes only the width of its SRAMs and channels inside the outline (final floorplan check, run ``make-signoff-5``); floorplan check
    * - R5
      - Plain two-choice placement into 2,048 two-entry words refuses its first insert near 1,200 entries (29% of the table) and about one insert in twenty at 2,048. The customers of a refused prefix are dropped.
      - moderate

@@ -3,7 +3,7 @@ Integration notes
 
 The validator is handed to chip integration as one hard block, ``sav_top``, with its four slices and its confirm partition already placed inside it. You place it in each of the 32 pipelines between the parser on its west side and the forwarding block on its east side.
 
-Each figure names the run that made it. Release 1.0 is commit ``9461a2d`` and the layout of run ``make-signoff-4``: ``make -j3 signoff SIGNOFF_ARGS=--record`` in a clean clone whose build folder was empty before make built the partitions in it at commit ``dc5513d``, which make then took as current by content. A first start at ``bf6a8eb`` was stopped on one slew pin of the top, and the run at ``9461a2d`` built the top from its slew swap stage on and signed off every level: the slice, the confirm and the top all pass (runs ``signoff-slice-10``, ``signoff-confirm-10`` and ``signoff-top-11``). Figures of earlier runs (``make-signoff-3``, ``views-1``, ``sensor-1``) stand where the release layout was not measured again, and each says so.
+Each figure names the run that made it. Release 1.1 is commit ``7cccd9b`` and the layout of run ``make-signoff-5``: ``make -j3 signoff SIGNOFF_ARGS=--record`` in a clean clone whose build folder was empty before make built every level in it, in four starts, each stopped on a fault that the next commit fixed. Every level passes its sign-off (runs ``signoff-slice-11``, ``signoff-confirm-12`` and ``signoff-top-13``). Release 1.1 differs from release 1.0 (commit ``9461a2d``, run ``make-signoff-4``) in the confirm's core, 1.296 um narrower inside the same outline, its M5 straps, and the top's clock and routing, which were built again. The slice is the same layout. Figures of earlier runs (``make-signoff-4``, ``views-3``, ``sensor-1``) stand where the release 1.1 layout was not measured again, and each says so.
 
 Views
 -----
@@ -281,12 +281,12 @@ Supply drop at the sensor pins
 ====================================  ================  ================  ==============
 Activity of the top's cells           VDD pin           VSS pin           Worst cell pin
 ====================================  ================  ================  ==============
-workload                              1.12 mV, 0.160%   0.78 mV, 0.112%   1.04%
+workload                              1.12 mV, 0.161%   0.78 mV, 0.112%   1.04%
 workload, sensor current left out     0.07 mV, 0.009%   0.04 mV, 0.006%   1.03%
 kit default, placement parasitics     1.20 mV, 0.171%   0.83 mV, 0.119%   3.59%
 ====================================  ================  ================  ==============
 
-The first row comes from run ``make-signoff-4`` and the other two from run ``sensor-1``, on the eighth pass's layout. The last column gives the worst drop at any cell pin of the top, on either net. In run ``sensor-1`` the top's own cells drew 13.5 mW at the workload, against 58.2 mW with the default activity, and the drop at the sensor pins comes almost wholly from the sensor's own current. The figures are estimates, because the sensor's and the register file's currents are the specification's figures and not characterized ones, and because the workload's activity comes from a simulation without cell delays, which leaves glitches out. The partitions' current is left out, since it reaches their M6 pins straight from the straps and shares no resistance with the sensor's path.
+The first row comes from run ``make-signoff-5`` and the other two from run ``sensor-1``, on the eighth pass's layout. The last column gives the worst drop at any cell pin of the top, on either net. In run ``sensor-1`` the top's own cells drew 13.5 mW at the workload, against 58.2 mW with the default activity, and the drop at the sensor pins comes almost wholly from the sensor's own current. The figures are estimates, because the sensor's and the register file's currents are the specification's figures and not characterized ones, and because the workload's activity comes from a simulation without cell delays, which leaves glitches out. The partitions' current is left out, since it reaches their M6 pins straight from the straps and shares no resistance with the sensor's path.
 
 Power
 -----
@@ -321,7 +321,7 @@ standard cells, all levels                    38.78
 ``thermal_sensor``          1      0.42       0.42
 ==========================  =====  =========  ==========
 
-The block draws 313.29 mW (runs ``signoff-top-11``, ``signoff-slice-10`` and ``signoff-confirm-10`` in ``make-signoff-4``). Each SRAM counts the power that its typical-only fakeram Liberty gives at the workload's activity (3.50 mW for each ``fakeram_256x64``, 3.50 mW for each ``fakeram_256x128`` and 4.17 mW for the register file), and the sign-off settings add 1.2 mW, 2.0 mW and 0.5 mW to each. The sensor counts only its 0.42 mW from the settings, because its Liberty carries no power. The SRAMs' share, 274.1 mW, rests on the typical-only fakeram views and is an estimate, and so is the total. The activity comes from a simulation without cell delays, so glitches are left out.
+The table and the figures below are those of release 1.0 (runs ``signoff-top-11``, ``signoff-slice-10`` and ``signoff-confirm-10`` in ``make-signoff-4``), where the block drew 313.29 mW. Release 1.1 draws 313.21 mW (``signoff-top-13``), and its confirm 48.09 mW (``signoff-confirm-12``). Each SRAM counts the power that its typical-only fakeram Liberty gives at the workload's activity (3.50 mW for each ``fakeram_256x64``, 3.50 mW for each ``fakeram_256x128`` and 4.17 mW for the register file), and the sign-off settings add 1.2 mW, 2.0 mW and 0.5 mW to each. The sensor counts only its 0.42 mW from the settings, because its Liberty carries no power. The SRAMs' share, 274.1 mW, rests on the typical-only fakeram views and is an estimate, and so is the total. The activity comes from a simulation without cell delays, so glitches are left out.
 
 Static drop
 ~~~~~~~~~~~
@@ -331,9 +331,9 @@ Each level's sign-off solves the static drop of its own grid at the power above,
 ===============  ======================  ==============  ==============  =====
 Level            Run                     VDD             VSS             Limit
 ===============  ======================  ==============  ==============  =====
-``sav_slice``    ``signoff-slice-10``    0.56%, 3.92 mV  0.97%, 6.81 mV  1.0%
-``sav_confirm``  ``signoff-confirm-10``  0.75%, 5.22 mV  0.78%, 5.44 mV  1.0%
-``sav_top``      ``signoff-top-11``      1.04%, 7.25 mV  1.02%, 7.17 mV  1.5%
+``sav_slice``    ``signoff-slice-11``    0.56%, 3.92 mV  0.97%, 6.81 mV  1.0%
+``sav_confirm``  ``signoff-confirm-12``  0.62%, 4.32 mV  0.69%, 4.81 mV  1.0%
+``sav_top``      ``signoff-top-13``      1.04%, 7.25 mV  1.02%, 7.16 mV  1.5%
 ===============  ======================  ==============  ==============  =====
 
 The top's worst drop lies at the register file's supply pins, at the north end of the west strip. A cell inside a partition sees its partition's drop on top of the top's drop at that partition's M6 pins, and the two limits add to 2.5% per net. The chip's own drop to the M7 straps adds to these figures. The drop at the sensor's supply pins is given in section Thermal sensor.

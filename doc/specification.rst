@@ -272,17 +272,17 @@ The sensor stands in the horizontal channel at the crossing of the four slices, 
 
 Each slice has its pins on the edge that faces the vertical channel, within 31 um of the crossing corner, so that the four mirrored copies present their pins at one spot. Its twelve SRAMs stand in six columns of two, which form three mirrored pairs from the west edge, each with its pin edges facing a channel of 11.95 um. A logic strip of about 16 um along the pin edge holds the rest. Each bank's address register, counter select and read-modify-write stand in its pair's channel beside the SRAM pins, so only addresses, counter indexes and hit bits cross the SRAM columns, on M5 and M6. Local classes 0 to 2 each have their three banks round one pair's channel. Local class 3 has the spare south place of every pair, so its three-way AND collects from all three channels, and the hit path of its bank in the westmost pair crosses the other SRAM columns to the logic strip. That path is timed on every placement.
 
-The confirm keeps each half of the table as two mirrored columns of two SRAMs round one channel of 11.95 um, which holds that half's compares. Half 0 stands flush with the west edge and half 1 with the east edge. The request, clock, reset and scan pins are on the west edge in the gap between the SRAM rows, which faces the horizontal channel, and the response pins are on the east edge at the same height, so the request and response wires run through that gap.
+The confirm keeps each half of the table as two mirrored columns of two SRAMs round one channel of 11.95 um, which holds that half's compares. Half 0 stands flush with the west edge and half 1 with the east edge of the core. The request, clock, reset and scan pins are on the west edge in the gap between the SRAM rows, which faces the horizontal channel, and the response pins are on the east edge at the same height, so the request and response wires run through that gap.
 
-The same outline can be read from the SRAMs. A ``fakeram_256x128`` is 16.72 x 84 um in the platform LEF, so two of them a column, on the M4 tracks, leave a request gap of 10.70 um in the core height of 178.74 um. Across, the four columns take 66.88 um and the two compare channels, at their limit of 12 um, 11.95 um each on the site grid. The other 3.37 um stand between the halves, where two halos would do, so the SRAMs and the channels alone fix a width of 92.88 um on the width grid. The strip between the halves is 1.37 um wide between the halos, too narrow for a tapped row, and holds no cells. The sizing counted every halo whole, but 484 um\ :sup:`2` of halo lies outside the core at its edges, so the outline has 4,437 um\ :sup:`2` of free area where the sizing counted 3,954 um\ :sup:`2`. The table gives the utilization that results on the layout of run ``route-leaves-confirm``, whose cells grew by 30% from synthesis in place of 22%. The 53% target is therefore missed because of the halo count, not because of the SRAMs or the channels, and the final floorplan check reports the confirm below its target.
+The confirm's core is narrower than its outline, which is fixed at RTL freeze. A ``fakeram_256x128`` is 16.72 x 84 um in the platform LEF, so two of them a column, on the M4 tracks, leave a request gap of 10.70 um in the core height of 178.74 um. Across, the four columns take 66.88 um, the two compare channels at their limit of 12 um take 11.95 um each on the site grid, and the halves stand two halos apart, so the SRAMs and the channels fix a core width of 92.88 um on the width grid. The core takes that width flush with the west edge, and the last 1.296 um of the outline at the east edge holds no rows. The outline was sized with every halo counted whole, but 484 um\ :sup:`2` of halo lies outside the core at its west and east edges. With a core as wide as the outline, the halves stood 3.37 um apart, and the strip of 1.37 um between their halos, too narrow for a tapped row, held no cells but counted as free area. The confirm then stood at 49.6%, below its band. With the narrower core it stands at 51.7%, within the band of 51% to 53%. Its free area is still 295 um\ :sup:`2` more than the sizing's 3,911 um\ :sup:`2`, because the halos at the core's west and east edges lie outside it.
 
-=======================================  ====================  ===================  ===========
-Confirm cells                            Cells (um\ :sup:`2`)  Free (um\ :sup:`2`)  Utilization
-=======================================  ====================  ===================  ===========
-sizing, 1,699 um\ :sup:`2` grown by 22%  2,073                 4,437                46.7%
-routed, ``route-leaves-confirm``         2,202                 4,437                49.6%
-routed, at a width of 92.88 um           2,202                 4,206                52.4%
-=======================================  ====================  ===================  ===========
+==========================================  ====================  ===================  ===========
+Confirm cells                               Cells (um\ :sup:`2`)  Free (um\ :sup:`2`)  Utilization
+==========================================  ====================  ===================  ===========
+sizing, 1,699 um\ :sup:`2` grown by 22%     2,073                 4,437                46.7%
+routed, core 94.176 um, ``make-signoff-4``  2,202                 4,437                49.6%
+routed, core 92.880 um, ``make-signoff-5``  2,176                 4,206                51.7%
+==========================================  ====================  ===================  ===========
 
 Pins are placed as follows: ``pkt_*`` on the west edge below the register file, ``verdict_*`` on the east edge, ``ring_*`` on the north edge above the west strip, ``alarm`` on the north edge at the vertical channel, ``clk`` alone on M7 at x 233 on the south edge (the middle, under S3), and ``rst_n`` and the scan pins on the south edge at the vertical channel.
 
@@ -290,9 +290,11 @@ The partitions route signals and clocks on M1 to M6 and the top on M1 to M7. Ove
 
 The router's overflow passes reroute the top's wires, the clock's among them, round the partitions and the sensor's crossing. With five passes in place of 50 the clock kept its tree's arrivals, but thousands of regions were left over the partitions (run ``grt-it5-top``). Repair after the global route reroutes each net that it changes, so it sets the router to one overflow pass while it works and five for the reroute after legalization. With 50, every such reroute swept the whole grid 50 times where overflow was left, and repair stalled. With one it took about three minutes for 218 buffers, but a route whose detours call for many more buffers still takes long, since every reroute still sweeps the grid once.
 
-After detailed routing each level is extracted and repaired on its routed wires. Cell flavours are swapped for setup first, since a swap keeps every wire. Slew, load and hold, and in the partitions setup with 20 ps in hand, are then repaired with buffers and new sizes. Only the new and resized cells are legalized, with every other cell held in place, and the nets of the changed cells and of every cell within 2 um of one are routed again. With fewer nets unrouted the detailed router stopped at a pin without an access point. A level with nothing left to repair passes through unchanged. The top's setup is not repaired there, since its misses stood on the floorplan.
+After detailed routing each level is extracted and repaired on its routed wires. Cell flavours are swapped for setup first, since a swap keeps every wire. Slew, load and hold, and in the partitions setup with 20 ps in hand, are then repaired with buffers and new sizes. Only the new and resized cells are legalized, with every other cell held in place, and the nets of the changed cells and of every cell within 2 um of one are routed again. With fewer nets unrouted the detailed router stopped at a pin without an access point, at the top and in the confirm, so each routed repair then runs again with that pin's net unrouted first. A level with nothing left to repair passes through unchanged. The top's setup is not repaired there, since its misses stood on the floorplan.
 
 The top then has a second routed repair (``flow/eco_top.tcl``) on the first one's extraction. It takes hold 20 ps early at every top register that a partition's output reaches (section Partition port budgets), repairs slew with 20% in hand, hold with 5 ps and setup with 20 ps, and gives the loads that a net reaches only round a partition a buffer of their own halfway round, where one of them comes within 90% of its slew limit. A scan enable driven from the confirm's west channel to the east strip ran round the confirm and had 325.8 ps of slew against 320 ps (run ``signoff-top-10``), and ten clock gating checks of the interface enables missed setup by up to 6.5 ps behind the core reset's placement buffers. The nets of the changed cells and of every cell within 10 um of one are routed again.
+
+Last, the top's clock is brought into the window on the routed layout (``flow/eco_clock_top.tcl``). The stage times the top at SS, groups the clock sinks by the net that feeds them, and counts each partition pin with its partition's earliest and latest latency and the offset that flat timing adds at the pin. The buffers and clock gates above each group that sees the clock before 495 ps are swapped to a slower flavour of the same footprint, nearest first, until the group reaches 495 ps, and no swap may take a register past 580 ps. In run ``make-signoff-5`` the tree left 78 sinks before 490 ps, down to 477.8 ps, and 22 swaps took the earliest to 495.2 ps, flat.
 
 The rows between each slice and the die's south or north edge, about 1.3 um tall, are fed only at their ends. They stay empty under and over each slice, and lose their taps there. The vertical channel's part of them stays open. Of these rows only the lowest runs the die's whole width, and it gets a tap in the middle of the vertical channel, since the taps that served its cells there stood under the slices.
 
@@ -346,7 +348,7 @@ The clock load of the SRAM pins comes from the typical-only Liberty, so the inse
 Power grid
 ----------
 
-The partitions use M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply pins, and M6 straps that are the partition's supply pins. The top's cells in the channels and strips get the same M1, M2, M5 and M6 grid. The top adds M7 straps over the whole die, joined to the partitions' M6 pins, to its own M6 straps and, through M6, to the sensor's M5 pins.
+The partitions use M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply pins, and M6 straps that are the partition's supply pins. The M5 straps stand in pairs every 5.4 um, and in the confirm they start 3.1 um from the core's west edge, so that each compare channel has two pairs over its rows. At the slice's offset of 0.3 um, the VSS strap at the west end of half 1's channel fell on the SRAM halo, and that channel's VSS drop reached 1.06% (run ``make-signoff-5``, first build of the confirm). The top's cells in the channels and strips get the same M1, M2, M5 and M6 grid. The top adds M7 straps over the whole die, joined to the partitions' M6 pins, to its own M6 straps and, through M6, to the sensor's M5 pins.
 
 The static IR limit of 2.5% per rail is shared out as 1.0% inside each partition, from its M6 pins, and 1.5% in the top, from its M7 straps. The sensor pins see at most 1%. The SRAMs count 1.2 mW, 2.0 mW and 0.5 mW each (14.4 mW in a slice and 16 mW in the confirm), and the sensor 0.42 mW.
 
@@ -388,6 +390,6 @@ all paths                         +15         +15
 Status
 ------
 
-Release 1.0 is the layout of run ``make-signoff-4``, in which every level was built from an empty build folder and signed off by ``make signoff``. Every level gives ``SIGNOFF PASS`` (runs ``signoff-slice-10``, ``signoff-confirm-10`` and ``signoff-top-11``): setup is met by 14.9 ps in the slice, 3.1 ps in the confirm and 4.9 ps at the top at SS after extraction, and hold by 1.8, 5.4 and 3.3 ps at FF. Flat timing passes in both modes at SS and FF, with hold +8.5 ps at FF from the slices to the class pick. Every flop and SRAM of the block sees the clock at 492.0 to 575.1 ps at SS, with 83.1 ps of skew. The confirm's routed utilization is 49.6% against its 53% target (section Floorplan), the one own check that fails. The run records and the README give the figures.
+Release 1.1 is the layout of run ``make-signoff-5``, in which every level was built from an empty build folder and signed off by ``make signoff``. Every level gives ``SIGNOFF PASS`` (runs ``signoff-slice-11``, ``signoff-confirm-12`` and ``signoff-top-13``): setup is met by 14.9 ps in the slice, 5.6 ps in the confirm and 14.3 ps at the top at SS after extraction, and hold by 1.8, 2.5 and 2.3 ps at FF. Flat timing passes in both modes at SS and FF, with hold +21.6 ps at FF from the slices to the top. Every flop and SRAM of the block sees the clock at 495.2 to 579.4 ps at SS, with 84.2 ps of skew. The confirm's routed utilization is 51.7%, within its band (section Floorplan), and every own check passes. The run records and the README give the figures.
 
-The testbench catches 28 of 30 drawn mutants of the top's draw against a bar of 85%, and 20 of 20 in control logic (run ``function-6``). Four survivors of the three levels' draws are proved equivalent to the original units by Yosys, two of them under the engine's relocation order, and two are open (run ``mutant-equiv-1``).
+The testbench catches 28 of 30 drawn mutants of the top's draw against a bar of 85%, and 20 of 20 in control logic (run ``function-6``). Five survivors of the three levels' draws are proved equivalent to the original units by Yosys, two of them under the engine's relocation order and one on its bank with three steps argued from the RTL, and one is open (runs ``mutant-equiv-1`` and ``mutant-equiv-2``).

@@ -22,6 +22,8 @@ The ninth pass (record ``runs/ninth_pass.rst``) balanced the top's tree on its r
 
 The tenth pass (record ``runs/tenth_pass.rst``) found why the top passed hold where flat timing failed: the partitions' timing models draw each output's clock-to-output arc from the latest arrival and load the clock pin as one lump, 18 ps on ``u_slice0/hit[3]`` at FF. It added the top's second routed repair, which takes hold 20 ps early behind the partitions' outputs and repairs slew, hold and setup on the extraction, and a stage of flavour swaps for pins still over their slew limit. The release run ``make-signoff-4`` from an empty build gave ``SIGNOFF PASS`` at every level, with every own check passing but the confirm's utilization.
 
+The eleventh pass (record ``runs/eleventh_pass.rst``) narrowed the confirm's core to the 92.88 um that its SRAMs and channels need, inside its fixed outline, which took its routed utilization from 49.6% to 51.7%. Three faults showed on the way and were fixed at their cause: the partitions' routed repair now runs again past a pin without an access point, the confirm's M5 straps were offset so that both compare channels have two pairs over their rows (VSS drop 1.06% to 0.69%), and a new top stage swaps clock buffers to slower flavours where the tree came out before the clock window (477.8 ps to 495.2 ps). The floorplan check's trace of the scan enable was freed from a depth bound that a chain of about 70 buffers exceeded. Its closing run ``make-signoff-5`` signed off every level and passed every own check from an empty build folder; it is release 1.1.
+
 Weaknesses listed after the eighth pass
 ---------------------------------------
 

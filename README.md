@@ -6,42 +6,42 @@ It is an ASAP7 hierarchical block of three levels: `sav_top` (input stage, updat
 
 ![sav_top](runs/pictures/sav_top.png)
 
-The routed top of run `make-signoff-4`: the partitions, the register file and the sensor are outlined, the top's own cells are blue, the `clk` tree red and the `ring_clk` tree orange. `runs/pictures/sav_top_crossing.png` shows the sensor crossing with 20 um round it.
+The routed top of run `make-signoff-5`: the partitions, the register file and the sensor are outlined, the top's own cells are blue, the `clk` tree red and the `ring_clk` tree orange. `runs/pictures/sav_top_crossing.png` shows the sensor crossing with 20 um round it.
 
-## Status: release 1.0
+## Status: release 1.1
 
-**Release 1.0 is commit `9461a2d`, built and signed off by run `make-signoff-4` and its views by run `views-3`.** Every level gives `SIGNOFF PASS`. One own check fails: the confirm's routed utilization is 49.6% against its 53% target, on the outline that is fixed at RTL freeze (open item below).
+**Release 1.1 is commit `7cccd9b`, built and signed off by run `make-signoff-5` and its views by run `views-4`.** Every level gives `SIGNOFF PASS`, and every own check passes with its bad case failing as it should. Release 1.0 (`9461a2d`, run `make-signoff-4`) had left the confirm's utilization at 49.6%, below its band.
 
-Run `make-signoff-4` (record `runs/tenth_pass.rst`) was made in a clean clone with `build` linked to an empty folder. Make first built the partitions there at commit `dc5513d` (1 h 46 min); they came out byte for byte as in the build cache. `make -j3 signoff SIGNOFF_ARGS=--record` then started at commit `bf6a8eb` and was stopped in the top's sign-off, which failed on one pin's slew; the fix (commit `9461a2d`) adds the top's slew swap stage, and the same command, run again at `9461a2d` in the same clone and folder, redid the top from that stage on, ran the three sign-offs and every own check, and ended with exit status 2 on the final floorplan check alone. `make views` followed in the same clone (`views-3`) and passed: every view read back, the hand-off constraints gave the project's worst slacks within 0.01 ps, and every bad case failed.
+Run `make-signoff-5` (record `runs/eleventh_pass.rst`) was made in a clean clone with `build` linked to an empty folder, so every level was built from committed files. It took four starts in the same clone and folder, each stopped on a fault that the next commit fixed: a pin without an access point in the confirm's routed repair, the confirm's IR drop after its core was narrowed, and then the clock window and the scan enable's trace at the top. The last start, `make -j3 signoff SIGNOFF_ARGS=--record` at `7cccd9b`, built the top from its new clock stage on, ran the three sign-offs and every own check, and passed. `make views` followed in the same clone (`views-4`).
 
-- `sav_slice`, `sav_confirm` and `sav_top` give `SIGNOFF PASS` (`signoff-slice-10`, `signoff-confirm-10`, `signoff-top-11`).
-- The top meets setup by 4.9 ps at SS and hold by 3.3 ps at FF, with routing, DRC, LVS, slew, the clock check (port-register skew 38.9 ps), IR (1.04%), the bench, mutants, coverage and equivalence passing.
-- Flat timing passes in both modes at SS and FF: setup +4.9 ps, hold +1.8 ps (inside a slice), +8.5 ps from the slices to the class pick.
-- The clock window passes: every flop and SRAM sees `clk` at 492.0 to 575.1 ps at SS, with 83.1 ps of skew.
-- The final floorplan check fails on the confirm's utilization, 49.6% against its band of 51% to 53%.
-- The other own checks pass, each with its bad case failing as it should: scan shift through all 16 chains, four-state reset, SLVT share (block 1.50%), IR at the sensor pins with the workload's activity (0.160% at VDD, 0.112% at VSS, an estimate), the sensor's interface timing and its 3 um keep-out.
+- `sav_slice`, `sav_confirm` and `sav_top` give `SIGNOFF PASS` (`signoff-slice-11`, `signoff-confirm-12`, `signoff-top-13`).
+- The top meets setup by 14.3 ps at SS and hold by 2.3 ps at FF, with routing, DRC, LVS, slew, the clock check (port-register skew 26.4 ps), IR (1.04%), the bench, mutants, coverage and equivalence passing.
+- Flat timing passes in both modes at SS and FF: setup +6.3 ps, hold +1.8 ps (inside a slice), +21.6 ps from the slices to the top and +18.9 ps from the top to the confirm.
+- The clock window passes: every flop and SRAM sees `clk` at 495.2 to 579.4 ps at SS, with 84.2 ps of skew.
+- The final floorplan check passes: the confirm's routed utilization is 51.7%, within its band of 51% to 53%, and the slice's 53.2%.
+- The other own checks pass, each with its bad case failing as it should: scan shift through all 16 chains, four-state reset, SLVT share, IR at the sensor pins with the workload's activity, the sensor's interface timing and its 3 um keep-out.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate | 1 a cycle | 1.000 verdicts a cycle | bench `+test=workload` in `signoff-top-11` |
+| Lookup rate | 1 a cycle | 1.000 verdicts a cycle | bench `+test=workload` in `signoff-top-13` |
 | Verdict latency | at most 20 cycles | 15 cycles, fixed | same |
 | Update interval | at most 64 cycles | 44.1 mean at half fill (42 without moves, up to 54 with grouped idle slots) | same |
-| Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` in `signoff-top-11` |
-| Mutants | 85% of 30, 70% of 20 | top 28 of 30, 20 of 20; slice 29 of 30, 19 of 20; confirm 28 of 30, 20 of 20; four survivors proved equivalent by Yosys, two open | sign-off runs of `make-signoff-4`; `mutant-equiv-1` |
+| Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` in `signoff-top-13` |
+| Mutants | 85% of 30, 70% of 20 | top 28 of 30, 20 of 20; slice 29 of 30, 19 of 20; confirm 28 of 30, 20 of 20; five survivors proved equivalent by Yosys (one with three steps argued), one open | sign-off runs of `make-signoff-5`; `mutant-equiv-1`, `mutant-equiv-2` |
 | Coverage | 90% of lines and branches | 98.5% of lines, 99.2% of branches | `coverage-4`, CI |
-| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +3.1 ps, top +4.9 ps; flat +4.9 ps | `signoff-slice-10`, `signoff-confirm-10`, `signoff-top-11`, `make-signoff-4` |
-| Hold at FF | 0 ps | slice +1.8 ps, confirm +5.4 ps, top +3.3 ps; flat +1.8 ps | same |
-| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 492.0 to 575.1 ps at SS over 15,768 flops and SRAMs, skew 83.1 ps (76.6 at TT, 75.1 at FF) | `make-signoff-4` (`clock_window.sh`) |
-| Clock-pin slew | 60 ps at TT | slice 27.1 ps, confirm 30.2 ps, top 32.8 ps | sign-off runs |
-| Port-register skew | 40 ps | slice 20.8 ps, confirm 24.4 ps, top 38.9 ps | sign-off runs |
+| Core clock at SS | 0.8 ns, 24 ps uncertainty, 5% OCV | slice +14.9 ps, confirm +5.6 ps, top +14.3 ps; flat +6.3 ps | `signoff-slice-11`, `signoff-confirm-12`, `signoff-top-13`, `make-signoff-5` |
+| Hold at FF | 0 ps | slice +1.8 ps, confirm +2.5 ps, top +2.3 ps; flat +1.8 ps | same |
+| Block insertion | 490 to 590 ps to every flop and SRAM at SS, skew 100 ps, flat | 495.2 to 579.4 ps at SS over 15,768 flops and SRAMs, skew 84.2 ps (69.6 at TT, 65.1 at FF) | `make-signoff-5` (`clock_window.sh`) |
+| Clock-pin slew | 60 ps at TT | slice 27.1 ps, confirm 32.3 ps, top 33.0 ps | sign-off runs |
+| Port-register skew | 40 ps | slice 20.8 ps, confirm 25.4 ps, top 26.4 ps | sign-off runs |
 | Slew | Liberty and SDC limits | met at every level | sign-off runs |
-| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.78%, top 1.04%; sensor pins 0.160% (VDD) and 0.112% (VSS) with the workload's activity, an estimate | sign-off runs; `sensor_ir.sh` in `make-signoff-4` |
+| Static IR drop | 1.0% in a partition, 1.5% in the top, 1% at the sensor pins | slice 0.97%, confirm 0.69%, top 1.04%; sensor pins 0.161% (VDD) and 0.112% (VSS) with the workload's activity, an estimate | sign-off runs; `sensor_ir.sh` in `make-signoff-5` |
 | DRC, LVS | clean | clean at every level | sign-off runs |
-| Power at the workload | not stated | 313.3 mW at TT for the block, an estimate on the SRAMs' typical views | `signoff-top-11` |
-| Utilization, routed | slice 54%, confirm 53% | 53.2% and 49.6% (confirm open) | `floorplan_check.sh --final` in `make-signoff-4` |
-| SLVT share | at most 28% of cells | slice 0.46%, confirm 6.91%, top 1.49%, block 1.50% | `slvt_share.sh` in `make-signoff-4` |
+| Power at the workload | not stated | 313.2 mW at TT for the block, an estimate on the SRAMs' typical views | `signoff-top-13` |
+| Utilization, routed | slice 54%, confirm 53% | 53.2% and 51.7%, within their bands of 52% to 54% and 51% to 53% | `floorplan_check.sh --final` in `make-signoff-5` |
+| SLVT share | at most 28% of cells | slice 0.46%, confirm 4.46%, top 1.82%, block 1.25% | `slvt_share.sh` in `make-signoff-5` |
 | Channels | at most 12 um | 12 um channels, SRAM channels 11.95 um | floorplan check |
 | Outline | near 2.2:1, fixed at RTL freeze | 466.128 x 205.200 um, 2.27:1 | floorplan check, the limits' outline goals |
 | Cells | about 106,000 | 97,888 synthesized (4 x 16,247 + 11,708 + 21,188) | sign-off runs |
@@ -51,21 +51,21 @@ Figures that rest on the typical-only fakeram Liberty are estimates. The run tab
 
 ## Open items and known weaknesses
 
-Open items, each with its row in `signoff/pending` where it has one:
+No item is open in `signoff/pending`. These stay open outside it:
 
-- The confirm's routed utilization, 49.6% against 53% (row `floorplan_final`). Its outline is 1.3 um wider than its SRAMs and channels need, and its sizing counted halo outside the core (Specification, section Floorplan). The outline is fixed at RTL freeze and stands as a goal of the limits. A cure within it would set the confirm's core 1.3 um narrower than its outline, the width that the SRAMs and channels need, which the specification's table puts at 52.4%; it needs a new confirm and a new top, and was not made in this release.
-- Two mutants survive: one of the slice's draw, which no proof of this kind can pair since the two SRAM contents differ by a renaming, and one of the confirm's, whose proof fails on a timing relation between two slots (`runs/mutants.rst`). Two proofs assume the engine's relocation order from the specification. The sign-off's mutant bars are met.
-- Thin margins on the released layout: port-register skew 38.9 ps against 40 ps, the clock window's earliest arrival 2.0 ps after its 490 ps edge (a ring buffer synchronizer flop), top setup +4.9 ps and flat hold +1.8 ps.
+- One mutant of the confirm's draw survives (confirm 13). Its proof passes only under an assumption on the engine's request spacing, which no run could prove or refute (`runs/mutants.rst`). Survivor 11 of the slice's draw is proved equivalent on its bank, with three steps argued from the RTL. The sign-off's mutant bars are met.
+- Thin margins on the released layout: flat hold +1.8 ps inside a slice, hold +2.3 ps at the top and +2.5 ps in the confirm, the confirm's utilization 0.7 points above its band's lower edge, and the clock window's latest arrival 10.6 ps inside its late edge.
 
 Known weaknesses of the design:
 
 - The table refuses its first insert at about 47% fill (`table_fill_pct` 47.3%), and above about 60% fill the grouped update interval can exceed 64 cycles (Specification, section Sizing).
 - The partitions' timing models give each output one clock-to-output arc, drawn from the latest arrival, and their clock pin as a lumped load, so a top timed over them reads hold behind their outputs up to 18 ps later than flat timing does. The top's second routed repair takes hold 20 ps early there, and the flat timing check judges it. The hand-off Liberty of `sav_top` has the same limit (Integration notes, section On-chip variation).
 - The top's detailed route is not repeated exactly from run to run: the first routed repair of `make-signoff-4` read -24 ps of setup where `make-signoff-3` read -22 ps on the same inputs. The repair stages that follow adapt, but figures of two runs differ by a few ps.
+- The top's clock tree is balanced on estimates, and the last corrections come from flavour swaps on the routed tree (`flow/eco_clock_top.tcl`), which can only slow a branch. Their offsets at the partitions' pins were read from run `make-signoff-5`.
 - The sensor crossing is the top's narrowest place: 171 and 136 nets cross the sensor's two edges against about 250 tracks each.
 - The pass, drop and punt counters read the verdict registers in the same cycle, so those registers stand between the confirm and the counters.
 - The tree stage balances the top's clock on estimates corrected by each region's error, read from two routed passes; a larger change to the top's placement needs new readings.
-- The router's stop on pins without an access point (DRT-1231) was not explained; the routed repairs run again past it (`flow/route_again.sh`).
+- The router's stop on pins without an access point (DRT-1231) was not explained. Both stops seen were on the scan enable pin of a scan flop, one at the top and one in the confirm, and every routed repair now runs again past it (`flow/route_again.sh`).
 - The vertical channel's cells hang on a single M7 strap of each supply.
 
 ## RTL freeze
@@ -100,7 +100,7 @@ Make `build` a link to a folder outside the checkout (for example under `/var/ca
 |---|---|
 | `make counts` | synthesis of every level and the cell counts |
 | `make sav_slice-final`, `make sav_confirm-final` | a partition through scan, clock tree, routing, flavour swaps, routed repair, fill and GDS |
-| `make sav_top-final` | the partitions, their abstracts and per-corner timing models, and the top to GDS, through its two routed repairs and the slew swaps |
+| `make sav_top-final` | the partitions, their abstracts and per-corner timing models, and the top to GDS, through its two routed repairs, the slew swaps and the clock swaps |
 | `make views` | the hand-off views in `build/views/`: GDS of the whole block, LEF of `sav_top`, its Liberty at SS, TT and FF with the measured insertion delay, every level's netlist and SPEF, the project's SDC and a stand-alone hand-off SDC per mode; each is read back in a fresh OpenROAD or OpenSTA session, and the bad cases in `tests/cases/views_bad` must fail |
 | `make signoff` | every level rebuilt to GDS where its inputs changed, `signoff run` of each level, then every own check below in turn; it fails at the end if a sign-off run or a check failed; `SIGNOFF_ARGS=--record` records the runs' figures, `TOP_SIGNOFF_JOBS` (12) sets the top run's cores |
 | `make checks` | the own checks of the placed levels: four-state simulation, floorplan check and scan shift, each with its bad case |
