@@ -90,7 +90,7 @@ make ci
 - `scripts/floorplan_check.sh` on the placed slice and its bad cases in `tests/cases/floorplan_bad`;
 - `signoff run --early` on every level (the placed slice, the synthesized confirm and top).
 
-A clean clone of commit `83d79b3` passed it in 425 s at eight cores (`CI_CORES=8`), and one of `bf6a8eb` in 599 s at three, each with HOME empty.
+A clean clone of commit `377b62f` passed it in 528 s at eight cores (`CI_CORES=8`) with HOME empty.
 
 ## Building and sign-off
 
