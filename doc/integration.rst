@@ -101,13 +101,14 @@ Ports                                  Mode   Clock         Budget outside the b
 data and scan ports                    shift  own clock     input and output delay 3.0 ns of 10 ns
 ``rst_n``, ``ring_rst_n``              both   own clock     asynchronous, at most 800 ps from the pin to
                                                             the first synchronizer stage
-``alarm``                              both   ``ring_clk``  asynchronous, not timed
+``alarm``                              both   ``ring_clk``  asynchronous, at most 1.0 ns from the sensor's
+                                                            ``over_temp`` to the pin, timed
 ``scan_en``                            both                 constant, 0 in func and 1 in shift
 =====================================  =====  ============  ============================================
 
 In shift mode ``pkt_*``, ``verdict_*`` and chains 0 to 14 refer to ``clk``, and ``ring_*`` and chain 15 to ``ring_clk``. The scan ports carry nothing in function mode. Chains 0 to 9 pass straight to partition pins that keep 400 ps of their own, so the top's core scan ports get 100 ps. The reset pins have no hold requirement, and their 800 ps bound covers only the wire inside the block, from the pin to the synchronizer.
 
-The constraints bound the wire from the sensor's ``over_temp`` to ``alarm`` to 1,000 ps in function mode and 4,000 ps in shift mode, but the timer drops both bounds (section Thermal sensor). Treat ``alarm`` as an asynchronous level and synchronize it in the chip.
+The constraints bound the wire from the sensor's ``over_temp`` to ``alarm`` to 1,000 ps in function mode and 4,000 ps in shift mode, and the timer times both bounds (section Thermal sensor). Treat ``alarm`` as an asynchronous level and synchronize it in the chip.
 
 Clocks and resets
 -----------------
@@ -255,7 +256,7 @@ hold, outputs    ``code[0]``       +80.3     +15.5     +80.3     +15.5
 
 The table gives the worst slack of each group in ps (run ``make-signoff-4``) and the pin where it lies at every corner. Every path starts or ends at the ring side's sensor registers (``u_ring.u_sensor_registers``) and runs on ``ring_clk`` at both ends. The smallest margin is the hold of ``code[0]`` at FF, 15.5 ps.
 
-``over_temp`` is an asynchronous level without an arc in the sensor's Liberty. The constraints bound its wires to ``alarm`` and to its synchronizer to 1,000 ps, but the timer drops both bounds because the pin is no start point (warning 1554 in every session), so those wires are not timed.
+``over_temp`` is an asynchronous level without an arc in the sensor's Liberty. The constraints bound its wire to its synchronizer to 1,000 ps, and its wire to ``alarm`` to 1,000 ps in function mode and 4,000 ps in shift mode. Both wires are timed against their bounds. OpenSTA warns that the pin is not a valid start point (warning 1554 in every session), but it still reports both paths.
 
 Keep-out
 ~~~~~~~~
@@ -363,7 +364,7 @@ constraints   OpenSTA, the netlists with their SPEF  a driven net has no parasit
                                                      constraints
 ============  =====================================  ==============================================================
 
-The tolerance of 0.5 ps allows for rounding alone. The hand-off constraints give the reference arrivals to 0.01 ps, and both sessions time the same netlist, parasitics, libraries and derates. A reference taken on the wrong side moves its ports by the register's early-late spread, 21.8 ps at the least (``ring_clk`` at FF in run ``views-1``), and a missing one leaves them unconstrained. The comparison is made port by port, because a spoiled budget need not move the block's worst slack. The loads of the sensor's ``over_temp`` stay unconstrained under both files, since the sensor's Liberty gives that pin no arc, and are let through, as in the top's stages.
+The tolerance of 0.5 ps allows for rounding alone. The hand-off constraints give the reference arrivals to 0.01 ps, and both sessions time the same netlist, parasitics, libraries and derates. A reference taken on the wrong side moves its ports by the register's early-late spread, 21.8 ps at the least (``ring_clk`` at FF in run ``views-1``), and a missing one leaves them unconstrained. The comparison is made port by port, because a spoiled budget need not move the block's worst slack. Since the sensor's Liberty gives ``over_temp`` no arc, the timer's setup check lists the loads of that pin as unconstrained endpoints under both files, although their bounds are timed. The comparison lets them through, as the top's stages do.
 
 In run ``views-3`` all three parts passed. The hand-off constraints gave the project's worst slacks within 0.01 ps, and no port moved by more than 0.01 ps. The slacks are those of the block as signed off in release 1.0. Slacks of paths through the SRAMs rest on their typical-only Liberty and are estimates.
 

@@ -57,7 +57,7 @@ Other address bits are ignored. A prefix of length *L* keeps the top *L* bits of
 Classes
 ~~~~~~~
 
-There are 16 length classes, numbered 0 to 15. Each class has a family and a prefix length (``CLASS_CONFIG``). A class can hold prefixes of its own family and length only. A key of one family never hits a class of the other family. Within a family, give longer prefixes higher class numbers, because the highest class that hits is the one confirmed.
+There are 16 length classes, numbered 0 to 15. Each class has a family and a prefix length (``CLASS_CONFIG``). A class can hold prefixes of its own family and length only. A key of one family never hits a class of the other family. Within a family, a class must not be shorter than a lower-numbered class, and other configurations are not allowed. The highest class that hits, which is then the longest, is the one confirmed.
 
 Each class is a counting Bloom filter of three banks. A bank has 4,096 counters of 4 bits. For a key *k* and interface *i*, class *c* masks the key to its length, ``m = k & mask(L)``, and forms the 58-bit hash input ``x = {i, m}`` (interface in bits 57:48). Bank *j* (0 to 2) of the class uses the counter whose index is ``bank_hash(3 * (c mod 4) + j, x)``. The class hits when the key's family is the class's family and all three counters are non-zero.
 
@@ -132,7 +132,7 @@ Bits     Field
 57:48    bits 57:48 of the request (interface or register address)
 47:40    status
 39:32    0
-31:0     register read: the data; otherwise 0
+31:0     register read answered done: the data; otherwise 0
 =======  ========================================================
 
 =======  ==============  ===========================================================
@@ -186,13 +186,15 @@ Address   Name                  Access  Reset  Content
 
 Bits not listed read as 0 and are ignored on write.
 
-``CLASS_CONFIG`` lengths run from 0 to 48 for IPv6 and from 0 to 24 for IPv4. A write with a longer length is a bad request. A write to a class whose ``CLASS_ENTRIES`` is not 0 answers class busy and changes nothing, so that no entry becomes impossible to delete. Empty the class first.
+``CLASS_CONFIG`` lengths run from 0 to 48 for IPv6 and from 0 to 24 for IPv4. A write with a longer length is a bad request, whether or not the class holds entries. A write to a class whose ``CLASS_ENTRIES`` is not 0 answers class busy and changes nothing, so that no entry becomes impossible to delete. Empty the class first.
 
 ``STATUS`` bit 0 is 1 once the clear after a core reset has finished. Bit 1 is set when a lookup or an update finds a damaged entry, and stays set until a core reset. A damaged entry stays in its word, and lookups of its words are punted. Reload the table after a core reset to remove it.
 
 ``TEST_CONTROL`` bit 0 makes the next insert that takes effect store its entry with the parity bit inverted, which gives a damaged entry. The bit then returns to 0. It is for testing the parity path only.
 
-``SENSOR_CONTROL`` drives the sensor's enable and select pins. ``SENSOR_STATUS`` holds the last code that the sensor gave with ``code_valid``, whether one has come since the ring reset, and the over-temperature level after a synchronizer. Requests to the sensor registers are answered on the ring side and never wait behind core-side requests.
+``SENSOR_CONTROL`` drives the sensor's enable and select pins. ``SENSOR_STATUS`` holds the last code that the sensor gave with ``code_valid``, whether one has come since the ring reset, and the over-temperature level after a synchronizer. The register takes every ``code_valid``, whatever the enable, so bits 12:0 have no meaning until ``SENSOR_CONTROL`` bit 0 has been written 1 after a ring reset.
+
+Requests to the sensor registers, once taken, are answered on the ring side and never wait behind core-side requests. Until it is taken, such a request waits for room in the buffer like any other word. Every other request is core-side, reads and writes of the unknown addresses 0x202 to 0x3FF included, and is answered in order with the other core-side requests.
 
 Ordering
 --------
@@ -207,14 +209,15 @@ lookup and an insert, delete or write      a key on the inputs before the edge t
                                            old state; a key on the inputs after the edge that delivers its
                                            response sees the new state; in between either, the same in every
                                            class and in the table
-register read of a verdict count           counts every verdict given before the request was taken, and may
-                                           count later ones
+register read of a verdict count or        counts every verdict given before the request was taken, and may
+``STATUS`` bit 1                           count later ones; bit 1 shows every damaged entry found by a
+                                           verdict given before the request was taken, and may show later ones
 sensor request and core-side requests      their responses may come in either order
 two core-side requests                     responses in request order
 ``TEST_CONTROL`` and inserts               applies to the first insert taken after the write that takes effect
 =========================================  ====================================================================
 
-A ring word is taken into a buffer of 65 words, and ``ring_in_ready`` stays 1 while there is room. It is also 0 while two sensor responses wait to leave on ``ring_out``, because the next word could be a third sensor request. Requests wait in the buffer until the core can serve them. With keys at line rate and one idle cycle in 21, an insert or delete is completed in at most 64 cycles on average (FIGURE ``update_interval_cycles``), whether the idle cycles come one at a time, in pairs or in groups of up to four. Each update needs two idle slots, so 42 cycles is the floor at that idle rate, and that is the figure while no entry has to move. With the table half full, relocations raise the mean to about 46 cycles with single idle cycles and to about 48 to 54 with pairs or groups of four, because each move waits for the next group. Above about 60% fill the grouped mean can exceed 64.
+A ring word is taken into a buffer of 65 words, and ``ring_in_ready`` stays 1 while there is room. The core takes up to six more words from the buffer into its own request registers before it serves them. ``ring_in_ready`` also falls while a sensor request that has been taken waits for the previous sensor response to move to ``ring_out``, and every sensor response is given. Requests wait in the buffer until the core can serve them. With keys at line rate and one idle cycle in 21, an insert or delete is completed in at most 64 cycles on average (FIGURE ``update_interval_cycles``), whether the idle cycles come one at a time, in pairs or in groups of up to four. Each update needs two idle slots, so 42 cycles is the floor at that idle rate, and that is the figure while no entry has to move. With the table half full, relocations raise the mean to about 46 cycles with single idle cycles and to about 48 to 54 with pairs or groups of four, because each move waits for the next group. Above about 60% fill the grouped mean can exceed 64.
 
 Resets
 ------
@@ -229,8 +232,9 @@ tables, counters, enables, classes     cleared; every verdict is pass until     
 keys on ``pkt_*``                      ignored until the core leaves reset, then      taken as usual
                                        taken in every cycle
 verdicts in flight                     lost; ``verdict_valid`` is 0                   given as usual
-requests in the buffer                 lost without response                          lost without response
-request being served                   lost without response                          completed, response dropped
+requests that the core has taken from  lost without response                          completed, responses dropped
+the buffer, at most six
+the rest of the buffer                 lost without response                          lost without response
 responses waiting                      lost                                           lost
 sensor registers, ``alarm``            kept                                           cleared; ``alarm`` follows the sensor
 ``ring_in_ready``, ``ring_out_valid``  0 until both domains are out of reset           0 until both domains are out of reset
@@ -238,7 +242,7 @@ sensor registers, ``alarm``            kept                                     
 
 The core enters reset within four rising edges of ``clk`` after ``rst_n`` falls, and ``verdict_valid`` is 0 from then on. It leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises. A key on the inputs in the cycle before that edge is ignored, and a key in the cycle that ends with it gets a verdict. After a core reset the block clears its memories in 256 cycles. Keys are served during the clear and get pass, and ring requests wait in the buffer until ``STATUS`` bit 0 would read 1.
 
-No port takes a transfer while the logic behind it is in reset. ``ring_in_ready`` and ``ring_out_valid`` fall to 0 by the fifth rising edge of ``ring_clk`` after either reset pin falls, and stay 0 until both domains are out of reset. ``ring_in_ready`` rises again by the eighth rising edge of ``ring_clk`` after the later of the two pins rises, if the buffer has room. A request that the ring side took shortly before a reset of either domain may be lost without a response. A request that the core had started before a ring reset may have taken effect without one, so read the table state back after a ring reset.
+No port takes a transfer while the logic behind it is in reset. ``ring_in_ready`` and ``ring_out_valid`` fall to 0 by the fifth rising edge of ``ring_clk`` after either reset pin falls, and stay 0 until both domains are out of reset. ``ring_in_ready`` rises again by the eighth rising edge of ``ring_clk`` after the later of the two pins rises, if the buffer has room. Requests that the ring side takes after either reset pin falls, until ``ring_in_ready`` falls, are lost without a response, and a request taken shortly before may be lost too. Up to six requests that the core had taken before a ring reset may take effect without a response, so read the table state back after a ring reset.
 
 ``alarm`` is the sensor's ``over_temp`` pin, through the top without a register. It is valid in reset too.
 

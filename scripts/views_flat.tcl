@@ -158,9 +158,9 @@ puts -nonewline $file $report
 close $file
 
 # Find the loads of the sensor's over_temp, through buffers
-# The sensor's Liberty gives over_temp no arc, so the timer refuses it as the
-# start of its bounds and the synchronizer's first stage stays unconstrained
-# under either file. The top's own stages let such loads pass alike.
+# The sensor's Liberty gives over_temp no arc, so check_setup lists its loads
+# as unconstrained under either file, although report_checks times their
+# bounds. The top's own stages let such loads pass alike.
 set waived {}
 set nets [get_nets -of_objects [get_pins u_sensor/over_temp]]
 while {[llength $nets]} {
