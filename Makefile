@@ -28,7 +28,7 @@ include $(wildcard mk/*.mk)
 SYNTH_VT ?= LVT RVT
 ABC_DELAY_PS ?= 600
 
-.PHONY: all ci counts libs clean checks signoff signoff-sav_slice signoff-sav_confirm signoff-sav_top final-scan-shift final-fourstate fourstate fourstate-bad floorplan-check floorplan-bad pictures scan-shift scan-bad $(LEVELS) sav_top-flat \
+.PHONY: all ci counts libs clean checks signoff signoff-sav_slice signoff-sav_confirm signoff-sav_top final-scan-shift final-fourstate fourstate fourstate-bad floorplan-check floorplan-bad pictures scan-shift scan-bad update-streams update-streams-bad $(LEVELS) sav_top-flat \
   $(addprefix sav_top-,scan cts grt route eco ecoroute ecotop ecoswap ecoclock fill final) \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) \
   $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(LATE_STAGES))) \
@@ -287,6 +287,13 @@ scan-bad: sav_slice-scan
 
 checks: fourstate fourstate-bad floorplan-check floorplan-bad scan-shift scan-bad
 
+# Update interval of request streams on the RTL, and its bad case
+update-streams:
+	scripts/update_streams.sh
+
+update-streams-bad:
+	tests/cases/update_streams_bad/run.sh
+
 # Hand-off views of the block, read back, and their bad cases
 views:
 	$(MAKE) --no-print-directory handoff-views
@@ -330,7 +337,8 @@ final-fourstate: $(addsuffix -final,$(LEVELS))
 # and never start a sign-off run themselves.
 SIGNOFF_CHECKS := flat-timing flat-timing-bad clock-window clock-window-bad final-scan-shift scan-bad \
   final-fourstate fourstate-bad floorplan-final floorplan-final-bad slvt-share slvt-bad sensor-ir sensor-ir-bad \
-  sensor-ir-activity-bad sensor-timing sensor-timing-bad sensor-keepout sensor-keepout-bad
+  sensor-ir-activity-bad sensor-timing sensor-timing-bad sensor-keepout sensor-keepout-bad update-streams \
+  update-streams-bad
 
 signoff: signoff-sav_slice signoff-sav_confirm signoff-sav_top
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \

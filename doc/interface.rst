@@ -217,7 +217,20 @@ two core-side requests                     responses in request order
 ``TEST_CONTROL`` and inserts               applies to the first insert taken after the write that takes effect
 =========================================  ====================================================================
 
-A ring word is taken into a buffer of 65 words, and ``ring_in_ready`` stays 1 while there is room. The core takes up to six more words from the buffer into its own request registers before it serves them. ``ring_in_ready`` also falls while a sensor request that has been taken waits for the previous sensor response to move to ``ring_out``, and every sensor response is given. Requests wait in the buffer until the core can serve them. With keys at line rate and one idle cycle in 21, an insert or delete is completed in at most 64 cycles on average (FIGURE ``update_interval_cycles``), whether the idle cycles come one at a time, in pairs or in groups of up to four. Each update needs two idle slots, so 42 cycles is the floor at that idle rate, and that is the figure while no entry has to move. With the table half full, relocations raise the mean to about 46 cycles with single idle cycles and to about 48 to 54 with pairs or groups of four, because each move waits for the next group. Above about 60% fill the grouped mean can exceed 64.
+A ring word is taken into a buffer of 65 words, and ``ring_in_ready`` stays 1 while there is room. The core takes up to six more words from the buffer into its own request registers before it serves them. ``ring_in_ready`` also falls while a sensor request that has been taken waits for the previous sensor response to move to ``ring_out``, and every sensor response is given. Requests wait in the buffer until the core can serve them.
+
+Each update needs two idle slots, so with keys at line rate and one idle cycle in 21 the floor is 42 cycles an update. A stream of inserts and deletes of unrelated prefixes is completed in at most 64 cycles an update on average (FIGURE ``update_interval_cycles``), whether the idle cycles come one at a time, in pairs or in groups of up to four. That mean is 42 cycles while no entry has to move. With the table half full, relocations raise it to about 46 cycles with single idle cycles and to about 48 to 54 with pairs or groups of four, because each move waits for the next group. Above about 60% fill the grouped mean can exceed 64.
+
+Two kinds of stream miss 64 cycles, because the block then serves one request at a time. An update that shares a counter word or a table word with the one before it starts only after that update's write. A register request waits until every earlier insert and delete has finished, and the requests behind it wait until it is answered. The table gives the mean cycles an update with keys at line rate and one idle cycle in 21, the table nearly empty and no entry moving (run ``update-streams-1``).
+
+===================================================  ======  =====  ==============
+Stream                                               Single  Pairs  Groups of four
+===================================================  ======  =====  ==============
+unrelated prefixes                                   42      42     42
+one prefix inserted and deleted in turn              42      42     84
+prefixes whose counters share a word, in turn        42      42     84
+each insert followed by a register read              42      84     168
+===================================================  ======  =====  ==============
 
 Resets
 ------

@@ -124,6 +124,8 @@ Update interval
 
 With keys at line rate one slot in 21 is idle. An insert or delete without relocation takes two slots, so with evenly spaced idle slots the engine completes one update every 42 cycles, and since D is below 21 the write uses the next idle slot. When idle slots come in groups of four every 84 cycles, the two updates read in one group write in the next, and the two free slots of that group start the next pair. That is two updates per 84 cycles, again 42. With one update in flight it would take 84 cycles.
 
+Two kinds of stream have only one request in flight, and both miss the limit of 64 with grouped idle slots. An update that shares a counter word or a table word with the one before it waits until that update has loaded its write slot, so its read can only follow the earlier write, and each group of four serves one update (84 cycles). A register request waits until both contexts are idle, takes three cycles in the register unit, and holds every later request out of the decode stage meanwhile. The insert after it then reaches the head after the pair or group has ended, so an insert followed by a register read takes 84 cycles with pairs and 168 with groups of four. With single idle slots both kinds take 42 cycles. The update-stream test of the testbench (``scripts/update_streams.sh``) measures these figures against 64, and they are a known weakness of the design. A mend would need a pending write forwarded into a dependent update's read, and register reads that let later updates start.
+
 Relocation adds one slot for each step and one for each pair of path words, and no other update runs while it lasts. With the table half full the mean interval is 42 to 46 cycles with single idle slots and 46 to 54 with pairs or groups of four, because each step waits for the next group. Above about 60% fill the grouped mean can exceed the limit of 64. This is a known weakness of running no other update during a relocation (Design review, S4). The workload run of the testbench measures the interval at half fill (FIGURE ``update_interval_cycles``) against 64.
 
 Table fill
@@ -390,6 +392,6 @@ all paths                         +15         +15
 Status
 ------
 
-Release 1.1 is the layout of run ``make-signoff-5``, in which every level was built from an empty build folder and signed off by ``make signoff``. Every level gives ``SIGNOFF PASS`` (runs ``signoff-slice-11``, ``signoff-confirm-12`` and ``signoff-top-13``): setup is met by 14.9 ps in the slice, 5.6 ps in the confirm and 14.3 ps at the top at SS after extraction, and hold by 1.8, 2.5 and 2.3 ps at FF. Flat timing passes in both modes at SS and FF, with hold +21.6 ps at FF from the slices to the top. Every flop and SRAM of the block sees the clock at 495.2 to 579.4 ps at SS, with 84.2 ps of skew. The confirm's routed utilization is 51.7%, within its band (section Floorplan), and every own check passes. The run records and the README give the figures.
+Release 1.1 is the layout of run ``make-signoff-5``, in which every level was built from an empty build folder and signed off by ``make signoff``. Every level gives ``SIGNOFF PASS`` (runs ``signoff-slice-11``, ``signoff-confirm-12`` and ``signoff-top-13``): setup is met by 14.9 ps in the slice, 5.6 ps in the confirm and 14.3 ps at the top at SS after extraction, and hold by 1.8, 2.5 and 2.3 ps at FF. Flat timing passes in both modes at SS and FF, with hold +21.6 ps at FF from the slices to the top. Every flop and SRAM of the block sees the clock at 495.2 to 579.4 ps at SS, with 84.2 ps of skew. The confirm's routed utilization is 51.7%, within its band (section Floorplan), and every own check of that run passes. The update-stream check, added later on the same RTL, fails (section Update interval, run ``update-streams-1``). The run records and the README give the figures.
 
 The testbench catches 28 of 30 drawn mutants of the top's draw against a bar of 85%, and 20 of 20 in control logic (run ``function-6``). Five survivors of the three levels' draws are proved equivalent to the original units by Yosys, two of them under the engine's relocation order and one on its bank with three steps argued from the RTL, and one is open (runs ``mutant-equiv-1`` and ``mutant-equiv-2``).

@@ -178,5 +178,6 @@ Each row is one run of a level to the stage named. Timing is at the slow corner 
    "signoff-top-13", "sav_top", "sign-off, in make-signoff-5 after the clock stage: SIGNOFF PASS", "+14.3", "0", "+2.3", "0", "0", "3,734", "eleventh_pass.rst"
    "make-signoff-5", "all", "release 1.1: make signoff from an empty build folder, starts at 419bb6a, c08ea85, 7d43651 and 7cccd9b; every level and own check passes", "", "", "", "", "", "", "eleventh_pass.rst"
    "views-4", "sav_top", "hand-off views built and read back on make-signoff-5's layout", "", "", "", "", "", "", "eleventh_pass.rst"
+   "update-streams-1", "sav_top", "RTL bench, update interval of four request streams: 84 and 168 cycles against 64", "", "", "", "", "", "", "update_streams.rst"
 
 Runs ``function-3`` (bench and mutants, 26 of 30 and 19 of 20 caught) and ``coverage-1`` (98.5% of lines, 99.2% of branches) were made on the engine with its gated class configuration. Runs ``place-c3-*`` were made at three classes per slice, the others at four. ``place-c4-wide`` is the first top placement, with the slice 90.72 um high. Runs ``*-c4b-*`` have the balanced partition trees, ``*-c4w-*`` the slice widened to 159.840 um, and ``*-c4c-*`` the confirm with slew repaired at global route with 20% to spare. ``route-c4e-top`` has the interface enables placed in the west strip and the clock root moved off the slice; its overflow is the count of regions after repair, which ``route-c4w-top`` could not count. Runs ``grt-*-top`` belong to the top's second pass (``top_second_pass.rst``): each was stopped at or after global route, and none reached detailed routing, so the top's routed figures are still those of ``route-c4e-top``. Runs ``signoff-slice-4`` and ``signoff-confirm-4`` signed the unchanged partitions off again on GDS written without dates. Runs ``function-slice-*``, ``function-4`` and ``coverage-2`` measured the slice's own mutant draw before and after the counter checks (23 and 29 of 30), the top's draw (27 of 30) and coverage (98.5% of lines, 99.2% of branches). Runs of the third pass (``third_pass.rst``): ``route-leaves-confirm`` is the confirm's layout with its clock leaves near their flops and its routed repair (``ecoroute-confirm-2`` in the record), and the ``*-trial`` and ``*-probe`` runs of the top were made on the tree of ``route-port-top`` and stopped where their rows say.

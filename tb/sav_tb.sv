@@ -1208,6 +1208,7 @@ module sav_tb;
       "verdicts": test_verdicts();
       "requests": test_requests();
       "random": test_random();
+      "update_streams": test_update_streams();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

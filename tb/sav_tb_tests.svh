@@ -309,6 +309,242 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Update interval by stream
+
+  localparam int STREAM_CLASS = 15;
+  localparam bit [9:0] STREAM_IFACE = 10'd0;
+  localparam int STREAM_WARMUP = 8;
+  localparam int STREAM_OUTSTANDING = 16;
+  localparam int STREAM_HELD = 24;
+  localparam int WORD_PREFIXES = 8;
+
+  // Sixty updates at 42 cycles span a whole number of ring periods, so the ring-edge timing of the first and
+  // last answers does not bias the mean
+  localparam int STREAM_COUNT = 60;
+
+  typedef enum int {
+    STREAM_UNRELATED,
+    STREAM_SAME_PREFIX,
+    STREAM_COUNTER_WORD,
+    STREAM_REGISTER_READ
+  } stream_t;
+
+  string stream_name [4] = '{"unrelated", "same_prefix", "counter_word", "register_read"};
+  bit [47:0] stream_prefix;
+  bit [47:0] word_prefix [WORD_PREFIXES];
+  int stream_step;
+
+  // Find prefixes of the stream class whose bank-0 counters share one word and whose table words all differ
+  function automatic void pick_word_prefixes();
+    bit [11:0] first;
+    bit [47:0] candidate;
+    bit apart;
+    word_prefix[0] = random_prefix(STREAM_CLASS);
+    first = model.counter_index(STREAM_CLASS, 0, STREAM_IFACE, word_prefix[0]);
+    for (int n = 1; n < WORD_PREFIXES; n++) begin
+      do begin
+        candidate = prefix_on_counter_word(STREAM_CLASS, STREAM_IFACE, 0, first, word_prefix[0]);
+        apart = 1'b1;
+        for (int m = 0; m < n; m++) begin
+          for (int h = 0; h < 2; h++) begin
+            if (word_of(STREAM_CLASS, STREAM_IFACE, candidate, h) == word_of(STREAM_CLASS, STREAM_IFACE, word_prefix[m], h)) apart = 1'b0;
+          end
+        end
+      end while (!apart);
+      word_prefix[n] = candidate;
+    end
+  endfunction
+
+  int last_class = -1;
+  bit [47:0] last_prefix;
+
+  // Whether an update shares a table word or a counter word with the one queued before it
+  function automatic bit near_last(int c, bit [47:0] prefix);
+    bit [9:0] word [2];
+    bit [9:0] last_word [2];
+    if (last_class < 0) return 1'b0;
+    for (int h = 0; h < 2; h++) begin
+      word[h] = word_of(c, STREAM_IFACE, prefix, h);
+      last_word[h] = word_of(last_class, STREAM_IFACE, last_prefix, h);
+    end
+    if (word[0] == last_word[0] || word[0] == last_word[1] || word[1] == last_word[0] || word[1] == last_word[1]) return 1'b1;
+    for (int j = 0; j < BANKS; j++) begin
+      if (model.counter_index(c, j, STREAM_IFACE, prefix) >> 4 == model.counter_index(last_class, j, STREAM_IFACE, last_prefix) >> 4) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Insert a new prefix that is clear of the previous update, so that the two can be in flight together
+  function automatic void insert_new_prefix();
+    int c;
+    bit [47:0] prefix;
+    do begin
+      c = random_below(CLASSES);
+      prefix = random_prefix(c);
+    end while (near_last(c, prefix));
+    void'(send(insert_word(c, STREAM_IFACE, with_noise(c, prefix))));
+    last_class = c;
+    last_prefix = prefix;
+  endfunction
+
+  // Delete a held prefix that is clear of the previous update, or insert when none is found
+  function automatic void delete_held_prefix();
+    live_t item;
+    for (int tries = 0; tries < 8; tries++) begin
+      item = live[random_below(live.size())];
+      if (near_last(item.c, item.prefix)) continue;
+      live_remove(item.c, item.iface, item.prefix);
+      void'(send(delete_word(item.c, item.iface, with_noise(item.c, item.prefix))));
+      last_class = item.c;
+      last_prefix = item.prefix;
+      return;
+    end
+    insert_new_prefix();
+  endfunction
+
+  // Queue the next request of one stream
+  function automatic void queue_stream(stream_t stream);
+    int position;
+    case (stream)
+      STREAM_UNRELATED: begin
+        if (live.size() > STREAM_HELD && random_below(2) == 0) delete_held_prefix();
+        else insert_new_prefix();
+      end
+      STREAM_SAME_PREFIX: begin
+        if (stream_step % 2 == 0) void'(send(insert_word(STREAM_CLASS, STREAM_IFACE, stream_prefix)));
+        else void'(send(delete_word(STREAM_CLASS, STREAM_IFACE, stream_prefix)));
+      end
+      STREAM_COUNTER_WORD: begin
+        position = stream_step % (2 * WORD_PREFIXES);
+        if (position < WORD_PREFIXES) void'(send(insert_word(STREAM_CLASS, STREAM_IFACE, word_prefix[position])));
+        else void'(send(delete_word(STREAM_CLASS, STREAM_IFACE, word_prefix[position - WORD_PREFIXES])));
+      end
+      default: begin
+        if (stream_step % 2 == 0) insert_new_prefix();
+        else void'(send(read_word(ADDRESS_TABLE_ENTRIES)));
+      end
+    endcase
+    stream_step++;
+  endfunction
+
+  task automatic keep_stream(stream_t stream);
+    while (tx_queue.size() + int'(offer_active) + core_pending() < STREAM_OUTSTANDING) queue_stream(stream);
+    @(posedge ring_clk);
+  endtask
+
+  // Delete every entry that the streams left
+  task automatic clear_streams();
+    live_t item;
+    settle();
+    while (live.size() > 0) begin
+      item = live[live.size() - 1];
+      live_remove(item.c, item.iface, item.prefix);
+      void'(send(delete_word(item.c, item.iface, item.prefix)));
+    end
+    settle();
+    if (model.table_entries != 0) fail($sformatf("%0d entries left after clearing the streams", model.table_entries));
+  endtask
+
+  // Measure the mean interval of one stream's answered updates under one idle pattern
+  task automatic measure_stream(stream_t stream, key_mode_t mode, string idle_name, output real cycles);
+    longint start_count;
+    realtime start_time;
+    int thinnest;
+    int relocations_before;
+    real slack;
+
+    key_mode = mode;
+    key_phase = 0;
+    stream_step = 0;
+    last_class = -1;
+    relocations_before = model.relocations;
+
+    // Look up the streams' own prefixes among the keys
+    focus.delete();
+    case (stream)
+      STREAM_SAME_PREFIX: focus.push_back(key_for(STREAM_CLASS, STREAM_IFACE, stream_prefix));
+      STREAM_COUNTER_WORD: foreach (word_prefix[n]) focus.push_back(key_for(STREAM_CLASS, STREAM_IFACE, word_prefix[n]));
+      default: ;
+    endcase
+    focus_percent = focus.size() > 0 ? 30 : 0;
+
+    // Warm up, then time the answers
+    start_count = updates_answered + STREAM_WARMUP;
+    while (updates_answered < start_count) keep_stream(stream);
+    start_time = last_update_answer;
+    thinnest = 1000;
+    while (updates_answered < start_count + STREAM_COUNT) begin
+      keep_stream(stream);
+      if (core_pending() < thinnest) thinnest = core_pending();
+    end
+    cycles = (last_update_answer - start_time) / core_period / real'(STREAM_COUNT);
+    $display("  %s stream, %s idle slots: %0d updates, %0.2f cycles each, at least %0d outstanding",
+             stream_name[stream], idle_name, STREAM_COUNT, cycles, thinnest);
+
+    // Empty the table and check the run
+    focus_percent = 0;
+    clear_streams();
+    if (thinnest < 4) fail($sformatf("%s stream, %s idle slots: buffer nearly ran dry (%0d outstanding)",
+                                     stream_name[stream], idle_name, thinnest));
+    if (model.relocations != relocations_before) begin
+      fail($sformatf("%s stream, %s idle slots: %0d inserts relocated", stream_name[stream], idle_name,
+                     model.relocations - relocations_before));
+    end
+
+    // Answers leave on ring edges, so allow one ring period over the whole measurement
+    slack = ring_period / core_period / real'(STREAM_COUNT);
+    if (cycles < UPDATE_CYCLES_MIN - slack) begin
+      fail($sformatf("%s stream, %s idle slots: %0.2f cycles per update, below %0.0f", stream_name[stream], idle_name,
+                     cycles, UPDATE_CYCLES_MIN));
+    end
+  endtask
+
+  task automatic test_update_streams();
+    key_mode_t patterns [3] = '{KEYS_EVEN, KEYS_PAIRS, KEYS_GROUPED};
+    string pattern_name [3] = '{"even", "paired", "grouped"};
+    string figure [4][3];
+    real cycles;
+
+    // Send keys on the enabled interface and on one disabled one
+    key_hold_idle = 1'b1;
+    key_hit_percent = 60;
+    key_ipv6_percent = 90;
+    key_iface_limit = 2;
+
+    // Configure rising IPv6 lengths and enable one interface
+    $display("update_streams: 16 IPv6 classes, interface %0d enabled", STREAM_IFACE);
+    for (int c = 0; c < CLASSES; c++) configure_class(c, 1'b1, 33 + c);
+    void'(send(write_word(ADDRESS_IFACE_ENABLE + 10'(STREAM_IFACE >> 5), 32'h1 << STREAM_IFACE[4:0])));
+    settle();
+
+    // Pick the prefixes of the same-prefix and counter-word streams
+    stream_prefix = random_prefix(STREAM_CLASS);
+    pick_word_prefixes();
+    $display("update_streams: prefix %h for the same-prefix stream, bank-0 counter word %h for the counter-word stream",
+             stream_prefix, model.counter_index(STREAM_CLASS, 0, STREAM_IFACE, word_prefix[0]) >> 4);
+
+    // Measure every stream under every idle pattern
+    foreach (patterns[p]) begin
+      $display("update_streams: %s idle slots", pattern_name[p]);
+      for (int s = 0; s < 4; s++) begin
+        measure_stream(stream_t'(s), patterns[p], pattern_name[p], cycles);
+        figure[s][p] = $sformatf("%0.1f", cycles);
+        $display("FIGURE update_%s_%s_cycles %s", stream_name[s], pattern_name[p], figure[s][p]);
+      end
+    end
+
+    // Judge the figures as printed, so that the run and any reader of its log agree at the limit
+    for (int s = 0; s < 4; s++) begin
+      foreach (patterns[p]) begin
+        if (figure[s][p].atoreal() > UPDATE_CYCLES_MAX) begin
+          fail($sformatf("%s stream, %s idle slots: %s cycles per update, above %0.1f", stream_name[s], pattern_name[p],
+                         figure[s][p], UPDATE_CYCLES_MAX));
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Table fill with random prefixes
 
   localparam int FILL_CLASS = 15;

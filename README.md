@@ -21,6 +21,8 @@ Run `make-signoff-5` (record `runs/eleventh_pass.rst`) was made in a clean clone
 - The final floorplan check passes: the confirm's routed utilization is 51.7%, within its band of 51% to 53%, and the slice's 53.2%.
 - The other own checks pass, each with its bad case failing as it should: scan shift through all 16 chains, four-state reset, SLVT share, IR at the sensor pins with the workload's activity, the sensor's interface timing and its 3 um keep-out.
 
+The update-stream check (`scripts/update_streams.sh`), added after release 1.1 on the same RTL, fails. With keys at line rate, updates that each depend on the one before take 84 cycles with grouped idle slots, and inserts that are each followed by a register read take 84 cycles with pairs and 168 with groups of four, against 64 (run `update-streams-1`). The miss stands in `signoff/pending`, and `make signoff` fails on it until the update engine is mended and laid out again.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -28,6 +30,7 @@ Run `make-signoff-5` (record `runs/eleventh_pass.rst`) was made in a clean clone
 | Lookup rate | 1 a cycle | 1.000 verdicts a cycle | bench `+test=workload` in `signoff-top-13` |
 | Verdict latency | at most 20 cycles | 15 cycles, fixed | same |
 | Update interval | at most 64 cycles | 44.1 mean at half fill (42 without moves, up to 54 with grouped idle slots) | same |
+| Update interval, dependent and register streams | at most 64 cycles | **missed**: 84 with groups of four for updates that share a counter or table word with the one before; 84 with pairs and 168 with groups of four for inserts each followed by a register read; 42 with single idle slots | `update-streams-1` |
 | Table fill at first refusal | stated in the specification | 47.3% | bench `+test=fill` in `signoff-top-13` |
 | Mutants | 85% of 30, 70% of 20 | top 28 of 30, 20 of 20; slice 29 of 30, 19 of 20; confirm 28 of 30, 20 of 20; five survivors proved equivalent by Yosys (one with three steps argued), one open | sign-off runs of `make-signoff-5`; `mutant-equiv-1`, `mutant-equiv-2` |
 | Coverage | 90% of lines and branches | 98.5% of lines, 99.2% of branches | `coverage-4`, CI |
@@ -51,14 +54,19 @@ Figures that rest on the typical-only fakeram Liberty are estimates. The run tab
 
 ## Open items and known weaknesses
 
-No item is open in `signoff/pending`. These stay open outside it:
+One item is open in `signoff/pending`:
+
+- `update_streams`: two kinds of update stream miss the interval of 64 cycles (Interface, section Ordering; Specification, section Update interval). An update that shares a counter word or a table word with the one before it starts only after that update's write slot, and a register request waits until both update contexts are idle and holds later requests back while it is served. Mending it changes the update engine, which needs a new layout of every level that holds it, and was not made.
+
+These stay open outside it:
 
 - One mutant of the confirm's draw survives (confirm 13). Its proof passes only under an assumption on the engine's request spacing, which no run could prove or refute (`runs/mutants.rst`). Survivor 11 of the slice's draw is proved equivalent on its bank, with three steps argued from the RTL. The sign-off's mutant bars are met.
 - Thin margins on the released layout: flat hold +1.8 ps inside a slice, hold +2.3 ps at the top and +2.5 ps in the confirm, the confirm's utilization 0.7 points above its band's lower edge, and the clock window's latest arrival 10.6 ps inside its late edge.
 
 Known weaknesses of the design:
 
-- The table refuses its first insert at about 47% fill (`table_fill_pct` 47.3%), and above about 60% fill the grouped update interval can exceed 64 cycles (Specification, section Sizing).
+- Updates that share a counter word or a table word with the one before, and inserts that alternate with register requests, are served one at a time, so with paired or grouped idle slots they take 84 to 168 cycles each against 64 (run `update-streams-1`, section Open items).
+- The table refuses its first insert at about 47% fill (`table_fill_pct` 47.3%), and above about 60% fill the grouped update interval can exceed 64 cycles (Specification, section Update interval).
 - The partitions' timing models give each output one clock-to-output arc, drawn from the latest arrival, and their clock pin as a lumped load, so a top timed over them reads hold behind their outputs up to 18 ps later than flat timing does. The top's second routed repair takes hold 20 ps early there, and the flat timing check judges it. The hand-off Liberty of `sav_top` has the same limit (Integration notes, section On-chip variation).
 - The top's detailed route is not repeated exactly from run to run: the first routed repair of `make-signoff-4` read -24 ps of setup where `make-signoff-3` read -22 ps on the same inputs. The repair stages that follow adapt, but figures of two runs differ by a few ps.
 - The top's clock tree is balanced on estimates, and the last corrections come from flavour swaps on the routed tree (`flow/eco_clock_top.tcl`), which can only slow a branch. Their offsets at the partitions' pins were read from run `make-signoff-5`.
@@ -119,6 +127,7 @@ Make `build` a link to a folder outside the checkout (for example under `/var/ca
 | sensor IR | `scripts/sensor_ir.sh` | static IR drop at the sensor's VDD and VSS pins with the workload's activity over the sign-off's power window and the sensor's 0.6 mA, at most 1% |
 | sensor timing | `scripts/sensor_timing.sh` | setup and hold at every sensor pin on `ring_clk`, flat, in both modes at SS and FF, against the sensor's 150 ps setup, 60 ps hold and 350 ps output figures |
 | sensor keep-out | `scripts/sensor_keepout.sh` | no cell of any level within 3 um of the sensor |
+| update streams | `scripts/update_streams.sh` | mean cycles an update of four request streams with keys at line rate and idle cycles single, in pairs and in groups of four, on the RTL, at most 64; it fails now (section Open items) |
 
 `scripts/mutant_equiv.sh` proves, with Yosys, that a surviving mutant is equivalent to the original unit where no test can tell them apart at the ports; `tests/cases/mutant_equiv` holds its cases and a mutant that must fail.
 
