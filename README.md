@@ -21,7 +21,7 @@ Run `make-signoff-5` (record `runs/eleventh_pass.rst`) was made in a clean clone
 - The final floorplan check passes: the confirm's routed utilization is 51.7%, within its band of 51% to 53%, and the slice's 53.2%.
 - The other own checks pass, each with its bad case failing as it should: scan shift through all 16 chains, four-state reset, SLVT share, IR at the sensor pins with the workload's activity, the sensor's interface timing and its 3 um keep-out.
 
-The update-stream check (`scripts/update_streams.sh`), added after release 1.1 on the same RTL, fails. With keys at line rate, updates that each depend on the one before take 84 cycles with grouped idle slots, and inserts that are each followed by a register read take 84 cycles with pairs and 168 with groups of four, against 64 (run `update-streams-1`). The miss stands in `signoff/pending`, and `make signoff` fails on it until the update engine is mended and laid out again.
+The update-stream check (`scripts/update_streams.sh`), added after release 1.1 on the same RTL, fails (run `update-streams-1`). The miss stands in `signoff/pending` (section Open items), and `make signoff` fails on it until the update engine is mended and laid out again.
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ Figures that rest on the typical-only fakeram Liberty are estimates. The run tab
 
 One item is open in `signoff/pending`:
 
-- `update_streams`: two kinds of update stream miss the interval of 64 cycles (Interface, section Ordering; Specification, section Update interval). An update that shares a counter word or a table word with the one before it starts only after that update's write slot, and a register request waits until both update contexts are idle and holds later requests back while it is served. Mending it changes the update engine, which needs a new layout of every level that holds it, and was not made.
+- `update_streams`: two kinds of update stream miss the interval of 64 cycles, with the figures in the targets table above. The cause is in the Specification, section Update interval. A mend changes the update engine and the words that the partitions hold for it, which needs a new layout of every level, and was not made.
 
 These stay open outside it:
 
@@ -65,7 +65,7 @@ These stay open outside it:
 
 Known weaknesses of the design:
 
-- Updates that share a counter word or a table word with the one before, and inserts that alternate with register requests, are served one at a time, so with paired or grouped idle slots they take 84 to 168 cycles each against 64 (run `update-streams-1`, section Open items).
+- Updates that share a counter word or a table word with the one before, and inserts that alternate with register requests, are served one at a time, so with paired or grouped idle slots they miss the update interval (section Open items).
 - The table refuses its first insert at about 47% fill (`table_fill_pct` 47.3%), and above about 60% fill the grouped update interval can exceed 64 cycles (Specification, section Update interval).
 - The partitions' timing models give each output one clock-to-output arc, drawn from the latest arrival, and their clock pin as a lumped load, so a top timed over them reads hold behind their outputs up to 18 ps later than flat timing does. The top's second routed repair takes hold 20 ps early there, and the flat timing check judges it. The hand-off Liberty of `sav_top` has the same limit (Integration notes, section On-chip variation).
 - The top's detailed route is not repeated exactly from run to run: the first routed repair of `make-signoff-4` read -24 ps of setup where `make-signoff-3` read -22 ps on the same inputs. The repair stages that follow adapt, but figures of two runs differ by a few ps.
