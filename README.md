@@ -98,7 +98,7 @@ make ci
 - `scripts/floorplan_check.sh` on the placed slice and its bad cases in `tests/cases/floorplan_bad`;
 - `signoff run --early` on every level (the placed slice, the synthesized confirm and top).
 
-A clean clone of commit `377b62f` passed it in 528 s at eight cores (`CI_CORES=8`) with HOME empty.
+A clean clone of commit `c1fbee6` passed it in 568 s at eight cores (`CI_CORES=8`) with HOME empty.
 
 ## Building and sign-off
 
